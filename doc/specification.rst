@@ -1,0 +1,438 @@
+Station beam combiner specification
+===================================
+
+The station beam combiner sums the channelized dual-polarization streams of
+32 tiles of a low-frequency aperture-array station into two station beams.
+Eight ingress ports each carry four tiles. Every tile's packets are aligned in
+a window inside its port, the samples are rotated by a per-tile phase, the
+four tiles of a port are summed, and the eight port sums are added at the
+spine. Each sum is rescaled by the number of tiles that contributed, flagged
+when a tile was late, corner-turned and sent out on a 128-bit AXI4-Stream
+port. Ports, formats and registers are given in the interface description.
+
+The design is hierarchical. The port partition ``sbc_port`` is hardened once
+and placed eight times (``u_port0`` to ``u_port7``). The top ``sbc_top`` holds
+the partitions, the spine logic, the corner-turn memories and the west-edge
+interfaces.
+
+Sample order and rates
+----------------------
+
+A tile's stream is numbered by the sample sequence number (SSN), in time-major
+order::
+
+    SSN = (time x 2 + beam) x 384 + channel
+
+One time sample of both beams is 768 SSNs. A slot is 64 consecutive SSNs
+starting at a multiple of 64, so slot s holds beam (s / 6) mod 2, channel
+block s mod 6 and channels 64 x (s mod 6) to 64 x (s mod 6) + 63. A block is 8
+time samples, which is 96 slots, and starts at a slot that is a multiple of
+96.
+
+The release sequencer releases one slot at a time. A release walks its 64 SSNs
+at one SSN per ``clk_lnk`` cycle, and each SSN gives an X and a Y station
+sample in two consecutive ``clk_dsp`` cycles. The datapath therefore carries
+one station sample per ``clk_dsp`` cycle, 1.35 Gsample/s. A link carries 17
+words for 64 SSNs of each of its four tiles, so the release period
+(``REL_PERIOD``) is at least 68 ``clk_lnk`` cycles, a sustained 1.27
+Gsample/s against the 1.2 Gsample/s needed.
+
+Size parameter
+--------------
+
+``LANES`` is the number of rotator lanes per port, 4 by default. With 4, lane
+n serves tile n. With 2, lane n serves tiles 2n and 2n + 1 in turn, the
+sequencer releases one SSN every two ``clk_lnk`` cycles and the shortest
+release period is 136. A station of LANES = 2 carries one beam at full band.
+The values 3 and 5 are refused at elaboration, because four tiles and two pols
+can't be divided evenly among them, so they would add lanes that carry no
+more data than 2 or 4.
+
+Ingress and the alignment window
+--------------------------------
+
+Receiver
+~~~~~~~~
+
+``lnk_rx`` takes words from the link into an 8-word FIFO under credit flow
+control. A header word passes the header check when all of these hold:
+
+* ``tile`` / 4 equals ``port_index`` and ``tile`` is below 32,
+* ``beam`` is 0 or 1, ``chblk`` is below 6, and ``beam`` x 6 + ``chblk``
+  equals ``slot`` mod 12,
+* ``slot`` - ``rel_slot`` (modulo 2^32) is below 8, so the slot lies in the
+  eight-slot window that starts at the next slot to be released,
+* the tile's window position ``slot`` mod 8 is free.
+
+A packet that fails the check is dropped whole and counted in
+``DROP_COUNT``. One that passes claims its position, updates ``LAST_SLOT``,
+and has its 16 payload words written into the window as they arrive. The
+CRC-32 is computed over the payload at 256 bits per cycle. When the last word
+has been taken, a good CRC commits the slot, tagged with its slot number. A
+bad CRC frees the position and counts in ``CRC_COUNT``. A commit of a slot
+that has already been released is refused, frees the position and counts in
+``LATE_COMMIT_COUNT``. A header that arrives before 16 payload words, or a
+payload word with no header before it, sets ``LINK_STATUS.framing``, and the
+packet in progress is dropped and its position freed.
+
+Window layout
+~~~~~~~~~~~~~
+
+Each port has eight single-port banks of 256 words of 64 bits
+(``sram_256x64``). Sample n of tile t lies in bank n mod 8 at address
+``{t[1:0], (n / 8) mod 64}``, so a tile's window holds eight positions of one
+slot each. A link word holds four consecutive SSNs and is written into banks 0
+to 3 or 4 to 7 with one write each.
+
+A write is launched on ``clk_lnk`` and captured by the bank at the next
+``clk_dsp`` edge, the odd edge in the middle of the ``clk_lnk`` cycle. It
+passes at most four gates of bank select and is timed as a single-cycle
+synchronous path with no exception. Reads use only the even edges, which
+coincide with the ``clk_lnk`` edges.
+
+Release reads
+~~~~~~~~~~~~~
+
+When release r of slot s reaches the port, tile t reads SSN
+64 x s + k + ``OFFSET[t]`` for k = 0 to 63, one per released SSN.
+``OFFSET`` realigns stream positions by -63 to 63 SSNs. Because the SSN order
+is time-major, an offset that is not a multiple of 768 pairs the samples of
+different channels, and a delay of a whole time sample (768 SSNs) would not
+fit a 512-sample window. The offset is therefore meant for realigning the
+streams of tiles whose packet numbering differs, and the geometric delay of a
+station, which is a fraction of a sample, is applied by the phase slope.
+
+A release's reads of one tile touch two slots when the offset is not zero.
+The tile's mask bit is sampled once, when the release reaches the port, and is
+the AND of the commits of the slots read: s alone for offset 0, s and s + 1
+for a positive offset, s - 1 and s for a negative one. A tile that is enabled
+and whose mask bit is 0 is late for that release. Its samples are left out of
+the sums and it is counted.
+
+Every tile walks the banks in order, so the four reads of one SSN are spread
+by a static read lag per tile of 0 to 3 ``clk_lnk`` cycles, chosen when the
+offsets are loaded. Tile 0 takes lag 0, and each following tile the smallest
+lag that gives ``(OFFSET - lag) mod 8`` unlike those of the tiles before it.
+This always succeeds, because each tile has four candidate values and at most
+three are taken. No two reads in flight then meet in one bank. Every tile is
+re-aligned to the fixed worst lag of 3 ``clk_lnk`` cycles, so all eight ports
+have equal latency whatever their offsets.
+
+Freeing positions
+~~~~~~~~~~~~~~~~~
+
+A position holds its slot until the last read that can touch it has passed.
+For a tile whose active offset is 0 or positive, the position of slot s is
+freed when the reads of release s have completed. For a negative offset it is
+freed when the reads of release s + 1 have completed, because that release
+reads the end of slot s. A header for slot s + 8 is accepted only once the
+position is free, so a packet can never overwrite a row that is still to be
+read. This replaces freeing row by row, which let a packet of slot s + 8
+overwrite rows of slot s ahead of their reads.
+
+Usable arrival spread
+~~~~~~~~~~~~~~~~~~~~~
+
+Take P as the release period in ``clk_lnk`` cycles. A position is free about
+70 cycles after its last release begins (64 reads, the lag of 3 and the
+pipeline). A packet's last word is due 16 cycles after its header, and its
+commit must reach the port's mask about 3 cycles before the release that
+samples it. The spread between the first and the last tile's header of one
+slot is therefore at most 8P - 89 cycles for offset 0, and 7P - 89 for a
+non-zero offset, because one more slot is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - P (``clk_lnk`` cycles)
+     - Offset 0
+     - Offset not 0
+   * - 68
+     - 455 cycles, 674 ns
+     - 387 cycles, 573 ns
+   * - 72 (1.2 Gsample/s)
+     - 487 cycles, 721 ns
+     - 415 cycles, 615 ns
+
+The requirements call for about 850 ns of arrival spread. The 512-sample
+window gives about 720 ns at 1.2 Gsample/s once one slot in flight, the
+packet's transfer and the read lag are taken out.
+
+Starting the release
+~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_dsp_n`` the sequencer is idle and ``rel_slot`` holds
+``REL_FIRST``. Writing ``CTRL.run`` = 1 arms it. Software chooses
+``REL_FIRST`` from ``LAST_SLOT`` (for example two slots ahead) so that the
+release meets the slots now arriving. While armed, ports accept headers for
+the eight slots from ``REL_FIRST``. The first commit of slot ``REL_FIRST`` in
+any port (``psum_hit``) starts a count of ``REL_DELAY`` ``clk_lnk`` cycles,
+after which slot ``REL_FIRST`` is released. Each following slot is released
+``REL_PERIOD`` cycles after the one before. Writing ``run`` = 0 returns the
+sequencer to idle at the end of the current period. ``REL_FIRST`` and
+``REL_DELAY`` must be written again after every ``rst_dsp_n``.
+
+Coefficients and global apply
+-----------------------------
+
+``SLOPE0``, ``PHASE0``, ``SLOPE1``, ``PHASE1``, ``OFFSET``, ``ENABLE`` and
+``REL_PERIOD`` are shadow registers. A write of 1 to ``APPLY`` makes every
+port and the spine load the active copies from the shadows together with the
+release of the next slot that is a multiple of 96, the first slot of a block,
+and ``APPLY`` reads 0 from then on. A pointing therefore never changes inside
+a block. While the sequencer is idle or armed, an apply loads at once. The
+read lags are recomputed from the new offsets in the same load.
+
+Rotation
+--------
+
+For a released SSN of beam b and channel c, tile t's phase is::
+
+    phase = (PHASEb[t] + SLOPEb[t] x c) mod 2^16
+
+with the released SSN's own beam and channel, whatever the offset. The phasor
+is taken from the upper 10 bits, k = phase[15:6], as::
+
+    C = round(2047 x cos(2 pi k / 1024))
+    S = round(2047 x sin(2 pi k / 1024))
+
+with round to the nearest integer. Both are 12-bit two's complement. A tile
+sample's pol (I, Q) is rotated as::
+
+    I' = (I x C - Q x S + 1024) >> 11
+    Q' = (I x S + Q x C + 1024) >> 11
+
+where >> is an arithmetic shift, so each result is rounded half up and fits
+18 bits. The rotated X and Y samples of tile t go out in consecutive
+``clk_dsp`` cycles, X first.
+
+Sums and rescale
+----------------
+
+``tile_sum`` adds the rotated samples of the port's contributing tiles
+(enabled and committed) into 20 bits, exactly. ``xport_acc`` adds the eight
+port sums into 23 bits, exactly, and counts the contributing tiles n across
+all ports. The station sample is::
+
+    out = 0                                            if n = 0
+    out = sat16((sum x R[n] + 2^16) >> 17),  R[n] = round(2^17 / n)   otherwise
+
+for I and Q alike, where sat16 clips to -32768 and 32767 and R[n] rounds half
+up. The slot flag of a release is 1 when any enabled tile was late for it.
+``late_cnt`` adds 1 to tile t's ``LATE_COUNT`` for each release in which
+enabled tile t was late.
+
+Corner-turn
+-----------
+
+The corner-turn holds exactly one block: 3,072 words of 128 bits in 12
+single-port memories of 256 words (``sram_256x128``), word a in memory a / 256
+at row a mod 256. A word holds four consecutive station samples, the X and Y
+samples of channels 2m and 2m + 1 at one time and beam, in the order X(2m),
+Y(2m), X(2m + 1), Y(2m + 1) from bit 0. The writer packs four samples before
+each write, because the memories have no write mask.
+
+Word j of a block in arrival order is (time x 2 + beam) x 192 + m. The egress
+order of ``Egress beats`` in the interface description reads the words in the
+order i = (beam x 192 + m) x 8 + time, which is word j = (i x 384) mod 3071
+for i below 3071, and word 3071 for i = 3071. The corner-turn works in place:
+block k is read in egress order, and block k + 1 is written into the addresses
+just read. Both walk one address sequence, a running sum modulo 3071 with
+stride s, and at the start of each written block the stride becomes
+(s x 384) mod 3071. The first block after ``rst_dsp_n`` is written with stride
+1. Address 3071 always holds word 3071.
+
+The reader reads word pairs (times 2t and 2t + 1 of one channel pair) and
+exchanges their halves, so that each beat holds one channel's two time samples
+of both pols. Read data are registered next to the memories and pipelined west
+on ``clk_dsp``, and cross into ``clk_egr`` only in ``egr_axis``, through a
+16-word FIFO.
+
+Beside the memories, flip-flops hold the 96 slot flags and the timestamp of
+the block being written and of the block being read. The timestamp of a block
+is the slot number of its first slot.
+
+Overrun
+~~~~~~~
+
+The writer never waits. The reader may read a block only once it has been
+written whole, and it reads ahead into the egress FIFO. A tready-low run of
+up to 12 beats at any point is absorbed, because the reader reads up to three
+words in every four ``clk_dsp`` cycles and the writer one. A longer run can
+let the writer reach an address that the reader has not yet read. The block
+being written is then discarded whole: none of its later words are written,
+the reader finishes the block that it is sending, and the next block to arrive
+is written from its first word with the stride that the discarded block would
+have used. Its first beat carries ``tuser[1]``, and ``OVERRUN_COUNT`` is
+incremented once for each discarded block. The packetizer therefore receives
+only complete blocks.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk_dsp``
+     - port ``clk_dsp``
+     - 740.7 ps
+     - window reads, rotation, sums, corner-turn, registers
+   * - ``clk_lnk``
+     - divide by 2 in ``clk_ctrl``
+     - 1481.4 ps
+     - ingress, window writes
+   * - ``clk_egr``
+     - divide by 4 in ``clk_ctrl``
+     - 2962.8 ps
+     - egress
+   * - ``clk_cfg``
+     - port ``clk_cfg``
+     - 10 ns
+     - register port, asynchronous
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 10 ns
+     - shift mode only
+
+The dividers are registers in ``clk_ctrl`` clocked by ``clk_dsp`` and touched
+by no reset. Each divided clock leaves its divider through a clock mux
+(``clk_mux``), whose output is the source of the generated clock. In shift
+mode every clock mux selects ``scan_clk`` and the dividers hold their state.
+The paths lnk to dsp, dsp to lnk, dsp to egr and egr to dsp are synchronous
+and single-cycle. ``clk_cfg`` meets ``clk_dsp`` only in ``cfg_port``, through
+a request and an acknowledge, each synchronized by two flip-flops
+(``sync_2ff``), with the address and data held stable by the handshake.
+
+The insertion delay from the block's clock pin is at most 650 ps for
+``clk_dsp`` and 765 ps for the divided clocks, and the skew is at most 120 ps
+within each domain and between ``clk_dsp`` and a divided clock at every
+crossing register, measured flat across all eight partitions. Because a
+hardened partition can't be repaired from the top, these are shared between
+the levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Inside the partition
+     - Top, to the partition's pins and its own registers
+   * - Insertion, ``clk_dsp``
+     - 250 ps
+     - 400 ps
+   * - Insertion, ``clk_lnk``
+     - 250 ps
+     - 515 ps
+   * - Skew within a domain and between ``clk_dsp`` and ``clk_lnk``
+     - 60 ps
+     - 60 ps
+
+The partition is signed off with its crossing paths between ``clk_dsp`` and
+``clk_lnk`` given an extra 60 ps of uncertainty for setup and hold, which
+stands for the top's share.
+
+Resets
+------
+
+There are four asynchronous resets, one per domain, each asserted low.
+``rst_sync`` synchronizes each one where it is used, in every partition for
+``rst_dsp_n`` and ``rst_lnk_n``. All other registers have synchronous resets
+or none, because no ASAP7 scan flip-flop has an asynchronous reset. A port
+grants no credit while its ``clk_lnk`` or ``clk_dsp`` logic is in reset,
+``egr_tvalid`` is 0 while ``rst_egr_n`` is in effect, and ``cfg_ack`` is 0
+while ``rst_cfg_n`` or ``rst_dsp_n`` is in effect. What each reset does alone
+is given in the interface description.
+
+Every reset must be held for at least 40 ns. That covers four ``clk_cfg``
+cycles, which the register port's two-flip-flop synchronizers and handshake
+need to return to idle, and is far longer than the two edges of any other
+clock that a synchronizer and a synchronous reset need. The reset ends on the
+clock of its own domain after two edges. Registers of a datapath without a
+reset are flushed by the valid bits that go with them.
+
+Latency
+-------
+
+Release to accumulated sample at the spine is fixed, because the station
+timestamp is applied at release. Cycle 0 is the ``clk_dsp`` cycle in which
+``rel_seq``'s ``rel_start`` register is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - release distribution to the port's input register
+     - 1
+   * - slot mask and read address
+     - 1
+   * - bank schedule and re-alignment (fixed lag of 3 ``clk_lnk``)
+     - 6
+   * - bank read and output register
+     - 1
+   * - crossbar register
+     - 1
+   * - rotation (phase and phasor computed ahead)
+     - 4
+   * - tile sum
+     - 2
+   * - port output to the spine's input register
+     - 1
+   * - cross-port sum
+     - 2
+   * - rescale and flag
+     - 2
+   * - X sample of the first SSN, LANES = 4
+     - 21
+   * - Y sample of the first SSN, LANES = 4
+     - 22
+
+With LANES = 4 the X sample of the release's SSN k leaves the rescale register
+in cycle 21 + 2k and its Y sample in cycle 22 + 2k. With LANES = 2 a lane
+serves two tiles and the port adds its pairs over two cycles, so the X sample
+of SSN k leaves in cycle 23 + 4k and the Y sample in cycle 24 + 4k. Every
+port has the same latency, so the eight partial sums meet at the spine in one
+cycle.
+
+Scan
+----
+
+Chains hold at most 1,000 flip-flops and stay inside one partition or inside
+the top, 16 chains in each partition and 16 in the top. All chain ends are on
+the west edge. Clock gates take ``scan_en`` on their test enable. The reset
+synchronizers and divider registers are left out of the chains. In shift mode
+(``scan_mode`` = 1, ``scan_en`` = 1) every clock is ``scan_clk`` and the
+dividers hold.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.8:1 with the partitions in two rows of four
+and the spine between the rows. The north row is placed R0 and the south row
+MX, so every partition's ingress edge faces out. The spine holds the 12
+corner-turn memories in two rows of six, turned R90 and R270 with their pins
+toward the spine's centre channel, where ``rel_seq``, ``xport_acc`` and the
+corner-turn control are placed. ``clk_ctrl``, ``cfg_port`` and ``egr_axis``
+stand at the west end of the spine.
+
+Inside a partition the ingress pins and ``lnk_rx`` are on the outer edge, the
+eight banks stand as two rows of two facing pairs (MY and R0, pins into a
+shared channel) in the middle, and the lanes and ``tile_sum`` are toward the
+spine, with the spine-side pins at the middle of the inner edge.
+
+Partitions route on M1 to M6 and bring their supply pins out on M6. The top
+routes on M1 to M7 with a third of the M7 tracks left free for the chip's
+buses, and uses M8 and M9 for power only. The 3% static drop per rail is
+shared as 1% inside a partition and 2% from the top's feed points to the
+partition pins.
+
+Utilization is cells, taps and memories over the core: 62% in a partition and
+60% in the top's own area, which is the top's core less the partitions'
+outlines. The partition outline is derived from its synthesized area with
+every flip-flop counted as a scan flip-flop and a margin for the clock tree
+and repair buffers. The outline and die sizes, with their derivation from the
+synthesized cell areas, are recorded in the floorplan scripts' reports and in
+the run records.
