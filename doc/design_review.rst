@@ -1,0 +1,226 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it. Each finding below shows a failing case, and the plan and the
+specification were changed before the RTL was written. The last column names
+the test or run that must show the fix. A run that has not been made yet is
+marked as planned.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A corner-turn with two alternating address orders reads block 1 in
+       block 0's write order, and 3,070 of 3,072 beats come out wrong,
+       because the 8 x 384 transpose is not square.
+     - serious
+     - Address sequence as a running sum whose stride is multiplied by 384
+       modulo 3,071 at each block, word 3,071 fixed.
+     - Model unit test and the bench's workload run, three consecutive
+       blocks beat by beat.
+   * - R2
+     - An offset counted in SSNs: +1 sums a sample of the next channel, and
+       one whole time sample (768 SSNs) exceeds the 512-sample window.
+     - serious
+     - SSN order time-major, offset -63 to 63 as a stream realignment,
+       fractional delay by the phase slope, stated in the specification.
+     - Workload run with non-zero offsets on several tiles.
+   * - R3
+     - An offset read spans two slots while the mask checks one: offset +32
+       with the next slot committing one cycle before its release reads
+       stale samples, unflagged.
+     - serious
+     - Mask bit is the AND of the commits of both slots touched, sampled at
+       the port; the earlier slot held until read.
+     - Bench run with a late packet in the adjacent slot and a non-zero
+       offset.
+   * - R4
+     - With 128-SSN packets and freeing after the whole read, the window
+       absorbs 410 to 610 ns, and a 700 ns spread stalls the early tile's
+       link and makes the port's other tiles late.
+     - serious
+     - 64-SSN slots and 16-word packets, freeing by the offset's sign (see
+       P2), usable spread derived in the specification and listed against
+       the requirements' 850 ns.
+     - Bench runs at the specified spread and just beyond it.
+   * - R5
+     - Read lags chosen per release: offsets (0, 1, 0, 0) with lags
+       (0, 1, 1, 2) meet in one bank across releases, and re-aligning each
+       port to its own worst lag puts its sum 6 cycles early at the spine.
+     - minor
+     - ``(offset - lag) mod 8`` distinct per port, every port re-aligned to
+       the fixed lag of 3 ``clk_lnk`` cycles.
+     - RTL assertion of no bank conflict; latency assertion with different
+       offsets per port.
+   * - R6
+     - A header bit error that turns tile 0 into tile 1 writes 16 words into
+       tile 1's committed slot before the CRC fails. The same for a
+       duplicate packet and for a commit after release.
+     - serious
+     - Slot claimed at the header only if free, packet dropped and counted
+       otherwise, commit tagged with its slot and refused after release.
+     - Bench cases for a header error naming another tile's committed slot,
+       a duplicate and a commit after release.
+   * - R7
+     - The corner-turn holds exactly one block and the writer never waits,
+       so ``egr_tready`` low for 3 beats at a block start overwrites unread
+       words.
+     - serious
+     - Reader reads ahead into a 16-word FIFO; a tready-low run of 12 beats
+       is absorbed; an overrun discards the incoming block whole, marks the
+       gap and counts it (see P5).
+     - Bench cases within the absorbed run and beyond it.
+   * - R8
+     - ``rst_lnk_n`` alone mid-packet: the sender keeps 5 unspent credits,
+       the port grants 8 more, and 13 words can arrive at an 8-word FIFO.
+     - serious
+     - The senders are reset with ``rst_lnk_n``; words up to the next header
+       are discarded; a sticky FIFO-overflow bit.
+     - Bench run with a credit-counting sender and ``rst_lnk_n`` alone.
+   * - R9
+     - An update of 64 or more register writes takes at least 3.8 us and
+       straddles a block boundary in over a third of updates, giving one
+       block of mixed pointings.
+     - serious
+     - Shadow registers, a global apply at the next block boundary and a
+       pending bit.
+     - Bench run with an update written across a boundary.
+   * - R10
+     - LANES = 2 with a release period of 136 or less overlaps two releases'
+       reads.
+     - minor
+     - Shortest period 68 x 4 / LANES, shorter writes refused.
+     - Bench register test of the refused period.
+   * - R11
+     - The R90 corner-turn macros' M4 power pins run parallel to M5, so an
+       M4-to-M5 macro grid misses a rail in 57% of placements.
+     - serious
+     - Macro grid joins M4 to M6 by stacked vias; fallback to R0 pairs.
+     - First top floorplan: sign-off grid and IR checks, picture of the
+       macro grid (planned).
+   * - R12
+     - Ingress budget of 590 ps against 765 ps of ``clk_lnk`` insertion
+       fails if counted from the clock pin.
+     - none
+     - Budgets count from the mean clock arrival at the registers.
+     - Sign-off sdc and slack at the top; flat timing (planned).
+   * - R13
+     - LANES = 2: the last Y sample reaches the spine at cycle 26 against 24.
+     - serious
+     - Release distribution and port-to-spine return in one cycle each,
+       latency table per LANES (22 at 4, 24 at 2).
+     - RTL latency assertion on every release, in both LANES builds.
+   * - R14
+     - The top's own utilization is about 46% with 6 um channels and a
+       12 um west strip, against 60%.
+     - serious
+     - Channels about 3 um, west strip about 6 um, edges 2 um.
+     - The project's floorplan check in CI; utilization at the first top
+       placement.
+   * - R15
+     - M6 partition pins and M8 top straps both horizontal: the mirrored
+       south row's straps miss an M8 pattern laid for the north row by
+       1.6 um.
+     - minor
+     - M8 straps laid per row over that row's own M6 pins.
+     - Sign-off grid and IR checks at the top (planned).
+   * - R16
+     - A partition outline at exactly 62% before the scan swap lands at
+       about 64% before any buffer.
+     - serious
+     - Outline from the synthesized area with every flip-flop as a scan
+       flip-flop, plus a buffer margin.
+     - Utilization of the placed partition, by the project's floorplan
+       check.
+   * - R17
+     - Corner-turn read data from the far macro to ``egr_axis`` in one
+       ``clk_dsp`` cycle: about 628 ps of path against 658 ps, negative with
+       the allowed skew.
+     - serious
+     - Read data registered next to the macros and pipelined west on
+       ``clk_dsp``; the crossing to ``clk_egr`` is local.
+     - Placed timing of the top at the slow corner.
+   * - R18
+     - LANES 3 and 5 are refused although the requirements give 2 to 5.
+     - minor
+     - Not changed: in a four-tile port they carry no more data than 2 and 4.
+     - Elaboration check that refuses them.
+   * - R19
+     - Scan outputs tied low in the RTL fail the last netlist's equivalence
+       once chains are stitched.
+     - minor
+     - Scan ports listed as inserted, with the reason.
+     - Equivalence on the last netlist and sign-off equiv (planned).
+
+Findings of the second pass
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Nothing sets which slot the sequencer starts at. After ``rst_dsp_n``
+       alone it restarts at slot 0 while the tiles send slot 1000, every
+       position fills with slots that are released 107 us later, and almost
+       every sum is masked.
+     - serious
+     - ``REL_FIRST`` and ``REL_DELAY`` registers; the sequencer starts
+       ``REL_DELAY`` cycles after the first commit of ``REL_FIRST``; headers
+       outside the eight slots from the next release are refused.
+     - Bench reset run with ``rst_dsp_n`` alone in mid-traffic, then
+       re-armed.
+   * - P2
+     - Positions freed row by row let the header of slot s + 8 be accepted
+       while slot s is still read, and its payload overwrites rows ahead of
+       their reads, unflagged.
+     - serious
+     - A position is freed only after the last release that can read it has
+       passed: release s for offsets of 0 or more, release s + 1 for
+       negative ones.
+     - Bench spread run at the limit, where an early packet would
+       otherwise corrupt a sum.
+   * - P3
+     - One delay slope and phase per tile serve both beams, so a beam
+       pointed away from the other one does not add coherently.
+     - serious
+     - A slope and a phase per tile and beam, selected by the released SSN's
+       beam, under the same shadow and apply.
+     - Workload run with different coefficients per beam.
+   * - P4
+     - Late flags and the timestamp have no path through the corner-turn,
+       whose memories are filled exactly by the samples.
+     - serious
+     - 96 slot flags and a timestamp per block held in flip-flops beside the
+       corner-turn, carried in ``egr_tuser``.
+     - Bench late and workload runs compare ``egr_tuser`` beat by beat.
+   * - P5
+     - An overrun that drops the block being overwritten sends a block that
+       the packetizer has partly accepted.
+     - serious
+     - The incoming block is discarded whole, the one being sent is
+       finished, and the next block is written with the discarded block's
+       stride and marked as following a gap.
+     - Bench egress run beyond the absorbed tready-low run.
+   * - P6
+     - Skew and insertion delay are not shared between partition and top;
+       a partition that signs off alone can fail a crossing flat.
+     - serious
+     - Insertion and skew split between the levels, and the partition's
+       crossings signed off with 60 ps of extra uncertainty.
+     - Partition sign-off; flat timing across the hierarchy (planned).
