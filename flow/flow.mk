@@ -1,0 +1,135 @@
+# synthesis and layout of both levels, up to global placement
+# each stage writes under build/LEVEL and restarts from the stage whose inputs changed
+
+FLOW_HOME ?= /opt/orfs/flow
+PORT_BUILD := build/sbc_port
+PORT_BUILD_DIR := $(PORT_BUILD)
+TOP_BUILD := build/sbc_top
+TOP_BUILD_DIR := $(TOP_BUILD)
+SBC_FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+SBC_ROOT_DIR := $(abspath $(SBC_FLOW_DIR)/..)
+
+include $(SBC_FLOW_DIR)/common.mk
+include $(SBC_ROOT_DIR)/tools/tools.mk
+
+SBC_PORT_JSON ?= designs/sbc_port.json
+SBC_TOP_JSON ?= designs/sbc_top.json
+
+# constraints: the mode's file first, then the port drivers, which the timing views leave out
+SBC_PORT_SDCS ?= constraints/sbc_port.func.sdc $(wildcard constraints/sbc_port.drivers.sdc)
+SBC_TOP_SDCS ?= constraints/sbc_top.func.sdc $(wildcard constraints/sbc_top.drivers.sdc)
+SBC_PORT_SDC := $(PORT_BUILD_DIR)/flow.sdc
+SBC_TOP_SDC := $(TOP_BUILD_DIR)/flow.sdc
+
+PORT_RESULTS := $(PORT_BUILD)/results/asap7/sbc_port/base
+PORT_CONFIG := $(SBC_FLOW_DIR)/sbc_port/config.mk
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/sbc_top/base
+TOP_CONFIG := $(SBC_FLOW_DIR)/sbc_top/config.mk
+
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+config_value = $(shell sed -n 's/^export $(2) *= *//p' $(1))
+macro_lefs = $(foreach macro,$(1),$(ASAP7_DIR)/lef/$(macro).lef)
+macro_libs = $(foreach macro,$(1),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+
+FLOORPLAN_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,scan_swap.tcl pdn_port.tcl pdn_top.tcl \
+  macro_place_port.tcl macro_place_top.tcl pins_port.tcl pins_top.tcl m7_reserve.tcl outline.py)
+PLACE_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,scan_stitch.tcl report_placed.tcl)
+
+.PHONY: port-synth port-floorplan port-place port-abstract top-synth top-floorplan top-place
+port-synth: $(PORT_BUILD)/synth.v $(PORT_BUILD)/outline.mk
+port-floorplan: $(PORT_BUILD)/floorplan.def
+port-place: $(PORT_BUILD)/placed.def
+port-abstract: $(PORT_BUILD)/sbc_port.lef
+top-synth: $(TOP_BUILD)/synth.v $(TOP_BUILD)/outline.mk
+top-floorplan: $(TOP_BUILD)/floorplan.def
+top-place: $(TOP_BUILD)/placed.def
+
+# sbc_port
+
+$(PORT_BUILD)/flow.sdc: $(SBC_PORT_SDCS)
+	mkdir -p $(PORT_BUILD)
+	cat $^ > $@
+
+$(PORT_BUILD)/synth.v: $(SBC_PORT_JSON) $(SBC_PORT_SDC) $(call json_files,$(SBC_PORT_JSON)) \
+    $(SBC_ROOT_DIR)/tools/synth.tcl $(SBC_FLOW_DIR)/common.mk
+	mkdir -p $(PORT_BUILD)
+	$(call synth_run,$(SBC_PORT_JSON),$(SBC_PORT_SDC),$@,$(SBC_SYNTH_LIBS),$(call macro_libs,$(SBC_PORT_MACROS)),,$(PORT_BUILD)/synth.log)
+	python3 $(SBC_FLOW_DIR)/scripts/unit_cells.py $@ $(SBC_CELL_LEFS) $(call macro_lefs,$(SBC_PORT_MACROS)) \
+	  | tee $(PORT_BUILD)/synth_units.rpt
+
+$(PORT_BUILD)/outline.mk: $(PORT_BUILD)/synth.v $(SBC_FLOW_DIR)/scripts/outline.py $(PORT_CONFIG)
+	python3 $(SBC_FLOW_DIR)/scripts/outline.py port --netlist $< \
+	  --lef $(SBC_CELL_LEFS) $(call macro_lefs,$(SBC_PORT_MACROS)) \
+	  --utilization $(call config_value,$(PORT_CONFIG),SBC_UTILIZATION) \
+	  --margin $(call config_value,$(PORT_CONFIG),SBC_BUFFER_MARGIN) \
+	  --aspect $(call config_value,$(PORT_CONFIG),SBC_ASPECT) \
+	  --json $(PORT_BUILD)/outline.json --make $@ | tee $(PORT_BUILD)/outline.rpt
+
+$(PORT_RESULTS)/1_synth.odb: $(PORT_BUILD)/synth.v $(PORT_BUILD)/outline.mk $(SBC_PORT_SDC)
+	mkdir -p $(PORT_RESULTS)
+	cp $(PORT_BUILD)/synth.v $(PORT_RESULTS)/1_2_yosys.v
+	cp $(SBC_PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc
+	$(call orfs_run,$(PORT_CONFIG),$(PORT_BUILD),$(SBC_PORT_SDC),do-1_synth)
+
+$(PORT_BUILD)/floorplan.odb: $(PORT_RESULTS)/1_synth.odb $(PORT_CONFIG) $(SBC_FLOW_DIR)/common.mk $(FLOORPLAN_SCRIPTS)
+	$(call orfs_run,$(PORT_CONFIG),$(PORT_BUILD),$(SBC_PORT_SDC),do-floorplan)
+	cp $(PORT_RESULTS)/2_floorplan.odb $@
+
+$(PORT_BUILD)/placed.odb: $(PORT_BUILD)/floorplan.odb $(PLACE_SCRIPTS)
+	$(call orfs_run,$(PORT_CONFIG),$(PORT_BUILD),$(SBC_PORT_SDC),do-place)
+	cp $(PORT_RESULTS)/3_place.odb $@
+
+$(PORT_BUILD)/sbc_port.lef: $(PORT_BUILD)/placed.odb $(SBC_FLOW_DIR)/scripts/abstract.tcl
+	grep -v '^set_driving_cell' $(firstword $(SBC_PORT_SDCS)) > $(PORT_BUILD)/abstract.sdc
+	$(call pnr_script,$(SBC_FLOW_DIR)/scripts/abstract.tcl,$(PORT_BUILD)/abstract_slow.log, \
+	  SBC_DB=$(abspath $<) SBC_SDC=$(abspath $(PORT_BUILD)/abstract.sdc) SBC_CORNER=slow \
+	  SBC_LIBS="$(WC_LIBS_PORT)" SBC_LIB_OUT=$(abspath $(PORT_BUILD)/sbc_port_slow.lib) SBC_LEF_OUT=$(abspath $@))
+	$(call pnr_script,$(SBC_FLOW_DIR)/scripts/abstract.tcl,$(PORT_BUILD)/abstract_fast.log, \
+	  SBC_DB=$(abspath $<) SBC_SDC=$(abspath $(PORT_BUILD)/abstract.sdc) SBC_CORNER=fast \
+	  SBC_LIBS="$(BC_LIBS_PORT)" SBC_LIB_OUT=$(abspath $(PORT_BUILD)/sbc_port_fast.lib))
+
+# sbc_top
+
+$(TOP_BUILD)/flow.sdc: $(SBC_TOP_SDCS)
+	mkdir -p $(TOP_BUILD)
+	cat $^ > $@
+
+$(TOP_BUILD)/synth.v: $(SBC_TOP_JSON) $(SBC_TOP_SDC) $(call json_files,$(SBC_TOP_JSON)) $(PORT_BUILD)/sbc_port.lef \
+    $(SBC_ROOT_DIR)/tools/synth.tcl $(SBC_FLOW_DIR)/common.mk
+	mkdir -p $(TOP_BUILD)
+	$(call synth_run,$(SBC_TOP_JSON),$(SBC_TOP_SDC),$@,$(SBC_SYNTH_LIBS),$(call macro_libs,$(SBC_TOP_MACROS)) $(PORT_BUILD)/sbc_port_slow.lib,sbc_port,$(TOP_BUILD)/synth.log)
+	python3 $(SBC_FLOW_DIR)/scripts/unit_cells.py $@ $(SBC_CELL_LEFS) $(call macro_lefs,$(SBC_TOP_MACROS)) $(PORT_BUILD)/sbc_port.lef \
+	  | tee $(TOP_BUILD)/synth_units.rpt
+
+$(TOP_BUILD)/outline.mk: $(TOP_BUILD)/synth.v $(PORT_BUILD)/outline.mk $(SBC_FLOW_DIR)/scripts/outline.py $(TOP_CONFIG)
+	python3 $(SBC_FLOW_DIR)/scripts/outline.py top --netlist $< \
+	  --lef $(SBC_CELL_LEFS) $(call macro_lefs,$(SBC_TOP_MACROS)) \
+	  --partition $(PORT_BUILD)/outline.json \
+	  --utilization $(call config_value,$(TOP_CONFIG),SBC_UTILIZATION) \
+	  --margin $(call config_value,$(TOP_CONFIG),SBC_BUFFER_MARGIN) \
+	  --spine-height $(call config_value,$(TOP_CONFIG),SBC_SPINE_HEIGHT) \
+	  --west-strip $(call config_value,$(TOP_CONFIG),SBC_WEST_STRIP) \
+	  --edge $(call config_value,$(TOP_CONFIG),SBC_EDGE) \
+	  --json $(TOP_BUILD)/outline.json --make $@ | tee $(TOP_BUILD)/outline.rpt
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/outline.mk $(SBC_TOP_SDC)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(SBC_TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-1_synth)
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(SBC_FLOW_DIR)/common.mk $(FLOORPLAN_SCRIPTS)
+	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-floorplan)
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb $(PLACE_SCRIPTS)
+	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-place)
+	cp $(TOP_RESULTS)/3_place.odb $@
+
+# DEF of each saved stage
+%.def: %.odb
+	$(call pnr_def,$<,$@,$*.def.log)
+
+# one corner's libraries for the partition's timing views
+WC_LIBS_PORT = $(SBC_SYNTH_LIBS) $(call macro_libs,$(SBC_PORT_MACROS))
+BC_LIBS_PORT = $(subst _SS_,_FF_,$(SBC_SYNTH_LIBS)) $(call macro_libs,$(SBC_PORT_MACROS))

@@ -1,0 +1,200 @@
+# scan stitch by location, after the first global placement
+# chains never mix clock domains or edges, so no lockup latch is needed; each domain gets a share
+# of the free scan ports by its flop count, and its flops are cut into bands by y and walked as a snake
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set max_length $::env(SBC_SCAN_MAX_LENGTH)
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+
+# clock root of a net: the port or cell behind buffers, inverters and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} { return [[lindex $ports 0] getName] }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc bus_index {name} {
+  if {[regexp {\[([0-9]+)\]$} $name -> index]} { return $index }
+  return -1
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+# free scan ports: inputs that drive nothing yet, outputs driven by a tie cell or a buffer of one
+set free_in {}
+set free_out {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  set net [$term getNet]
+  if {[string match $::env(SBC_SCAN_IN) $name] && [llength [$net getITerms]] == 0} {
+    dict set free_in [bus_index $name] $term
+  }
+  if {[string match $::env(SBC_SCAN_OUT) $name]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { continue }
+    set master [[$driver getInst] getMaster]
+    set source $driver
+    if {[regexp {^BUF} [$master getName]]} {
+      set source [net_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$source ne "NULL" && [regexp {^TIE} [[[$source getInst] getMaster] getName]]} {
+      dict set free_out [bus_index $name] $term
+    }
+  }
+}
+set ports {}
+foreach index [lsort -integer [dict keys $free_in]] {
+  if {[dict exists $free_out $index]} { lappend ports $index }
+}
+
+# scan flops by domain
+set domains {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^SDF([HL])x} $master -> edge]} { continue }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set location [$inst getLocation]
+  dict lappend domains "$root $edge" [list $inst [lindex $location 0] [lindex $location 1]]
+}
+set total 0
+dict for {domain flops} $domains { incr total [llength $flops] }
+set chain_count [llength $ports]
+if {$chain_count < [dict size $domains]} {
+  utl::error FLW 921 "[dict size $domains] clock domains but $chain_count free scan ports"
+}
+
+# chains per domain, in proportion to its flops and within the length limit
+set shares {}
+set given 0
+dict for {domain flops} $domains {
+  set need [expr {int(ceil(double([llength $flops]) / $max_length))}]
+  set share [expr {max($need, int(floor(double($chain_count) * [llength $flops] / $total)))}]
+  dict set shares $domain [expr {max(1, $share)}]
+  incr given [expr {max(1, $share)}]
+}
+while {$given < $chain_count} {
+  set longest ""
+  set longest_length 0
+  dict for {domain flops} $domains {
+    set length [expr {double([llength $flops]) / [dict get $shares $domain]}]
+    if {$length > $longest_length} { set longest $domain; set longest_length $length }
+  }
+  dict incr shares $longest
+  incr given
+}
+if {$given > $chain_count} {
+  utl::error FLW 922 "$total flops need $given chains of at most $max_length, only $chain_count ports are free"
+}
+
+# stitch
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+puts $report "chain domain edge length first last"
+set port_cursor 0
+set band_height [expr {10.0 * $dbu}]
+dict for {domain flops} $domains {
+  set share [dict get $shares $domain]
+  set flops [lsort -integer -index 2 $flops]
+  set size [expr {int(ceil(double([llength $flops]) / $share))}]
+  for {set part 0} {$part < $share} {incr part} {
+    set group [lrange $flops [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {[llength $group] == 0} { continue }
+
+    # snake through bands of 10 um
+    set keyed {}
+    foreach flop $group {
+      lassign $flop inst x y
+      set band [expr {int($y / $band_height)}]
+      set key [expr {$band % 2 ? -$x : $x}]
+      lappend keyed [list $inst $band $key]
+    }
+    set chain {}
+    foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+      lappend chain [lindex $flop 0]
+    }
+
+    # a chain never ends on the first stage of a synchronizer
+    set last [lindex $chain end]
+    if {[matches_any [$last getName] $::env(SBC_SCAN_NO_END)]} {
+      for {set i [expr {[llength $chain] - 2}]} {$i >= 0} {incr i -1} {
+        set moved [lindex $chain $i]
+        if {![matches_any [$moved getName] $::env(SBC_SCAN_NO_END)]} {
+          set chain [lreplace $chain $i $i]
+          lappend chain $moved
+          break
+        }
+      }
+    }
+
+    set index [lindex $ports $port_cursor]
+    incr port_cursor
+    set previous [[dict get $free_in $index] getNet]
+    foreach inst $chain {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+
+    # the scan output's buffer reads the last flop in place of the tie cell
+    set out_net [[dict get $free_out $index] getNet]
+    set driver [net_driver $out_net]
+    if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set buffer_input [[$driver getInst] findITerm A]
+      $buffer_input disconnect
+      $buffer_input connect $previous
+    } else {
+      $driver disconnect
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SBC_SCAN_OUT_BUFFER)] scan_out_buffer_$index]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $out_net
+      $buffer setLocation {*}[[lindex $chain end] getLocation]
+      $buffer setPlacementStatus PLACED
+    }
+    lassign $domain root edge
+    puts $report "$index $root $edge [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
+  }
+}
+close $report
+
+# tie cells that no longer drive anything
+foreach inst [$block getInsts] {
+  if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        set used 1
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+        set used 1
+      }
+    }
+    if {!$used} { odb::dbInst_destroy $inst }
+  }
+}
+
+puts "scan stitch: $total flops in $port_cursor chains of [dict size $domains] clock domains, see scan_chains.rpt"
