@@ -1,0 +1,58 @@
+include = "signoff/sbc_top.limits.toml"
+design = "designs/sbc_top.json"
+
+[files]
+synth = "build/sbc_top/synth.v"
+def = "build/sbc_top/final.def"
+gds = "build/sbc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sbc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sbc_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "sbc_port"
+lef = "build/sbc_port/sbc_port.lef"
+gds = "build/sbc_port/final.gds"
+lib = { slow = "build/sbc_port/sbc_port_slow.lib", typical = "build/sbc_port/sbc_port_typical.lib", fast = "build/sbc_port/sbc_port_fast.lib" }
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "rst_lnk_n", "rst_egr_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous domain resets, each synchronized by rst_sync in clk_ctrl or in every partition"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "rst_lnk_n", "rst_egr_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "the resets are held inactive through the shift, where every scan flop takes SI and not the synchronized reset on its D input"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after global placement, and the RTL ties scan_out low"
