@@ -31,8 +31,8 @@ config_value = $(shell sed -n 's/^export $(2) *= *//p' $(1))
 macro_lefs = $(foreach macro,$(1),$(ASAP7_DIR)/lef/$(macro).lef)
 macro_libs = $(foreach macro,$(1),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
 
-FLOORPLAN_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,scan_swap.tcl pdn_port.tcl pdn_top.tcl \
-  macro_place_port.tcl macro_place_top.tcl pins_port.tcl pins_top.tcl m7_reserve.tcl outline.py)
+PORT_FLOORPLAN_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,scan_swap.tcl pdn_port.tcl macro_place_port.tcl pins_port.tcl)
+TOP_FLOORPLAN_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,scan_swap.tcl pdn_top.tcl macro_place_top.tcl pins_top.tcl m7_reserve.tcl)
 PLACE_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,scan_stitch.tcl report_placed.tcl)
 
 .PHONY: port-synth port-floorplan port-place port-abstract top-synth top-floorplan top-place
@@ -71,7 +71,7 @@ $(PORT_RESULTS)/1_synth.odb: $(PORT_BUILD)/synth.v $(PORT_BUILD)/outline.mk $(SB
 	cp $(SBC_PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc
 	$(call orfs_run,$(PORT_CONFIG),$(PORT_BUILD),$(SBC_PORT_SDC),do-1_synth)
 
-$(PORT_BUILD)/floorplan.odb: $(PORT_RESULTS)/1_synth.odb $(PORT_CONFIG) $(SBC_FLOW_DIR)/common.mk $(FLOORPLAN_SCRIPTS)
+$(PORT_BUILD)/floorplan.odb: $(PORT_RESULTS)/1_synth.odb $(PORT_CONFIG) $(SBC_FLOW_DIR)/common.mk $(PORT_FLOORPLAN_SCRIPTS)
 	$(call orfs_run,$(PORT_CONFIG),$(PORT_BUILD),$(SBC_PORT_SDC),do-floorplan)
 	cp $(PORT_RESULTS)/2_floorplan.odb $@
 
@@ -118,7 +118,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/outline.mk $(SBC_T
 	cp $(SBC_TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-1_synth)
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(SBC_FLOW_DIR)/common.mk $(FLOORPLAN_SCRIPTS)
+$(TOP_BUILD)/floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(SBC_FLOW_DIR)/common.mk $(TOP_FLOORPLAN_SCRIPTS)
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-floorplan)
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 

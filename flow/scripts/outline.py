@@ -169,6 +169,8 @@ def main():
     with open(args.make, "w") as out:
         out.write("export DIE_AREA = %s\n" % " ".join("%.3f" % v for v in die))
         out.write("export CORE_AREA = %s\n" % " ".join("%.3f" % v for v in core))
+        if args.level == "top":
+            out.write("export SBC_CHANNEL = %.3f\n" % figures["channel"])
 
     for key in sorted(figures):
         value = figures[key]

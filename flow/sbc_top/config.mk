@@ -1,0 +1,91 @@
+# sbc_top: eight port partitions, the spine and the west strip
+
+SBC_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(SBC_FLOW)/common.mk
+
+export PLATFORM = asap7
+export DESIGN_NAME = sbc_top
+export DESIGN_NICKNAME = sbc_top
+
+# synthesis
+# the partition is a black box with its own abstract and timing views
+export SYNTH_NETLIST_FILES = $(SBC_BUILD)/synth.v
+export SDC_FILE = $(SBC_SDC)
+SBC_PORT_VIEWS = $(SBC_BUILD)/../sbc_port
+export ADDITIONAL_LEFS = $(foreach macro,$(SBC_TOP_MACROS),$(ASAP7_DIR)/lef/$(macro).lef) $(SBC_PORT_VIEWS)/sbc_port.lef
+export ADDITIONAL_LIBS = $(foreach macro,$(SBC_TOP_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SBC_PORT_VIEWS)/sbc_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SBC_PORT_VIEWS)/sbc_port_fast.lib
+
+# floorplan
+# the die follows from the partition outline, the spine and the channel that brings the top's
+# own area to its utilization, see flow/scripts/outline.py
+include $(SBC_BUILD)/outline.mk
+export SBC_UTILIZATION = 0.60
+export SBC_BUFFER_MARGIN = 0.12
+export SBC_SPINE_HEIGHT = 45
+export SBC_WEST_STRIP = 6
+export SBC_EDGE = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(SBC_FLOW)/scripts/scan_swap.tcl
+
+# pins
+# ingress straight over each partition's own ingress pins, everything else on the west edge
+export POST_MACRO_PLACE_TCL = $(SBC_FLOW)/scripts/pins_top.tcl
+export SBC_PIN_LAYER_H = M4
+export SBC_PIN_LAYER_V = M5
+export SBC_PINS_STRAIGHT = ing*
+
+# macros
+# partitions in two rows of four, west to east; the south row is mirrored so that every
+# ingress edge faces out. corner-turn macros in two rows of six in the spine, pins to its centre
+export MACRO_PLACEMENT_TCL = $(SBC_FLOW)/scripts/macro_place_top.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 3
+export MACRO_ROWS_HALO_Y = 4
+export SBC_PARTITION = sbc_port
+export SBC_PARTITION_ORIENT = R0 MX
+export SBC_CORNER_TURN_ORIENT = R90 R270
+export SBC_CORNER_TURN_GAP = 1.08
+
+# power grid
+# M8 straps over each row's own M6 pin straps, M9 across the die
+export PDN_TCL = $(SBC_FLOW)/scripts/pdn_top.tcl
+export SBC_M6_PITCH = 10.8
+export SBC_M6_OFFSET = 2.7
+export SBC_M8_WIDTH = 1.6
+export SBC_M9_WIDTH = 1.6
+export SBC_M9_PITCH = 21.6
+export SBC_ROW_GRID_HALO = 3
+
+# M7 reservation
+# a third of the M7 tracks, in bands, stays free for the chip's buses that cross the die
+export POST_PDN_TCL = $(SBC_FLOW)/scripts/m7_reserve.tcl
+export SBC_M7_BAND_TRACKS = 8
+export SBC_M7_PERIOD_TRACKS = 24
+
+# placement
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(SBC_FLOW)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(SBC_FLOW)/scripts/report_placed.tcl
+
+# scan
+# chains 128 to 143 are the top's own; the dividers stay out of them
+export SBC_SCAN_ENABLE = scan_en
+export SBC_SCAN_IN = scan_in*
+export SBC_SCAN_OUT = scan_out*
+export SBC_SCAN_MAX_LENGTH = 1000
+export SBC_SCAN_EXCLUDE = u_clk_ctrl.*
+export SBC_SCAN_NO_END = *sync*
+export SBC_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+
+# final report
+# M8 and M9 carry no resistance in the platform, which stops the drop analysis
+export PRE_FINAL_REPORT_TCL = $(SBC_FLOW)/scripts/layer_rc_top.tcl

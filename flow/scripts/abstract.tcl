@@ -1,0 +1,16 @@
+# partition views for the top, one corner a session
+# with several corners loaded every view would get the slow corner's clock to output
+foreach lib $::env(SBC_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(SBC_DB)
+read_sdc $::env(SBC_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+# the model carries the partition's own clock latency, not the top's source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name sbc_port_$::env(SBC_CORNER) $::env(SBC_LIB_OUT)
+if {[info exists ::env(SBC_LEF_OUT)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(SBC_LEF_OUT)
+}
