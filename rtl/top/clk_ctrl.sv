@@ -1,0 +1,111 @@
+module clk_ctrl (
+  input  logic clk_dsp,
+  input  logic clk_cfg,
+  input  logic scan_clk,
+  input  logic scan_mode,
+  input  logic div_sync,
+  input  logic rst_dsp_n,
+  input  logic rst_egr_n,
+  input  logic rst_cfg_n,
+  output logic dsp_clk,
+  output logic lnk_clk,
+  output logic egr_clk,
+  output logic cfg_clk,
+  output logic dsp_rst_n,
+  output logic egr_rst_n,
+  output logic egress_rst_n,
+  output logic cfg_rst_n,
+  output logic even_next
+);
+
+  logic       sync_q;
+  logic       lnk_div;
+  logic [1:0] egr_div;
+  logic       lnk_phase;
+  logic       egress_in_n;
+  logic       cfg_in_n;
+
+  // root clocks
+  clk_mux u_dsp_mux (
+    .clk0    (clk_dsp),
+    .clk1    (scan_clk),
+    .select  (scan_mode),
+    .clk_out (dsp_clk)
+  );
+
+  clk_mux u_cfg_mux (
+    .clk0    (clk_cfg),
+    .clk1    (scan_clk),
+    .select  (scan_mode),
+    .clk_out (cfg_clk)
+  );
+
+  // dividers
+  always_ff @(posedge dsp_clk) begin
+    sync_q <= div_sync;
+  end
+
+  // blocking assignments let the divided clocks rise ahead of the clk_dsp register updates in
+  // simulation, as the balanced tree does in silicon. A dsp to lnk or egr path then takes the old value.
+  always_ff @(posedge dsp_clk) begin
+    if (!scan_mode) begin
+      lnk_div = sync_q | ~lnk_div;
+      egr_div = sync_q ? 2'b11 : {egr_div[0], ~egr_div[1]};
+    end
+  end
+
+  // copy of lnk_div that the dsp logic may read
+  always_ff @(posedge dsp_clk) begin
+    if (!scan_mode) begin
+      lnk_phase <= sync_q | ~lnk_phase;
+    end
+  end
+
+  assign even_next = sync_q | ~lnk_phase;
+
+  // divided clocks
+  clk_mux u_lnk_mux (
+    .clk0    (lnk_div),
+    .clk1    (scan_clk),
+    .select  (scan_mode),
+    .clk_out (lnk_clk)
+  );
+
+  clk_mux u_egr_mux (
+    .clk0    (egr_div[1]),
+    .clk1    (scan_clk),
+    .select  (scan_mode),
+    .clk_out (egr_clk)
+  );
+
+  // reset synchronizers
+  // a dsp reset also clears the egress and the register port. The dsp side of the egress FIFO
+  // leaves reset two clk_dsp edges after the egr side, so it never writes into a FIFO held empty.
+  assign egress_in_n = rst_egr_n & rst_dsp_n;
+  assign cfg_in_n    = rst_cfg_n & rst_dsp_n;
+
+  rst_sync u_dsp_rst (
+    .clk       (dsp_clk),
+    .rst_in_n  (rst_dsp_n),
+    .rst_out_n (dsp_rst_n)
+  );
+
+  rst_sync u_egr_rst (
+    .clk       (egr_clk),
+    .rst_in_n  (egress_in_n),
+    .rst_out_n (egr_rst_n)
+  );
+
+  rst_sync u_egress_rst (
+    .clk       (dsp_clk),
+    .rst_in_n  (egr_rst_n),
+    .rst_out_n (egress_rst_n)
+  );
+
+  rst_sync u_cfg_rst (
+    .clk       (cfg_clk),
+    .rst_in_n  (cfg_in_n),
+    .rst_out_n (cfg_rst_n)
+  );
+
+endmodule

@@ -1,0 +1,146 @@
+module egr_axis (
+  input  logic         dsp_clk,
+  input  logic         egress_rst_n,
+  input  logic         egr_clk,
+  input  logic         egr_rst_n,
+  input  logic         scan_en,
+  input  logic         word_valid,
+  input  logic [127:0] word_data,
+  input  logic         word_first,
+  input  logic         word_gap,
+  input  logic         word_flag,
+  input  logic         word_last,
+  input  logic [7:0]   word_stamp,
+  output logic [4:0]   fifo_read,
+  output logic         egress_valid,
+  output logic [127:0] egr_tdata,
+  output logic         egr_tvalid,
+  output logic         egr_tlast,
+  output logic [7:0]   egr_tuser,
+  input  logic         egr_tready
+);
+
+  // a pair holds the two time samples of one channel pair, as read
+  logic [4:0]   fifo_write;
+  logic [127:0] even_data  [8];
+  logic         even_first [8];
+  logic         even_gap   [8];
+  logic         even_flag  [8];
+  logic [7:0]   even_stamp [8];
+  logic [127:0] odd_data   [8];
+  logic         odd_flag   [8];
+  logic         odd_last   [8];
+
+  logic [4:0]   ready_beats;
+  logic         take;
+  logic [2:0]   pair;
+  logic         later;
+  logic         beat_clk;
+
+  // FIFO write, on dsp_clk
+  always_ff @(posedge dsp_clk) begin
+    if (!egress_rst_n) begin
+      fifo_write <= '0;
+    end else if (word_valid) begin
+      fifo_write <= fifo_write + 5'd1;
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_pair
+    logic         even_clk;
+    logic         odd_clk;
+    logic [127:0] even_word;
+    logic         first;
+    logic         gap;
+    logic         flag_earlier;
+    logic [7:0]   stamp;
+    logic [127:0] odd_word;
+    logic         flag_later;
+    logic         last;
+
+    clk_gate u_even_gate (
+      .clk         (dsp_clk),
+      .enable      (word_valid && egress_rst_n && fifo_write[3:0] == 4'(2 * k)),
+      .test_enable (scan_en),
+      .gclk        (even_clk)
+    );
+
+    clk_gate u_odd_gate (
+      .clk         (dsp_clk),
+      .enable      (word_valid && egress_rst_n && fifo_write[3:0] == 4'(2 * k + 1)),
+      .test_enable (scan_en),
+      .gclk        (odd_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      even_word    <= word_data;
+      first        <= word_first;
+      gap          <= word_gap;
+      flag_earlier <= word_flag;
+      stamp        <= word_stamp;
+    end
+
+    always_ff @(posedge odd_clk) begin
+      odd_word   <= word_data;
+      flag_later <= word_flag;
+      last       <= word_last;
+    end
+
+    assign even_data[k]  = even_word;
+    assign even_first[k] = first;
+    assign even_gap[k]   = gap;
+    assign even_flag[k]  = flag_earlier;
+    assign even_stamp[k] = stamp;
+    assign odd_data[k]   = odd_word;
+    assign odd_flag[k]   = flag_later;
+    assign odd_last[k]   = last;
+  end
+
+  // FIFO read, on egr_clk
+  // a pair is visible once its odd word is written
+  assign ready_beats = {fifo_write[4:1], 1'b0} - fifo_read;
+  assign take        = ready_beats != 5'd0 && (!egress_valid || egr_tready);
+  assign pair        = fifo_read[3:1];
+  assign later       = fifo_read[0];
+
+  always_ff @(posedge egr_clk) begin
+    if (!egr_rst_n) begin
+      fifo_read    <= '0;
+      egress_valid <= 1'b0;
+    end else begin
+      if (take) begin
+        fifo_read <= fifo_read + 5'd1;
+      end
+
+      if (take) begin
+        egress_valid <= 1'b1;
+      end else if (egr_tready) begin
+        egress_valid <= 1'b0;
+      end
+    end
+  end
+
+  clk_gate u_beat_gate (
+    .clk         (egr_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (beat_clk)
+  );
+
+  // the earlier word gives the low half of each beat
+  always_ff @(posedge beat_clk) begin
+    if (later) begin
+      egr_tdata <= {odd_data[pair][127:64], even_data[pair][127:64]};
+      egr_tuser <= {even_stamp[pair][7:4], odd_flag[pair], even_flag[pair], 2'b00};
+      egr_tlast <= odd_last[pair];
+    end else begin
+      egr_tdata <= {odd_data[pair][63:0], even_data[pair][63:0]};
+      egr_tuser <= {even_stamp[pair][3:0], odd_flag[pair], even_flag[pair], even_gap[pair], even_first[pair]};
+      egr_tlast <= 1'b0;
+    end
+  end
+
+  // valid falls with the reset itself, not at the next edge
+  assign egr_tvalid = egress_valid && egr_rst_n;
+
+endmodule

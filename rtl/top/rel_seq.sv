@@ -1,0 +1,193 @@
+module rel_seq
+  import sbc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        even_next,
+  input  logic        hit,
+  input  logic        write_ctrl,
+  input  logic        write_apply,
+  input  logic        write_first,
+  input  logic        write_delay,
+  input  logic        write_period,
+  input  logic        write_error,
+  input  logic [31:0] wdata,
+  output logic        rel_start,
+  output logic [31:0] rel_slot,
+  output logic        rel_apply,
+  output logic [31:0] stamp,
+  output logic        stamp_block_start,
+  output logic        stamp_follows,
+  output logic        run,
+  output logic        apply_pending,
+  output logic [31:0] rel_first,
+  output logic [15:0] rel_delay,
+  output logic [11:0] period_shadow,
+  output logic [1:0]  state,
+  output logic        period_error
+);
+
+  localparam logic [11:0] PERIOD_MIN = 12'(68 * 4 / LANES);
+  localparam logic [1:0]  IDLE       = 2'd0;
+  localparam logic [1:0]  ARMED      = 2'd1;
+  localparam logic [1:0]  RUNNING    = 2'd2;
+
+  logic [11:0] period_active;
+  logic [15:0] count;
+  logic        counting;
+  logic        stop_pending;
+  logic        follows_next;
+  logic        block_start;
+  logic        count_done;
+  logic        fire;
+  logic        halt;
+  logic        load;
+  logic        run_next;
+  logic        period_ok;
+
+  // slot number modulo 96
+  function automatic logic [1:0] mod3 (input logic [27:0] value);
+    logic [5:0] sum;
+    sum = '0;
+    for (int i = 0; i < 28; i += 2) begin
+      sum = sum + 6'(value[i +: 2]);
+    end
+    return 2'(sum % 6'd3);
+  endfunction
+
+  assign block_start = (rel_slot[4:0] == 5'd0) && (mod3({1'b0, rel_slot[31:5]}) == 2'd0);
+
+  // period end on an even edge
+  assign count_done = (count == 16'd0);
+  assign fire       = even_next && count_done && ((state == RUNNING && !stop_pending) || (state == ARMED && counting));
+  assign halt       = even_next && count_done && state == RUNNING && stop_pending;
+
+  // loads the active copies at a block start while running, at once otherwise
+  assign load = even_next && apply_pending && (fire ? (state != RUNNING || block_start) : state != RUNNING);
+
+  assign run_next  = write_ctrl ? wdata[0] : run;
+  assign period_ok = wdata[11:0] >= PERIOD_MIN;
+
+  // sequencer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= IDLE;
+      run          <= 1'b0;
+      counting     <= 1'b0;
+      stop_pending <= 1'b0;
+      count        <= '0;
+      rel_start    <= 1'b0;
+      rel_apply    <= 1'b0;
+    end else begin
+      run       <= run_next;
+      rel_start <= fire;
+      rel_apply <= load;
+
+      case (state)
+        IDLE: begin
+          if (run_next) begin
+            state <= ARMED;
+          end
+        end
+        ARMED: begin
+          if (fire) begin
+            state        <= RUNNING;
+            counting     <= 1'b0;
+            stop_pending <= !run_next;
+          end else if (!run_next) begin
+            state    <= IDLE;
+            counting <= 1'b0;
+          end else if (!counting && hit) begin
+            counting <= 1'b1;
+          end
+        end
+        default: begin
+          if (write_ctrl && !wdata[0]) begin
+            stop_pending <= 1'b1;
+          end
+          if (halt) begin
+            state        <= run_next ? ARMED : IDLE;
+            stop_pending <= 1'b0;
+          end
+        end
+      endcase
+
+      if (fire) begin
+        count <= 16'(load ? period_shadow : period_active) - 16'd1;
+      end else if (state == ARMED && !counting && hit) begin
+        count <= rel_delay;
+      end else if (even_next && !count_done && (counting || state == RUNNING)) begin
+        count <= count - 16'd1;
+      end
+    end
+  end
+
+  // slot numbers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_slot          <= '0;
+      follows_next      <= 1'b0;
+      stamp_block_start <= 1'b0;
+      stamp_follows     <= 1'b0;
+    end else if (rel_start) begin
+      rel_slot          <= rel_slot + 32'd1;
+      follows_next      <= 1'b1;
+      stamp_block_start <= block_start;
+      stamp_follows     <= follows_next;
+    end else if (write_first && state != RUNNING) begin
+      rel_slot     <= wdata;
+      follows_next <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rel_start) begin
+      stamp <= rel_slot;
+    end
+  end
+
+  // registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_first     <= '0;
+      rel_delay     <= '0;
+      period_shadow <= PERIOD_MIN;
+      period_active <= PERIOD_MIN;
+      apply_pending <= 1'b0;
+      period_error  <= 1'b0;
+    end else begin
+      if (write_first) begin
+        rel_first <= wdata;
+      end
+
+      if (write_delay) begin
+        rel_delay <= wdata[15:0];
+      end
+
+      if (write_period && period_ok) begin
+        period_shadow <= wdata[11:0];
+      end
+
+      if (load) begin
+        period_active <= period_shadow;
+      end
+
+      // a request that meets the load is absorbed by it
+      if (write_apply && wdata[0]) begin
+        apply_pending <= 1'b1;
+      end
+      if (load) begin
+        apply_pending <= 1'b0;
+      end
+
+      // a refusal wins over a clear in the same cycle
+      if (write_error && wdata[0]) begin
+        period_error <= 1'b0;
+      end
+      if (write_period && !period_ok) begin
+        period_error <= 1'b1;
+      end
+    end
+  end
+
+endmodule
