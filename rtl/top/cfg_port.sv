@@ -19,6 +19,10 @@ module cfg_port (
 );
 
   logic             request;
+  logic             capture_clk;
+  logic             held_we;
+  logic [15:0]      held_addr;
+  logic [31:0]      held_wdata;
   logic             request_seen;
   logic             ack_dsp;
   logic             ack_seen;
@@ -53,11 +57,24 @@ module cfg_port (
     .q   (ack_seen)
   );
 
+  // the access is held on clk_cfg from the request's first cycle until it is acknowledged
+  clk_gate u_capture_gate (
+    .clk         (cfg_clk),
+    .enable      (cfg_req && !request),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    held_we    <= cfg_we;
+    held_addr  <= cfg_addr;
+    held_wdata <= cfg_wdata;
+  end
+
   assign cfg_ack   = ack_q && cfg_rst_n;
   assign cfg_rdata = cfg_ack ? rdata_q : '0;
 
   // dsp side
-  // cfg_we, cfg_addr and cfg_wdata are stable while the request is seen, so they are taken directly
   sync_2ff u_request_sync (
     .clk (dsp_clk),
     .d   (request),
@@ -95,9 +112,9 @@ module cfg_port (
   );
 
   always_ff @(posedge bus_clk) begin
-    reg_we    <= cfg_we;
-    reg_addr  <= cfg_addr;
-    reg_wdata <= cfg_wdata;
+    reg_we    <= held_we;
+    reg_addr  <= held_addr;
+    reg_wdata <= held_wdata;
   end
 
   // read data, a fixed three cycles after reg_valid
