@@ -67,6 +67,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# the link's CRC is written bit by bit; its xor chains are rebuilt as trees
+set_design_rules -rebuild [env_or SYNTH_REBUILD none]
+
 # units stay apart in name only, so cells can be counted by unit while logic is optimised across them
 set_keep_hierarchy -all -across -min_size [env_or SYNTH_UNIT_MIN_SIZE 200]
 
@@ -82,6 +85,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 synthesize
 write_netlist -flat -paths $::env(SYNTH_NETLIST)
 report_results
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max
 
 # slvt share of all standard cells
 set channel [open $::env(SYNTH_NETLIST)]
