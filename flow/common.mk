@@ -25,6 +25,10 @@ SBC_SLVT_MAX_SHARE = 0.28
 # weight on the leakiest threshold in synthesis, which keeps slvt near 17% on the datapath
 SBC_LEAK_PRICE = 0.08
 
+# logic written out by hand that synthesis builds anew
+# the link's CRC-32 is written bit by bit, and its xor chains came out 90 gates deep
+SBC_REBUILD = chains parities
+
 # bank and corner-turn macros
 SBC_PORT_MACROS = fakeram_256x64
 SBC_TOP_MACROS = fakeram_256x128

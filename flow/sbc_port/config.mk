@@ -28,6 +28,7 @@ export SBC_BUFFER_MARGIN = 0.12
 export SBC_ASPECT = 0.986
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_FLOORPLAN_TCL = $(SBC_FLOW)/scripts/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(SBC_FLOW)/scripts/scan_swap.tcl
 
 # pins

@@ -32,6 +32,7 @@ export SBC_WEST_STRIP = 6
 export SBC_EDGE = 2
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_FLOORPLAN_TCL = $(SBC_FLOW)/scripts/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(SBC_FLOW)/scripts/scan_swap.tcl
 
 # pins

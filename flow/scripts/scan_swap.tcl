@@ -29,7 +29,7 @@ set no_twin {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
-  if {![$master isSequential] || [$master getType] eq "BLOCK"} {
+  if {![$master isSequential] || [$master getType] eq "BLOCK" || [regexp {^ICG} $master_name]} {
     continue
   }
   set twin_name ""
