@@ -1,0 +1,414 @@
+module sbc_port
+  import sbc_pkg::*;
+(
+  input  logic         clk_dsp,
+  input  logic         clk_lnk,
+  input  logic         rst_dsp_n,
+  input  logic         rst_lnk_n,
+  input  logic [2:0]   port_index,
+
+  input  logic         ing_valid,
+  input  logic         ing_sop,
+  input  logic [255:0] ing_data,
+  output logic         ing_credit,
+
+  input  logic         rel_start,
+  input  logic [31:0]  rel_slot,
+  input  logic         rel_apply,
+
+  output logic         psum_valid,
+  output logic         psum_first,
+  output logic [19:0]  psum_i,
+  output logic [19:0]  psum_q,
+  output logic [3:0]   psum_mask,
+  output logic [3:0]   psum_late,
+  output logic         psum_hit,
+
+  input  logic         reg_valid,
+  input  logic         reg_we,
+  input  logic [15:0]  reg_addr,
+  // verilator lint_off UNUSEDSIGNAL
+  // the port's registers are 16 bits wide, and scan_in is joined when the chains are stitched
+  input  logic [31:0]  reg_wdata,
+  output logic [31:0]  reg_rdata,
+
+  input  logic         scan_en,
+  input  logic [15:0]  scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [15:0]  scan_out
+);
+
+  if (LANES != 2 && LANES != 4) begin : g_lanes
+    sbc_lanes_must_be_2_or_4 u_refused ();
+  end
+
+  logic                          dsp_rst_n;
+  logic                          lnk_rst_n;
+  logic                          lnk_clear;
+
+  logic [2:0]                    port_index_q;
+  logic                          rel_start_q;
+  logic [31:0]                   rel_slot_q;
+  logic                          rel_apply_q;
+  logic                          rel_start_d;
+  logic [31:0]                   rel_slot_d;
+  logic [1:0]                    jump;
+  logic                          flush;
+  logic                          reg_valid_q;
+  logic                          reg_we_q;
+  logic [15:0]                   reg_addr_q;
+  logic [15:0]                   reg_wdata_q;
+
+  logic                          wr_valid;
+  logic                          wr_upper;
+  logic [7:0]                    wr_row;
+  logic [255:0]                  wr_data;
+  logic [TILES-1:0][7:0]         committed;
+  logic [TILES-1:0][7:0]         tag;
+  logic [31:0]                   last_slot;
+  logic                          drop_event;
+  logic                          crc_event;
+  logic                          late_event;
+  logic                          overflow_event;
+  logic                          framing_event;
+  logic                          hit_event;
+  logic                          first_half;
+
+  logic [BANKS-1:0]              rd_ce;
+  logic [BANKS-1:0][7:0]         rd_addr;
+  logic [BANKS-1:0]              bank_ce;
+  logic [BANKS-1:0]              bank_we;
+  logic [BANKS-1:0][7:0]         bank_addr;
+  logic [BANKS-1:0][63:0]        bank_wdata;
+  logic [BANKS-1:0][63:0]        bank_rdata;
+
+  logic [TILES-1:0][15:0]        slope0;
+  logic [TILES-1:0][15:0]        phase0;
+  logic [TILES-1:0][15:0]        slope1;
+  logic [TILES-1:0][15:0]        phase1;
+  logic [TILES-1:0][6:0]         offset;
+  logic [TILES-1:0]              enable;
+  logic [TILES-1:0][1:0]         lag;
+
+  logic [TILES-1:0][63:0]        sample;
+  logic [TILES-1:0]              rel_mask;
+  logic [TILES-1:0]              rel_late;
+  logic                          rel_beam;
+  logic [2:0]                    rel_chblk;
+  logic                          lane_go;
+  logic                          lane_first;
+  logic                          lane_odd;
+  logic                          free_valid;
+  logic [3:0]                    free_slot;
+  logic [TILES-1:0]              free_current;
+
+  logic                          lookup_load;
+  logic                          lookup_cos;
+  logic                          sin_load;
+  logic                          phasor_load;
+  logic                          lookup_odd;
+  logic                          operand_y;
+  logic                          operand_odd;
+  logic                          lane_x;
+  logic                          lane_y;
+  logic                          lane_out_first;
+  logic                          lane_out_odd;
+  logic [LANE_COUNT-1:0][17:0]   lane_i;
+  logic [LANE_COUNT-1:0][17:0]   lane_q;
+
+  // resets
+  rst_sync u_rst_dsp (
+    .clk       (clk_dsp),
+    .rst_in_n  (rst_dsp_n),
+    .rst_out_n (dsp_rst_n)
+  );
+
+  rst_sync u_rst_lnk (
+    .clk       (clk_lnk),
+    .rst_in_n  (rst_lnk_n),
+    .rst_out_n (lnk_rst_n)
+  );
+
+  // the clk_lnk logic is also held while clk_dsp is in reset, so no credit goes out then
+  always_ff @(posedge clk_lnk) begin
+    lnk_clear <= !(lnk_rst_n && dsp_rst_n);
+  end
+
+  // input registers
+  always_ff @(posedge clk_dsp) begin
+    if (!dsp_rst_n) begin
+      rel_start_q <= 1'b0;
+      rel_apply_q <= 1'b0;
+      reg_valid_q <= 1'b0;
+    end else begin
+      rel_start_q <= rel_start;
+      rel_apply_q <= rel_apply;
+      reg_valid_q <= reg_valid;
+    end
+  end
+
+  // port_index is a tie, registered so that the header check has a whole clk_dsp period behind it
+  always_ff @(posedge clk_dsp) begin
+    port_index_q <= port_index;
+    rel_slot_q <= rel_slot;
+    reg_we_q <= reg_we;
+    reg_addr_q <= reg_addr;
+    reg_wdata_q <= reg_wdata[15:0];
+  end
+
+  // window flush
+  // rel_slot moves by one after each release; any other change means a new first slot, and
+  // claims made for the old window would otherwise alias slots of the new one
+  always_ff @(posedge clk_dsp) begin
+    if (!dsp_rst_n) begin
+      rel_start_d <= 1'b0;
+      jump <= '0;
+    end else begin
+      rel_start_d <= rel_start_q;
+      jump <= {jump[0], rel_slot_q != rel_slot_d && !rel_start_d};
+    end
+  end
+
+  always_ff @(posedge clk_dsp) begin
+    rel_slot_d <= rel_slot_q;
+  end
+
+  // two clk_dsp cycles, so that clk_lnk samples it exactly once
+  assign flush = |jump;
+
+  // ingress
+  lnk_rx u_lnk_rx (
+    .clk_lnk        (clk_lnk),
+    .clear          (lnk_clear),
+    .scan_en        (scan_en),
+    .port_index     (port_index_q),
+    .ing_valid      (ing_valid),
+    .ing_sop        (ing_sop),
+    .ing_data       (ing_data),
+    .ing_credit     (ing_credit),
+    .rel_slot       (rel_slot_q),
+    .rel_start      (rel_start_q),
+    .flush          (flush),
+    .free_valid     (free_valid),
+    .free_slot      (free_slot),
+    .free_current   (free_current),
+    .wr_valid       (wr_valid),
+    .wr_upper       (wr_upper),
+    .wr_row         (wr_row),
+    .wr_data        (wr_data),
+    .committed      (committed),
+    .tag            (tag),
+    .last_slot      (last_slot),
+    .drop_event     (drop_event),
+    .crc_event      (crc_event),
+    .late_event     (late_event),
+    .overflow_event (overflow_event),
+    .framing_event  (framing_event),
+    .hit_event      (hit_event)
+  );
+
+  win_wr u_win_wr (
+    .clk_lnk    (clk_lnk),
+    .clk_dsp    (clk_dsp),
+    .clear      (lnk_clear),
+    .scan_en    (scan_en),
+    .wr_valid   (wr_valid),
+    .wr_upper   (wr_upper),
+    .wr_row     (wr_row),
+    .wr_data    (wr_data),
+    .rd_ce      (rd_ce),
+    .rd_addr    (rd_addr),
+    .first_half (first_half),
+    .bank_ce    (bank_ce),
+    .bank_we    (bank_we),
+    .bank_addr  (bank_addr),
+    .bank_wdata (bank_wdata)
+  );
+
+  // alignment window
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    sram_256x64 u_bank (
+      .clk   (clk_dsp),
+      .ce    (bank_ce[b]),
+      .we    (bank_we[b]),
+      .addr  (bank_addr[b]),
+      .wdata (bank_wdata[b]),
+      .rdata (bank_rdata[b])
+    );
+  end
+
+  win_rd u_win_rd (
+    .clk_dsp      (clk_dsp),
+    .rst_n        (dsp_rst_n),
+    .scan_en      (scan_en),
+    .rel_start    (rel_start_q),
+    .rel_slot     (rel_slot_q),
+    .offset       (offset),
+    .lag          (lag),
+    .enable       (enable),
+    .committed    (committed),
+    .tag          (tag),
+    .rd_ce        (rd_ce),
+    .rd_addr      (rd_addr),
+    .bank_rdata   (bank_rdata),
+    .sample       (sample),
+    .rel_mask     (rel_mask),
+    .rel_late     (rel_late),
+    .rel_beam     (rel_beam),
+    .rel_chblk    (rel_chblk),
+    .lane_go      (lane_go),
+    .lane_first   (lane_first),
+    .lane_odd     (lane_odd),
+    .free_valid   (free_valid),
+    .free_slot    (free_slot),
+    .free_current (free_current)
+  );
+
+  // registers
+  coef_regs u_coef_regs (
+    .clk_dsp        (clk_dsp),
+    .rst_n          (dsp_rst_n),
+    .scan_en        (scan_en),
+    .port_index     (port_index_q),
+    .reg_valid      (reg_valid_q),
+    .reg_we         (reg_we_q),
+    .reg_addr       (reg_addr_q),
+    .reg_wdata      (reg_wdata_q),
+    .reg_rdata      (reg_rdata),
+    .apply          (rel_apply_q),
+    .first_half     (first_half),
+    .drop_event     (drop_event),
+    .crc_event      (crc_event),
+    .late_event     (late_event),
+    .overflow_event (overflow_event),
+    .framing_event  (framing_event),
+    .last_slot      (last_slot),
+    .slope0         (slope0),
+    .phase0         (phase0),
+    .slope1         (slope1),
+    .phase1         (phase1),
+    .offset         (offset),
+    .enable         (enable),
+    .lag            (lag)
+  );
+
+  // rotation, lane n serving tiles n * TILES_PER_LANE onwards
+  lane_timing u_lane_timing (
+    .clk_dsp     (clk_dsp),
+    .rst_n       (dsp_rst_n),
+    .go          (lane_go),
+    .first       (lane_first),
+    .odd         (lane_odd),
+    .lookup_load (lookup_load),
+    .lookup_cos  (lookup_cos),
+    .sin_load    (sin_load),
+    .phasor_load (phasor_load),
+    .lookup_odd  (lookup_odd),
+    .operand_y   (operand_y),
+    .operand_odd (operand_odd),
+    .out_x       (lane_x),
+    .out_y       (lane_y),
+    .out_first   (lane_out_first),
+    .out_odd     (lane_out_odd)
+  );
+
+  for (genvar n = 0; n < LANE_COUNT; n++) begin : g_lane
+    rot_lane u_lane (
+      .clk_dsp     (clk_dsp),
+      .scan_en     (scan_en),
+      .go          (lane_go),
+      .first       (lane_first),
+      .odd         (lane_odd),
+      .lookup_load (lookup_load),
+      .lookup_cos  (lookup_cos),
+      .sin_load    (sin_load),
+      .phasor_load (phasor_load),
+      .lookup_odd  (lookup_odd),
+      .operand_y   (operand_y),
+      .operand_odd (operand_odd),
+      .beam        (rel_beam),
+      .chblk       (rel_chblk),
+      .slope0      (slope0[n * TILES_PER_LANE +: TILES_PER_LANE]),
+      .phase0      (phase0[n * TILES_PER_LANE +: TILES_PER_LANE]),
+      .slope1      (slope1[n * TILES_PER_LANE +: TILES_PER_LANE]),
+      .phase1      (phase1[n * TILES_PER_LANE +: TILES_PER_LANE]),
+      .sample      (sample[n * TILES_PER_LANE +: TILES_PER_LANE]),
+      .out_i       (lane_i[n]),
+      .out_q       (lane_q[n])
+    );
+  end
+
+  tile_sum u_tile_sum (
+    .clk_dsp    (clk_dsp),
+    .rst_n      (dsp_rst_n),
+    .capture    (lane_go && lane_first && !lane_odd),
+    .rel_mask   (rel_mask),
+    .rel_late   (rel_late),
+    .lane_i     (lane_i),
+    .lane_q     (lane_q),
+    .lane_x     (lane_x),
+    .lane_y     (lane_y),
+    .lane_first (lane_out_first),
+    .lane_odd   (lane_out_odd),
+    .psum_valid (psum_valid),
+    .psum_first (psum_first),
+    .psum_i     (psum_i),
+    .psum_q     (psum_q),
+    .psum_mask  (psum_mask),
+    .psum_late  (psum_late)
+  );
+
+  // commit of the next slot to release, one clk_dsp cycle
+  always_ff @(posedge clk_dsp) begin
+    if (!dsp_rst_n) begin
+      psum_hit <= 1'b0;
+    end else begin
+      psum_hit <= hit_event && first_half;
+    end
+  end
+
+  assign scan_out = '0;
+
+  // checks
+  assert property (@(posedge clk_dsp) disable iff (!dsp_rst_n) rel_start_q |-> !first_half)
+    else $error("rel_start not in the clk_dsp cycle that starts with a clk_lnk edge");
+
+`ifndef SYNTHESIS
+  // the samples of a release run on past the start of the next one, so two releases are followed
+  int unsigned release_age [2];
+  int          sample_index [2];
+  logic [1:0]  expect_valid;
+  logic [1:0]  expect_first;
+
+  always_ff @(posedge clk_dsp) begin
+    if (!dsp_rst_n) begin
+      release_age <= '{32'hFFFF, 32'hFFFF};
+    end else if (rel_start_q) begin
+      release_age <= '{0, release_age[0] + 1};
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (release_age[r] != 32'hFFFF) begin
+          release_age[r] <= release_age[r] + 1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      sample_index[r] = int'(release_age[r]) - (PSUM_DELAY - 1);
+      expect_valid[r] = sample_index[r] >= 0
+                     && sample_index[r] < 2 * LANE_SLOTS
+                     && (LANE_COUNT == 4 || sample_index[r] % 4 < 2);
+      expect_first[r] = sample_index[r] == 0;
+    end
+  end
+
+  assert property (@(posedge clk_dsp) disable iff (!dsp_rst_n) psum_valid == |expect_valid)
+    else $error("psum_valid off its fixed latency after rel_start");
+
+  assert property (@(posedge clk_dsp) disable iff (!dsp_rst_n) psum_first == |expect_first)
+    else $error("psum_first off its fixed latency after rel_start");
+`endif
+
+endmodule
