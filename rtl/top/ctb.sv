@@ -77,7 +77,8 @@ module ctb (
   logic [11:0]  mem_addr;
   logic [127:0] mem_rdata [12];
   logic         read_valid_1;
-  logic [3:0]   read_macro_1;
+  logic         read_row_1;
+  logic [2:0]   read_column_1;
   logic         read_valid_2;
   logic [2:0]   read_column_2;
   logic [127:0] column_data [6];
@@ -269,7 +270,7 @@ module ctb (
     end
   end
 
-  // word a lies in macro a / 256, column a / 512, row (a / 256) mod 2
+  // word a lies in macro a / 256, and macros m and m + 6 face each other in column m
   for (genvar m = 0; m < 12; m++) begin : g_mem
     logic selected;
 
@@ -299,8 +300,9 @@ module ctb (
   end
 
   always_ff @(posedge clk) begin
-    read_macro_1  <= mem_addr[11:8];
-    read_column_2 <= read_macro_1[3:1];
+    read_row_1    <= mem_addr[11:8] >= 4'd6;
+    read_column_1 <= (mem_addr[11:8] >= 4'd6) ? 3'(mem_addr[11:8] - 4'd6) : mem_addr[10:8];
+    read_column_2 <= read_column_1;
   end
 
   for (genvar c = 0; c < 6; c++) begin : g_column
@@ -309,13 +311,13 @@ module ctb (
 
     clk_gate u_gate (
       .clk         (clk),
-      .enable      (read_valid_1 && read_macro_1[3:1] == 3'(c)),
+      .enable      (read_valid_1 && read_column_1 == 3'(c)),
       .test_enable (scan_en),
       .gclk        (column_clk)
     );
 
     always_ff @(posedge column_clk) begin
-      data <= read_macro_1[0] ? mem_rdata[2*c+1] : mem_rdata[2*c];
+      data <= read_row_1 ? mem_rdata[c+6] : mem_rdata[c];
     end
 
     assign column_data[c] = data;
