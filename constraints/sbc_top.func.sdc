@@ -64,9 +64,10 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # register port crossings
 # clk_cfg is asynchronous to clk_dsp and meets it only in the handshake of cfg_port. each
-# direction is bounded to one clk_dsp period without clock latency, so that the synchronizers'
-# first stages and the handshake-held address, data and read data settle within a cycle of
-# the capturing side. hold is left out because the handshake holds the data past the capture.
+# direction is bounded to one clk_dsp period without clock latency, so that a synchronizer's
+# first stage, and the address, data and read data that the handshake holds, settle within a
+# cycle of the capturing side. hold is left out because the synchronizers take any arrival and
+# the handshake holds the data past its capture.
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_dsp]
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_cfg]

@@ -40,16 +40,44 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_dsp_n", "rst_lnk_n", "rst_egr_n", "rst_cfg_n"]
+scheme = "other"
+from = ["rst_dsp_n", "rst_lnk_n"]
+to = ["u_port*.rst_dsp_n", "u_port*.rst_lnk_n"]
 modes = ["func"]
-reason = "asynchronous domain resets, each synchronized by rst_sync in clk_ctrl or in every partition"
+reason = "raw resets into the partitions, each synchronized there by its own rst_sync, which the partition's sign-off checks as a reset crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "rst_egr_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous domain resets, synchronized by rst_sync in clk_ctrl"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_dsp_n", "rst_lnk_n", "rst_egr_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "the resets are held inactive through the shift, where every scan flop takes SI and not the synchronized reset on its D input"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request", "u_cfg_port.ack_dsp"]
+reason = "the register port's request and acknowledge, each synchronized by sync_2ff on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_we", "u_cfg_port.held_addr", "u_cfg_port.held_wdata"]
+reason = "held on clk_cfg from the request's first cycle until the acknowledge, and taken on clk_dsp through a clock gate that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.read_hold"]
+reason = "loaded on clk_dsp before the acknowledge rises, and taken on clk_cfg only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*.scan_out"]
+to = ["scan_out"]
+reason = "the partitions' chain ends, which go straight to the die pins and carry data only in shift"
 
 [[inserted]]
 hold = { scan_en = 0 }
