@@ -43,6 +43,8 @@ module lnk_rx
   logic                  in_valid;
   logic                  in_sop;
   logic [255:0]          in_data;
+  logic [31:0]           next_slot;
+  logic                  releasing;
 
   logic [3:0]            pending;
   logic [3:0]            held;
@@ -94,6 +96,14 @@ module lnk_rx
     in_data <= ing_data;
   end
 
+  // release seen on clk_lnk
+  // rel_start lasts one clk_dsp cycle, the second half of a clk_lnk cycle, so every clk_lnk edge
+  // that follows one is sampled here; the window sees a release one clk_lnk cycle after the port
+  always_ff @(posedge clk_lnk) begin
+    next_slot <= rel_slot;
+    releasing <= rel_start;
+  end
+
   // credits
   // every word is taken in the cycle after it arrives, so the credit count alone tells a full
   // receiver: a word is legal only against a credit pulsed at least two cycles before in_valid
@@ -128,7 +138,7 @@ module lnk_rx
 
   // one subtractor serves the header's window and the commit's release check
   assign check_slot = in_sop ? in_data[31:0] : packet_slot;
-  assign slot_ahead = check_slot - rel_slot;
+  assign slot_ahead = check_slot - next_slot;
   assign in_window = slot_ahead[31:3] == '0;
 
   assign header_pass = in_data[39:34] == {3'b000, port_index}
@@ -192,7 +202,7 @@ module lnk_rx
   end
 
   assign last_word = receiving && word_count == 4'd15;
-  assign released = !in_window || (slot_ahead[2:0] == 3'd0 && rel_start);
+  assign released = !in_window || (slot_ahead[2:0] == 3'd0 && releasing);
   assign crc_good = ~crc_next == packet_crc;
   assign still_claimed = claimed[packet_tile][packet_slot[2:0]];
   assign commit = last_word && crc_good && !released && still_claimed;

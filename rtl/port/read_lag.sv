@@ -18,26 +18,54 @@ module read_lag
   endfunction
 
   // tile 0 reads first, each later tile takes the smallest lag whose key is still free
-  always_comb begin
-    logic [3:0] key [TILES];
-    logic       free;
-    key[0] = read_key(0, offset_mod8[0], 2'd0);
-    lag[0] = 2'd0;
+  function automatic logic [TILES-1:0][1:0] greedy(input logic [TILES-1:0][2:0] offsets);
+    logic [3:0]            key [TILES];
+    logic [TILES-1:0][1:0] lags;
+    logic                  free;
+    lags = '0;
+    key[0] = read_key(0, offsets[0], 2'd0);
     for (int t = 1; t < TILES; t++) begin
-      lag[t] = 2'd3;
+      lags[t] = 2'd3;
       for (int d = 3; d >= 0; d--) begin
         free = 1'b1;
         for (int u = 0; u < t; u++) begin
-          if (read_key(t, offset_mod8[t], 2'(d)) == key[u]) begin
+          if (read_key(t, offsets[t], 2'(d)) == key[u]) begin
             free = 1'b0;
           end
         end
         if (free) begin
-          lag[t] = 2'(d);
+          lags[t] = 2'(d);
         end
       end
-      key[t] = read_key(t, offset_mod8[t], lag[t]);
+      key[t] = read_key(t, offsets[t], lags[t]);
+    end
+    return lags;
+  endfunction
+
+  // the keys shift together with the offsets, so the lags depend only on the offsets relative to
+  // tile 0; they are tabulated at elaboration, which keeps the greedy search out of the logic
+  function automatic logic [511:0][TILES-1:0][1:0] lag_table();
+    logic [511:0][TILES-1:0][1:0] table_rows;
+    for (int i = 0; i < 512; i++) begin
+      table_rows[i] = greedy({3'(i >> 6), 3'(i >> 3), 3'(i), 3'd0});
+    end
+    return table_rows;
+  endfunction
+
+  localparam logic [511:0][TILES-1:0][1:0] LAGS = lag_table();
+
+  logic [TILES-1:1][2:0] relative;
+
+  always_comb begin
+    for (int t = 1; t < TILES; t++) begin
+      relative[t] = offset_mod8[t] - offset_mod8[0];
     end
   end
+
+  // lag t depends on tiles 0 to t alone
+  assign lag[0] = 2'd0;
+  assign lag[1] = LAGS[{6'd0, relative[1]}][1];
+  assign lag[2] = LAGS[{3'd0, relative[2], relative[1]}][2];
+  assign lag[3] = LAGS[{relative[3], relative[2], relative[1]}][3];
 
 endmodule

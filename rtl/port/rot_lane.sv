@@ -29,7 +29,8 @@ module rot_lane
 
   logic [TILES_PER_LANE-1:0][15:0]   slope;
   logic [TILES_PER_LANE-1:0][12:0]   block_step;
-  logic [TILES_PER_LANE-1:0][15:0]   start_phase;
+  logic [TILES_PER_LANE-1:0][9:0]    block_step_q;
+  logic [TILES_PER_LANE-1:0][15:0]   start_phase_q;
   logic [TILES_PER_LANE-1:0][15:0]   phase;
   logic [9:0]                        current_index;
 
@@ -50,16 +51,23 @@ module rot_lane
   logic signed [15:0]                op_q;
   logic signed [11:0]                op_c;
   logic signed [11:0]                op_s;
-  logic signed [27:0]                product_ic;
-  logic signed [27:0]                product_qs;
-  logic signed [27:0]                product_is;
-  logic signed [27:0]                product_qc;
+  logic [3:0][2:0][20:0]             piece;
+
+  function automatic logic signed [29:0] weighted(input logic [2:0][20:0] pieces);
+    return (30'($signed(pieces[2])) <<< 8) + (30'($signed(pieces[1])) <<< 4) + 30'($signed(pieces[0]));
+  endfunction
 
   // phase by accumulation over the channels of the release
   for (genvar c = 0; c < TILES_PER_LANE; c++) begin : g_phase
     assign slope[c] = beam ? slope1[c] : slope0[c];
     assign block_step[c] = slope[c][9:0] * chblk;
-    assign start_phase[c] = (beam ? phase1[c] : phase0[c]) + {block_step[c][9:0], 6'd0};
+
+    // the start phase is needed four cycles after the release context is loaded, so it is built
+    // over two registers on the way
+    always_ff @(posedge clk_dsp) begin
+      block_step_q[c] <= block_step[c][9:0];
+      start_phase_q[c] <= (beam ? phase1[c] : phase0[c]) + {block_step_q[c], 6'd0};
+    end
 
     logic        phase_gclk;
     logic [15:0] accumulator;
@@ -73,7 +81,7 @@ module rot_lane
 
     always_ff @(posedge phase_gclk) begin
       if (first) begin
-        accumulator <= start_phase[c];
+        accumulator <= start_phase_q[c];
       end else begin
         accumulator <= accumulator + slope[c];
       end
@@ -139,17 +147,28 @@ module rot_lane
     op_s <= sin_value;
   end
 
-  // complex multiply, then round half up
+  // complex multiply
+  // each product is taken in three pieces, one per 4-bit digit of the phasor, so that a piece is
+  // a short multiply; the pieces of I x C - Q x S and I x S + Q x C are added in the next cycle
   always_ff @(posedge clk_dsp) begin
-    product_ic <= op_i * op_c;
-    product_qs <= op_q * op_s;
-    product_is <= op_i * op_s;
-    product_qc <= op_q * op_c;
+    piece[0][2] <= 21'(op_i * $signed(op_c[11:8]));
+    piece[0][1] <= 21'(op_i * $signed({1'b0, op_c[7:4]}));
+    piece[0][0] <= 21'(op_i * $signed({1'b0, op_c[3:0]}));
+    piece[1][2] <= 21'(op_q * $signed(op_s[11:8]));
+    piece[1][1] <= 21'(op_q * $signed({1'b0, op_s[7:4]}));
+    piece[1][0] <= 21'(op_q * $signed({1'b0, op_s[3:0]}));
+    piece[2][2] <= 21'(op_i * $signed(op_s[11:8]));
+    piece[2][1] <= 21'(op_i * $signed({1'b0, op_s[7:4]}));
+    piece[2][0] <= 21'(op_i * $signed({1'b0, op_s[3:0]}));
+    piece[3][2] <= 21'(op_q * $signed(op_c[11:8]));
+    piece[3][1] <= 21'(op_q * $signed({1'b0, op_c[7:4]}));
+    piece[3][0] <= 21'(op_q * $signed({1'b0, op_c[3:0]}));
   end
 
+  // round half up
   always_ff @(posedge clk_dsp) begin
-    out_i <= 18'((29'(product_ic) - 29'(product_qs) + 29'sd1024) >>> 11);
-    out_q <= 18'((29'(product_is) + 29'(product_qc) + 29'sd1024) >>> 11);
+    out_i <= 18'((weighted(piece[0]) - weighted(piece[1]) + 30'sd1024) >>> 11);
+    out_q <= 18'((weighted(piece[2]) + weighted(piece[3]) + 30'sd1024) >>> 11);
   end
 
 endmodule

@@ -38,7 +38,7 @@ module win_rd
   logic                            busy;
   logic                            step_phase;
   logic [7:0]                      step;
-  logic                            start_d;
+  logic [1:0]                      start_d;
   logic [3:0]                      slot_low;
   logic [3:0]                      slot_previous;
   logic [3:0]                      slot_next;
@@ -67,9 +67,9 @@ module win_rd
       busy <= 1'b0;
       step_phase <= 1'b0;
       step <= '0;
-      start_d <= 1'b0;
+      start_d <= '0;
     end else begin
-      start_d <= rel_start;
+      start_d <= {start_d[0], rel_start};
       if (rel_start) begin
         busy <= 1'b1;
         step_phase <= 1'b1;
@@ -90,25 +90,25 @@ module win_rd
     .mod12 (release_mod12)
   );
 
-  assign slot_previous = rel_slot[3:0] - 4'd1;
-  assign slot_next = rel_slot[3:0] + 4'd1;
-
   always_ff @(posedge clk_dsp) begin
     if (rel_start) begin
       slot_low <= rel_slot[3:0];
       rel_beam <= release_mod12 >= 4'd6;
       rel_chblk <= (release_mod12 >= 4'd6) ? 3'(release_mod12 - 4'd6) : release_mod12[2:0];
-      for (int t = 0; t < TILES; t++) begin
-        held_previous[t] <= committed[t][slot_previous[2:0]] && tag[t][slot_previous[2:0]] == slot_previous[3];
-        held_current[t] <= committed[t][rel_slot[2:0]] && tag[t][rel_slot[2:0]] == rel_slot[3];
-        held_next[t] <= committed[t][slot_next[2:0]] && tag[t][slot_next[2:0]] == slot_next[3];
-      end
     end
   end
 
-  // mask, from the offsets that this release uses
+  // mask
+  // the window takes rel_start one clk_lnk cycle late, so its commits are sampled at the edge
+  // after that, and a commit refused for this release is the first one left out
+  assign slot_previous = slot_low - 4'd1;
+  assign slot_next = slot_low + 4'd1;
+
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
+      held_previous[t] = committed[t][slot_previous[2:0]] && tag[t][slot_previous[2:0]] == slot_previous[3];
+      held_current[t] = committed[t][slot_low[2:0]] && tag[t][slot_low[2:0]] == slot_low[3];
+      held_next[t] = committed[t][slot_next[2:0]] && tag[t][slot_next[2:0]] == slot_next[3];
       complete[t] = held_current[t];
       if (offset[t][6]) begin
         complete[t] = held_current[t] && held_previous[t];
@@ -122,7 +122,7 @@ module win_rd
     if (!rst_n) begin
       rel_mask <= '0;
       rel_late <= '0;
-    end else if (start_d) begin
+    end else if (start_d[1]) begin
       rel_mask <= enable & complete;
       rel_late <= enable & ~complete;
     end
