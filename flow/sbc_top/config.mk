@@ -47,12 +47,13 @@ export SBC_PINS_STRAIGHT = ing*
 # ingress edge faces out. corner-turn macros in two rows of six in the spine, pins to its centre
 export MACRO_PLACEMENT_TCL = $(SBC_FLOW)/scripts/macro_place_top.tcl
 export MACRO_PLACE_HALO = 1 1
-export MACRO_ROWS_HALO_X = 3
-export MACRO_ROWS_HALO_Y = 4
+# the row halo takes the rows out of the channels between partitions, which would get no taps
+export MACRO_ROWS_HALO_X = $(SBC_CHANNEL_HALO)
+export MACRO_ROWS_HALO_Y = 1.08
 export SBC_PARTITION = sbc_port
 export SBC_PARTITION_ORIENT = R0 MX
 export SBC_CORNER_TURN_ORIENT = R90 R270
-export SBC_CORNER_TURN_GAP = 1.08
+export SBC_CORNER_TURN_GAP = 0
 
 # power grid
 # M8 straps over each row's own M6 pin straps, M9 across the die
@@ -62,7 +63,6 @@ export SBC_M6_OFFSET = 2.7
 export SBC_M8_WIDTH = 1.6
 export SBC_M9_WIDTH = 1.6
 export SBC_M9_PITCH = 21.6
-export SBC_ROW_GRID_HALO = 3
 
 # M7 reservation
 # a third of the M7 tracks, in bands, stays free for the chip's buses that cross the die

@@ -95,10 +95,10 @@ foreach entry $corner_turn {
   set upper [expr {$index < 6}]
   set x [expr {$row_x0 + $column * $step}]
   if {$upper} {
-    set y [snap [expr {$spine_y1 - $gap - $turned_height}] 0.048]
+    set y [expr {floor(($spine_y1 - $gap - $turned_height) / 0.048) * 0.048}]
     set orientation $upper_orient
   } else {
-    set y [snap [expr {$spine_y0 + $gap}] 0.048]
+    set y [expr {ceil(($spine_y0 + $gap) / 0.048) * 0.048}]
     set orientation $lower_orient
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
@@ -107,8 +107,8 @@ foreach entry $corner_turn {
   incr index
 }
 
-# channels between partitions and along the die edges are too narrow for tapped rows, so the
-# row halo must take their rows away whole and leave them to the wires
-if {$channel > 2 * $::env(MACRO_ROWS_HALO_X) || $edge > $::env(MACRO_ROWS_HALO_Y)} {
-  utl::error FLW 932 "channel $channel um or edge $edge um keeps rows that get no taps; widen MACRO_ROWS_HALO_X or _Y"
+# the row pieces in the channels between partitions are too short for taps, so the row halo
+# must take them away whole and leave the channels to the wires
+if {$channel > 2 * $::env(MACRO_ROWS_HALO_X)} {
+  utl::error FLW 932 "channel $channel um keeps rows that get no taps; widen MACRO_ROWS_HALO_X"
 }

@@ -153,6 +153,7 @@ def main():
     parser.add_argument("--edge", type=float, default=2.0)
     parser.add_argument("--min-channel", type=float, default=2.0)
     parser.add_argument("--max-channel", type=float, default=12.0)
+    parser.add_argument("--min-halo", type=float, default=2.0)
     parser.add_argument("--json", required=True)
     parser.add_argument("--make", required=True)
     args = parser.parse_args()
@@ -171,6 +172,7 @@ def main():
         out.write("export CORE_AREA = %s\n" % " ".join("%.3f" % v for v in core))
         if args.level == "top":
             out.write("export SBC_CHANNEL = %.3f\n" % figures["channel"])
+            out.write("export SBC_CHANNEL_HALO = %.3f\n" % max(args.min_halo, figures["channel"] / 2 + 0.27))
 
     for key in sorted(figures):
         value = figures[key]

@@ -67,10 +67,11 @@ dict for {orient insts} $rows {
   set first [expr {min($vdd, $vss)}]
   set starts [expr {$vdd < $vss ? "POWER" : "GROUND"}]
   puts [format "partition row %s: %s, M8 from %.3f um above each copy's edge, %s first" $orient $names $first $starts]
-  # the halo spans the channels and the die edge, which have no rows, but not the spine side
-  set halo $::env(SBC_ROW_GRID_HALO)
+  # the halo spans half of each channel, which has no rows, and the die edge's row halo
+  set side [expr {$::env(SBC_CHANNEL) / 2}]
+  set outer $::env(MACRO_ROWS_HALO_Y)
   set outer_north [expr {[[lindex $insts 0] getOrient] ne "MX"}]
-  set halo [list $halo [expr {$outer_north ? 0 : $halo}] $halo [expr {$outer_north ? $halo : 0}]]
+  set halo [list $side [expr {$outer_north ? 0 : $outer}] $side [expr {$outer_north ? $outer : 0}]]
   define_pdn_grid -macro -name row_$orient -instances $pattern -voltage_domains CORE -halo $halo
   add_pdn_stripe -grid row_$orient -layer M8 -width $m8_width -pitch $m6_pitch -starts_with $starts \
     -spacing [expr {$m6_pitch / 2 - $m8_width}] -offset $first

@@ -88,14 +88,16 @@ if {$chain_count < [dict size $domains]} {
   utl::error FLW 921 "[dict size $domains] clock domains but $chain_count free scan ports"
 }
 
-# chains per domain, in proportion to its flops and within the length limit
+# chains per domain: what the length limit needs, then each spare one to the domain with the longest chains
 set shares {}
 set given 0
 dict for {domain flops} $domains {
-  set need [expr {int(ceil(double([llength $flops]) / $max_length))}]
-  set share [expr {max($need, int(floor(double($chain_count) * [llength $flops] / $total)))}]
-  dict set shares $domain [expr {max(1, $share)}]
-  incr given [expr {max(1, $share)}]
+  set need [expr {max(1, int(ceil(double([llength $flops]) / $max_length)))}]
+  dict set shares $domain $need
+  incr given $need
+}
+if {$given > $chain_count} {
+  utl::error FLW 922 "$total flops need $given chains of at most $max_length, only $chain_count ports are free"
 }
 while {$given < $chain_count} {
   set longest ""
@@ -107,10 +109,6 @@ while {$given < $chain_count} {
   dict incr shares $longest
   incr given
 }
-if {$given > $chain_count} {
-  utl::error FLW 922 "$total flops need $given chains of at most $max_length, only $chain_count ports are free"
-}
-
 # stitch
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report "chain domain edge length first last"
@@ -160,40 +158,40 @@ dict for {domain flops} $domains {
       set previous [[$inst findITerm QN] getNet]
     }
 
-    # the scan output's buffer reads the last flop in place of the tie cell
-    set out_net [[dict get $free_out $index] getNet]
-    set driver [net_driver $out_net]
-    if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      set buffer_input [[$driver getInst] findITerm A]
-      $buffer_input disconnect
-      $buffer_input connect $previous
-    } else {
-      $driver disconnect
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SBC_SCAN_OUT_BUFFER)] scan_out_buffer_$index]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $out_net
-      $buffer setLocation {*}[[lindex $chain end] getLocation]
-      $buffer setPlacementStatus PLACED
-    }
+    # the scan output moves to a net of its own with a buffer from the last flop, because the
+    # tie net that held it low may also hold other constant pins
+    set out_term [dict get $free_out $index]
+    set out_net [odb::dbNet_create $block scan_out_net_$index]
+    $out_term disconnect
+    $out_term connect $out_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SBC_SCAN_OUT_BUFFER)] scan_out_buffer_$index]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation {*}[[lindex $chain end] getLocation]
+    $buffer setPlacementStatus PLACED
     lassign $domain root edge
     puts $report "$index $root $edge [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
   }
 }
 close $report
 
-# tie cells that no longer drive anything
-foreach inst [$block getInsts] {
-  if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+# tie cells and buffers that no longer drive anything
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} { continue }
     set used 0
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
-        set used 1
-      }
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
-        set used 1
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { set used 1 }
       }
     }
-    if {!$used} { odb::dbInst_destroy $inst }
+    if {!$used} {
+      odb::dbInst_destroy $inst
+      set removed 1
+    }
   }
 }
 
