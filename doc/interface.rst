@@ -250,7 +250,8 @@ spine's registers are at 0x0000 to 0x00FF and those of port p at
      - ``REL_FIRST``
      - RW
      - 0
-     - First slot to release after arming.
+     - First slot to release after arming. A write while the sequencer is
+       idle or armed also sets ``REL_SLOT``.
    * - 0x0004
      - ``REL_DELAY``
      - RW
@@ -424,12 +425,14 @@ in every place that uses it. Each must be held asserted for at least 40 ns.
        count the tiles as late.
    * - ``rst_dsp_n``
      - Every register returns to its reset value, the sequencer goes idle,
-       the corner-turn and its blocks in progress are emptied and no credit
-       is granted. Software must program and arm the block again.
+       the corner-turn, its blocks in progress and the egress FIFO are
+       emptied, ``egr_tvalid`` is 0 and no credit is granted. Software must
+       program and arm the block again.
    * - ``rst_egr_n``
-     - The egress FIFO is emptied and ``egr_tvalid`` is 0. The block being
+     - The egress FIFO is emptied and ``egr_tvalid`` is 0. A block being
        sent is abandoned, and the next complete block is sent with the gap
-       bit set on its first beat.
+       bit set on its first beat. With no block in flight the gap bit is not
+       set.
    * - ``rst_cfg_n``
      - The register port's handshake returns to idle and ``cfg_ack`` is 0. A
        request in progress may or may not take effect.
@@ -471,8 +474,9 @@ signals are on ``clk_dsp`` and are registered at both ends.
        ``rel_start``.
    * - ``rel_apply``
      - in
-     - With ``rel_start``: load the active coefficients from the shadow
-       copies.
+     - One cycle: load the active coefficients from the shadow copies. It
+       comes with the ``rel_start`` of a block's first slot, or alone while
+       the sequencer is idle or armed.
    * - ``psum_valid``
      - out
      - A partial sum of one station sample.

@@ -169,7 +169,8 @@ the eight slots from ``REL_FIRST``. The first commit of slot ``REL_FIRST`` in
 any port (``psum_hit``) starts a count of ``REL_DELAY`` ``clk_lnk`` cycles,
 after which slot ``REL_FIRST`` is released. Each following slot is released
 ``REL_PERIOD`` cycles after the one before. Writing ``run`` = 0 returns the
-sequencer to idle at the end of the current period. ``REL_FIRST`` and
+sequencer to idle at the end of the current period, or at once while it is
+armed. Arming again after a stop resumes at ``REL_SLOT``. ``REL_FIRST`` and
 ``REL_DELAY`` must be written again after every ``rst_dsp_n``.
 
 Coefficients and global apply
@@ -264,8 +265,9 @@ being written is then discarded whole: none of its later words are written,
 the reader finishes the block that it is sending, and the next block to arrive
 is written from its first word with the stride that the discarded block would
 have used. Its first beat carries ``tuser[1]``, and ``OVERRUN_COUNT`` is
-incremented once for each discarded block. The packetizer therefore receives
-only complete blocks.
+incremented once for each discarded block. A block that is left unfinished
+for any other reason, such as a stopped sequencer, is discarded in the same
+way. The packetizer therefore receives only complete blocks.
 
 Clocks
 ------
