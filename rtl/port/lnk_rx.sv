@@ -3,6 +3,7 @@ module lnk_rx
 (
   input  logic                  clk_lnk,
   input  logic                  clear,
+  input  logic                  credit_hold,
   input  logic                  scan_en,
   input  logic [2:0]            port_index,
 
@@ -108,7 +109,7 @@ module lnk_rx
   // every word is taken in the cycle after it arrives, so the credit count alone tells a full
   // receiver: a word is legal only against a credit pulsed at least two cycles before in_valid
   assign take = in_valid && held != 4'd0;
-  assign grant = pending != 4'd0;
+  assign grant = pending != 4'd0 && !credit_hold;
 
   always_ff @(posedge clk_lnk) begin
     if (clear) begin

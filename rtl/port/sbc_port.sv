@@ -45,6 +45,7 @@ module sbc_port
   logic                          dsp_rst_n;
   logic                          lnk_rst_n;
   logic                          lnk_clear;
+  logic                          credit_hold;
 
   logic [2:0]                    port_index_q;
   logic                          rel_start_q;
@@ -129,9 +130,11 @@ module sbc_port
     .rst_out_n (lnk_rst_n)
   );
 
-  // the clk_lnk logic is also held while clk_dsp is in reset, so no credit goes out then
+  assign lnk_clear = !lnk_rst_n;
+
+  // a clk_dsp reset only holds the credits back, because the senders keep theirs through it
   always_ff @(posedge clk_lnk) begin
-    lnk_clear <= !(lnk_rst_n && dsp_rst_n);
+    credit_hold <= !dsp_rst_n;
   end
 
   // input registers
@@ -180,6 +183,7 @@ module sbc_port
   lnk_rx u_lnk_rx (
     .clk_lnk        (clk_lnk),
     .clear          (lnk_clear),
+    .credit_hold    (credit_hold),
     .scan_en        (scan_en),
     .port_index     (port_index_q),
     .ing_valid      (ing_valid),
@@ -370,6 +374,11 @@ module sbc_port
   assign scan_out = '0;
 
   // checks
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
+    assert property (@(posedge clk_dsp) disable iff (!dsp_rst_n) !(rd_ce[b] && bank_we[b]))
+      else $error("bank %0d read and written in one cycle", b);
+  end
+
   assert property (@(posedge clk_dsp) disable iff (!dsp_rst_n) rel_start_q |-> !first_half)
     else $error("rel_start not in the clk_dsp cycle that starts with a clk_lnk edge");
 

@@ -181,7 +181,7 @@ module win_rd
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_read_check
-    assert property (@(posedge clk_dsp) $onehot0(bank_hit[b]))
+    assert property (@(posedge clk_dsp) disable iff (!rst_n) $onehot0(bank_hit[b]))
       else $error("bank %0d read by two tiles in one cycle", b);
   end
 

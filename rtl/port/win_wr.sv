@@ -85,9 +85,4 @@ module win_wr
     end
   end
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
-    assert property (@(posedge clk_dsp) !(rd_ce[b] && write_now[b / 4]))
-      else $error("bank %0d read and written in one cycle", b);
-  end
-
 endmodule
