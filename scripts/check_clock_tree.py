@@ -123,7 +123,7 @@ def main():
         if args.netlist and block_spef:
             if set(block_spef) != set(args.corner):
                 raise CheckError(f"the block needs parasitics for each corner: {' '.join(args.corner)}")
-            copies = block_instances(args.netlist, args.block)
+            copies = block_instances(args.netlist[:1], args.block)
             if not copies:
                 raise CheckError(f"no instance of {args.block} in the netlists")
         limits = slew_limits([path for files in modes.values() for path in files])
