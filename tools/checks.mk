@@ -1,0 +1,41 @@
+# the project's own checks beside sign-off
+
+# threads of the simulator's build, the elaborations and the router sessions
+export SIM_BUILD_THREADS ?= 4
+export LAYOUT_THREADS ?= 4
+
+# each level's routed netlist and parasitics, as the sign-off run writes them
+CHECK_SIGNOFF_DIR ?= build/signoff
+CHECK_PORT_NETLIST ?= $(CHECK_SIGNOFF_DIR)/sbc_port/layout/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF_DIR)/sbc_top/layout/final.v
+CHECK_PORT_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_port/parasitics/$(1).spef
+CHECK_TOP_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_top/parasitics/$(1).spef
+CHECK_CORNERS ?= slow fast
+
+.PHONY: checks-rtl checks-layout check-reset check-div-sync check-lanes check-scan check-clock-tree
+
+checks-rtl: check-reset check-div-sync check-lanes
+
+checks-layout: check-scan check-clock-tree
+
+# four-state simulations of the top's RTL
+check-reset:
+	python3 scripts/check_four_state.py reset
+
+check-div-sync:
+	python3 scripts/check_four_state.py div-sync
+
+# lane counts at elaboration
+check-lanes:
+	python3 scripts/check_lanes.py
+
+# scan shift through every chain of each level
+check-scan:
+	python3 scripts/check_scan.py --name scan_port --top sbc_port --netlist $(CHECK_PORT_NETLIST)
+	python3 scripts/check_scan.py --name scan_top --top sbc_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_PORT_NETLIST)
+
+# insertion, skew and clock-path slew of the flat layout
+check-clock-tree:
+	python3 scripts/check_clock_tree.py --top sbc_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_PORT_NETLIST) \
+	  --corner $(CHECK_CORNERS) \
+	  $(foreach corner,$(CHECK_CORNERS),--spef $(corner)=$(call CHECK_TOP_SPEF,$(corner)) --block-spef $(corner)=$(call CHECK_PORT_SPEF,$(corner)))
