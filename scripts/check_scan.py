@@ -204,6 +204,31 @@ def defined_modules(paths):
     return names
 
 
+def without_stubs(paths, folder):
+    """The netlists for simulation, where a block that a later netlist defines is dropped from earlier ones."""
+    texts = []
+    for path in paths:
+        with open(path, errors="replace") as f:
+            texts.append(f.read())
+    result = []
+    for number, (path, text) in enumerate(zip(paths, texts)):
+        later = set()
+        for other in texts[number + 1:]:
+            later.update(re.findall(r"^\s*module\s+(\S+?)\s*[(;#]", other, re.MULTILINE))
+        kept = text
+        for name in set(re.findall(r"^\s*module\s+(\S+?)\s*[(;#]", text, re.MULTILINE)) & later:
+            kept = re.sub(rf"^\s*module\s+{re.escape(name)}\b.*?^\s*endmodule\b", "", kept,
+                          flags=re.MULTILINE | re.DOTALL)
+        if kept is text:
+            result.append(os.path.abspath(path))
+        else:
+            copy = os.path.join(folder, f"netlist_{number}.v")
+            with open(copy, "w") as f:
+                f.write(kept)
+            result.append(copy)
+    return result
+
+
 def write_bench(path, top, module, clocks, held, scan_in_bits, scan_out_bits, cycles, pattern_file):
     lines = ["`timescale 1ns / 1ps", "", "module scan_shift_tb;", ""]
     connections = []
@@ -362,8 +387,8 @@ def main():
             for path in models:
                 options += ["-v", path]
             log = os.path.join(folder, "sim.log")
-            code, text = simulate(log, "scan_shift_tb", [os.path.abspath(path) for path in args.netlist] + [bench],
-                                  options, timeout=3600)
+            netlists = without_stubs(args.netlist, folder)
+            code, text = simulate(log, "scan_shift_tb", netlists + [bench], options, timeout=3600)
         except (CheckError, OSError) as error:
             print(f"scan check: FAIL, {error}")
             return 1
