@@ -26,7 +26,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SBC_PORT_VIEWS
 # own area to its utilization, see flow/scripts/outline.py
 include $(SBC_BUILD)/outline.mk
 export SBC_UTILIZATION = 0.60
-export SBC_BUFFER_MARGIN = 0.12
+# the spine's logic spans the die, and placement repair added 40% to its cells
+export SBC_BUFFER_MARGIN = 0.45
 export SBC_SPINE_HEIGHT = 45
 export SBC_WEST_STRIP = 6
 export SBC_EDGE = 2
