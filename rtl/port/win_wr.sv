@@ -21,21 +21,22 @@ module win_wr
   output logic [BANKS-1:0][63:0] bank_wdata
 );
 
-  logic [1:0]   write_half;
-  logic [7:0]   write_row;
-  logic [255:0] write_data;
-  logic         data_gclk;
-  logic         lnk_toggle;
-  logic         toggle_seen;
-  logic         toggle_seen_d;
-  logic [1:0]   write_now;
+  logic [BANKS-1:0] write_bank;
+  logic [7:0]       write_row;
+  logic [255:0]     write_data;
+  logic             data_gclk;
+  logic             lnk_toggle;
+  logic             toggle_seen;
+  logic             toggle_seen_d;
+  logic [BANKS-1:0] bank_half;
+  logic [BANKS-1:0] write_now;
 
   // write request, launched on clk_lnk
   always_ff @(posedge clk_lnk) begin
     if (clear) begin
-      write_half <= '0;
+      write_bank <= '0;
     end else begin
-      write_half <= {wr_valid && wr_upper, wr_valid && !wr_upper};
+      write_bank <= {{4{wr_valid && wr_upper}}, {4{wr_valid && !wr_upper}}};
     end
   end
 
@@ -71,16 +72,21 @@ module win_wr
     first_half <= toggle_seen ^ toggle_seen_d;
   end
 
+  // one copy for each bank keeps its select at two gates with no buffer tree behind them
+  always_ff @(posedge clk_dsp) begin
+    bank_half <= {BANKS{toggle_seen ^ toggle_seen_d}};
+  end
+
   // bank select
   // a write is captured at the odd clk_dsp edge, two gates from the clk_lnk registers, and reads
   // own the even edges
-  assign write_now = write_half & {2{first_half}};
+  assign write_now = write_bank & bank_half;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_ce[b] = rd_ce[b] || write_now[b / 4];
-      bank_we[b] = write_now[b / 4];
-      bank_addr[b] = write_now[b / 4] ? write_row : rd_addr[b];
+      bank_ce[b] = rd_ce[b] || write_now[b];
+      bank_we[b] = write_now[b];
+      bank_addr[b] = write_now[b] ? write_row : rd_addr[b];
       bank_wdata[b] = write_data[64 * (b % 4) +: 64];
     end
   end
