@@ -85,14 +85,14 @@ set_false_path -hold -from [get_ports {rst_dsp_n rst_lnk_n rst_egr_n rst_cfg_n}]
 
 # scan
 # equivalence with scan_en held low shows that the chains carry nothing in functional mode,
-# where scan_in is static and scan_out has no receiver. their paths keep a bound of one scan_clk
-# period and no hold check. the ports are tied off until the chains are stitched at layout, and
-# these exceptions wait for that
+# where scan_in is static and scan_out has no receiver. their ports keep the shift budgets, and
+# a bound of one scan_clk period without a hold check replaces the clk_dsp cycle. the ports are
+# tied off until the chains are stitched at layout, and these exceptions wait for that
 set chain_starts [get_ports {scan_in[*]}]
 set chain_ends [get_ports {scan_out[*]}]
-set_input_delay {*}$dsp_outside -max 0 $chain_starts
+set_input_delay {*}$dsp_outside -max 3000 $chain_starts
 set_input_delay {*}$dsp_outside -min 0 $chain_starts
-set_output_delay {*}$dsp_outside -max 0 $chain_ends
+set_output_delay {*}$dsp_outside -max 3000 $chain_ends
 set_output_delay {*}$dsp_outside -min 0 $chain_ends
 if {[llength [get_fanout -from $chain_starts -endpoints_only -flat]]} {
   set_max_delay 10000 -ignore_clock_latency -from $chain_starts

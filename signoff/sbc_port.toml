@@ -49,6 +49,12 @@ name = "port_index*"
 modes = ["func"]
 input_ns = [0.0, 0.370]
 
+# the scan ports keep their shift budgets in functional mode too
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

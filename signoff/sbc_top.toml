@@ -28,6 +28,12 @@ lef = "build/sbc_port/sbc_port.lef"
 gds = "build/sbc_port/final.gds"
 lib = { slow = "build/sbc_port/sbc_port_slow.lib", typical = "build/sbc_port/sbc_port_typical.lib", fast = "build/sbc_port/sbc_port_fast.lib" }
 
+# the scan ports keep their shift budgets in functional mode too
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
