@@ -98,16 +98,16 @@ module lnk_rx
   end
 
   // release seen on clk_lnk
-  // rel_start lasts one clk_dsp cycle, the second half of a clk_lnk cycle, so every clk_lnk edge
-  // that follows one is sampled here; the window sees a release one clk_lnk cycle after the port
+  // rel_start falls in the second half of a clk_lnk cycle, so the next clk_lnk edge always takes
+  // it, and the window sees a release one clk_lnk cycle after the port does
   always_ff @(posedge clk_lnk) begin
     next_slot <= rel_slot;
     releasing <= rel_start;
   end
 
   // credits
-  // every word is taken in the cycle after it arrives, so the credit count alone tells a full
-  // receiver: a word is legal only against a credit pulsed at least two cycles before in_valid
+  // a word is taken in the cycle after it arrives, so the receiver is full only when the sender
+  // has spent its credits, and a credit counts for a word at in_valid two cycles after it
   assign take = in_valid && held != 4'd0;
   assign grant = pending != 4'd0 && !credit_hold;
 

@@ -42,8 +42,8 @@ module read_lag
     return lags;
   endfunction
 
-  // the keys shift together with the offsets, so the lags depend only on the offsets relative to
-  // tile 0; they are tabulated at elaboration, which keeps the greedy search out of the logic
+  // the keys shift with the offsets, so the lags depend only on the offsets relative to tile 0,
+  // and they are tabulated at elaboration to keep the greedy search out of the logic
   function automatic logic [511:0][TILES-1:0][1:0] lag_table();
     logic [511:0][TILES-1:0][1:0] table_rows;
     for (int i = 0; i < 512; i++) begin

@@ -148,8 +148,8 @@ module rot_lane
   end
 
   // complex multiply
-  // each product is taken in three pieces, one per 4-bit digit of the phasor, so that a piece is
-  // a short multiply; the pieces of I x C - Q x S and I x S + Q x C are added in the next cycle
+  // each product is taken in three pieces, one for each 4-bit digit of the phasor, so that every
+  // piece is a short multiply, and the pieces are added in the next cycle
   always_ff @(posedge clk_dsp) begin
     piece[0][2] <= 21'(op_i * $signed(op_c[11:8]));
     piece[0][1] <= 21'(op_i * $signed({1'b0, op_c[7:4]}));

@@ -160,8 +160,8 @@ module sbc_port
   end
 
   // window flush
-  // rel_slot moves by one after each release; any other change means a new first slot, and
-  // claims made for the old window would otherwise alias slots of the new one
+  // rel_slot steps by one after each release, and any other change means a new first slot, so the
+  // window is cleared to keep claims made for the old slots from aliasing the new ones
   always_ff @(posedge clk_dsp) begin
     if (!dsp_rst_n) begin
       rel_start_d <= 1'b0;

@@ -79,7 +79,7 @@ module tile_sum
     end
   end
 
-  // sum of the pairs: side by side with four lanes, over two lane slots with two
+  // pairs added side by side with four lanes, and over two lane slots with two
   if (LANE_COUNT == 4) begin : g_four
     assign total_i = {pair_i[0][18], pair_i[0]} + {pair_i[1][18], pair_i[1]};
     assign total_q = {pair_q[0][18], pair_q[0]} + {pair_q[1][18], pair_q[1]};

@@ -129,7 +129,7 @@ module win_rd
   end
 
   // read schedule
-  // tile t reads lane slot j at step j + lag; with two lanes a tile owns every other lane slot
+  // tile t reads lane slot j at step j + lag, and with two lanes a tile owns every other lane slot
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
       read_start[t] = {1'b0, lag[t]} + ((TILES_PER_LANE == 2) ? 3'(t % 2) : 3'd0);
