@@ -93,7 +93,8 @@ foreach {launch capture} $::env(CT_CROSSINGS) {
     }
     set end_arrival [get_property $end_clock arrival_max_rise]
     foreach start [get_fanin -to $endpoint -startpoints_only -flat] {
-      if {![get_property $start is_port] && [get_property $start is_register_clock]} {
+      if {![get_property $start is_port] && [get_property $start is_register_clock]
+          && [lsearch -exact [clock_names $start] $launch] >= 0} {
         puts $out "cross,$launch,$capture,[get_full_name $start],[get_property $start arrival_max_rise],[get_full_name $end_clock],$end_arrival"
       }
     }
