@@ -87,6 +87,9 @@ $(PORT_BUILD)/sbc_port.lef: $(PORT_BUILD)/placed.odb $(SBC_FLOW_DIR)/scripts/abs
 	$(call pnr_script,$(SBC_FLOW_DIR)/scripts/abstract.tcl,$(PORT_BUILD)/abstract_fast.log, \
 	  SBC_DB=$(abspath $<) SBC_SDC=$(abspath $(PORT_BUILD)/abstract.sdc) SBC_CORNER=fast \
 	  SBC_LIBS="$(BC_LIBS_PORT)" SBC_LIB_OUT=$(abspath $(PORT_BUILD)/sbc_port_fast.lib))
+	$(call pnr_script,$(SBC_FLOW_DIR)/scripts/abstract.tcl,$(PORT_BUILD)/abstract_typical.log, \
+	  SBC_DB=$(abspath $<) SBC_SDC=$(abspath $(PORT_BUILD)/abstract.sdc) SBC_CORNER=typical \
+	  SBC_LIBS="$(TC_LIBS_PORT)" SBC_LIB_OUT=$(abspath $(PORT_BUILD)/sbc_port_typical.lib))
 
 # sbc_top
 
@@ -130,6 +133,7 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb $(PLACE_SCRIPTS)
 %.def: %.odb
 	$(call pnr_def,$<,$@,$*.def.log)
 
-# one corner's libraries for the partition's timing views
+# one corner's libraries for each of the partition's timing views
 WC_LIBS_PORT = $(SBC_SYNTH_LIBS) $(call macro_libs,$(SBC_PORT_MACROS))
 BC_LIBS_PORT = $(subst _SS_,_FF_,$(SBC_SYNTH_LIBS)) $(call macro_libs,$(SBC_PORT_MACROS))
+TC_LIBS_PORT = $(subst _SS_,_TT_,$(SBC_SYNTH_LIBS)) $(call macro_libs,$(SBC_PORT_MACROS))
