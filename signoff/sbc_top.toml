@@ -1,6 +1,10 @@
 include = "signoff/sbc_top.limits.toml"
 design = "designs/sbc_top.json"
 
+# where the partition's abstract, timing views and GDS are read from
+[vars]
+port_views = "build/sbc_port"
+
 [files]
 synth = "build/sbc_top/synth.v"
 def = "build/sbc_top/final.def"
@@ -24,9 +28,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "sbc_port"
-lef = "build/sbc_port/sbc_port.lef"
-gds = "build/sbc_port/final.gds"
-lib = { slow = "build/sbc_port/sbc_port_slow.lib", typical = "build/sbc_port/sbc_port_typical.lib", fast = "build/sbc_port/sbc_port_fast.lib" }
+lef = "$port_views/sbc_port.lef"
+gds = "$port_views/final.gds"
+lib = { slow = "$port_views/sbc_port_slow.lib", typical = "$port_views/sbc_port_typical.lib", fast = "$port_views/sbc_port_fast.lib" }
 
 # the scan ports keep their shift budgets in functional mode too
 [[timing.port]]
