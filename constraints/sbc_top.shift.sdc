@@ -25,6 +25,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # scan ports
+# the tester is given 3,000 ps of the shift cycle at the die pins
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 3000 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
