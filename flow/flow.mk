@@ -33,7 +33,7 @@ macro_libs = $(foreach macro,$(1),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
 
 PORT_FLOORPLAN_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,dont_use.tcl scan_swap.tcl pdn_port.tcl macro_place_port.tcl pins_port.tcl)
 TOP_FLOORPLAN_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,dont_use.tcl scan_swap.tcl pdn_top.tcl macro_place_top.tcl pins_top.tcl m7_reserve.tcl)
-PLACE_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,scan_stitch.tcl report_placed.tcl)
+PLACE_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,scan_stitch.tcl read_constraints.tcl report_placed.tcl)
 
 .PHONY: port-synth port-floorplan port-place port-abstract top-synth top-floorplan top-place
 port-synth: $(PORT_BUILD)/synth.v $(PORT_BUILD)/outline.mk

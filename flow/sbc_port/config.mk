@@ -60,6 +60,8 @@ export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SBC_FLOW)/scripts/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(SBC_FLOW)/scripts/read_constraints.tcl
+export PRE_DETAIL_PLACE_TCL = $(SBC_FLOW)/scripts/read_constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(SBC_FLOW)/scripts/report_placed.tcl
 
 # scan

@@ -195,4 +195,6 @@ while {$removed} {
   }
 }
 
+source [file join [file dirname [info script]] read_constraints.tcl]
+
 puts "scan stitch: $total flops in $port_cursor chains of [dict size $domains] clock domains, see scan_chains.rpt"
