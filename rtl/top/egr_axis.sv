@@ -122,14 +122,18 @@ module egr_axis (
 
   clk_gate u_beat_gate (
     .clk         (egr_clk),
-    .enable      (take),
+    .enable      (take || !egr_rst_n),
     .test_enable (scan_en),
     .gclk        (beat_clk)
   );
 
   // the earlier word gives the low half of each beat
+  // tuser and tlast are cleared in reset, so no control output is unknown after it
   always_ff @(posedge beat_clk) begin
-    if (later) begin
+    if (!egr_rst_n) begin
+      egr_tuser <= '0;
+      egr_tlast <= 1'b0;
+    end else if (later) begin
       egr_tdata <= {odd_data[pair][127:64], even_data[pair][127:64]};
       egr_tuser <= {even_stamp[pair][7:4], odd_flag[pair], even_flag[pair], 2'b00};
       egr_tlast <= odd_last[pair];
