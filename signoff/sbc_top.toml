@@ -85,9 +85,9 @@ reason = "loaded on clk_dsp before the acknowledge rises, and taken on clk_cfg o
 
 [[crossing]]
 scheme = "other"
-from = ["u_port*.scan_out"]
-to = ["scan_out"]
-reason = "the partitions' chain ends, which go straight to the die pins and carry data only in shift"
+from = ["scan_in"]
+modes = ["func"]
+reason = "static in functional mode, where every scan flop takes D and not SI (equivalence with scan_en held low shows it), and seen at the partitions' pins because their timing views keep the scan arcs"
 
 [[inserted]]
 hold = { scan_en = 0 }
