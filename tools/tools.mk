@@ -33,3 +33,14 @@ pnr_def = SBC_DB=$(abspath $(1)) SBC_DEF=$(abspath $(2)) \
 # a script of the flow's own in one router session
 # $(1) script, $(2) log, $(3) environment
 pnr_script = $(3) $(PNR_EXE) -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
+
+# detailed routing must leave no marker in the router's report
+# $(1) report
+router_markers = @if grep -q 'violation type' $(1); then \
+  echo "$$(grep -c 'violation type' $(1)) router violations left, see $(1)"; exit 1; fi
+
+# no unconstrained endpoint, unclocked register or loop in the final timing, and no constraint
+# that matches nothing in any stage's log
+# $(1) report of the final constraint check, $(2) folder of the stage logs
+constraint_gaps = @if grep -q . $(1); then cat $(1); exit 1; fi; \
+  if grep -h -E 'STA-03[4-6][0-9]|STA-047[0-9]' $(2)/*.log; then echo "constraints match nothing, see $(2)"; exit 1; fi
