@@ -1,4 +1,4 @@
-# synthesis and layout of both levels, up to global placement
+# synthesis and layout of both levels, up to the routed layout, its GDS and the partition's views
 # each stage writes under build/LEVEL and restarts from the stage whose inputs changed
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -22,8 +22,12 @@ SBC_PORT_SDC := $(PORT_BUILD_DIR)/flow.sdc
 SBC_TOP_SDC := $(TOP_BUILD_DIR)/flow.sdc
 
 PORT_RESULTS := $(PORT_BUILD)/results/asap7/sbc_port/base
+PORT_REPORTS := $(PORT_BUILD)/reports/asap7/sbc_port/base
+PORT_LOGS := $(PORT_BUILD)/logs/asap7/sbc_port/base
 PORT_CONFIG := $(SBC_FLOW_DIR)/sbc_port/config.mk
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/sbc_top/base
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/sbc_top/base
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/sbc_top/base
 TOP_CONFIG := $(SBC_FLOW_DIR)/sbc_top/config.mk
 
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
@@ -33,13 +37,26 @@ macro_libs = $(foreach macro,$(1),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
 
 PORT_FLOORPLAN_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,dont_use.tcl scan_swap.tcl pdn_port.tcl macro_place_port.tcl pins_port.tcl)
 TOP_FLOORPLAN_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,dont_use.tcl scan_swap.tcl pdn_top.tcl macro_place_top.tcl pins_top.tcl m7_reserve.tcl)
+FLOORPLAN_TOOL_SCRIPTS := $(SBC_ROOT_DIR)/tools/layout.mk $(SBC_ROOT_DIR)/tools/layout.tcl
 PLACE_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,scan_stitch.tcl read_constraints.tcl report_placed.tcl)
+CTS_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,cts_prepare.tcl cts_finish.tcl read_constraints.tcl report_stage.tcl) \
+  $(SBC_ROOT_DIR)/tools/layout.mk
+GRT_SCRIPTS := $(SBC_FLOW_DIR)/scripts/global_route_layers.tcl
+FINAL_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,final_timing.tcl report_stage.tcl)
+PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SBC_CELL_LEFS)
 
-.PHONY: port-synth port-floorplan port-place port-abstract top-synth top-floorplan top-place
+.PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final port-views \
+  top-synth top-floorplan top-place
 port-synth: $(PORT_BUILD)/synth.v $(PORT_BUILD)/outline.mk
 port-floorplan: $(PORT_BUILD)/floorplan.def
 port-place: $(PORT_BUILD)/placed.def
-port-abstract: $(PORT_BUILD)/sbc_port.lef
+port-cts: $(PORT_BUILD)/cts.odb
+port-grt: $(PORT_BUILD)/grt.odb
+port-route: $(PORT_BUILD)/routed.odb
+	$(call router_markers,$(PORT_REPORTS)/5_route_drc.rpt)
+port-final: $(PORT_BUILD)/final.def $(PORT_BUILD)/final.gds $(PORT_BUILD)/final.png
+	$(call constraint_gaps,$(PORT_REPORTS)/final_constraints.rpt,$(PORT_LOGS))
+port-views: $(PORT_BUILD)/sbc_port.lef
 top-synth: $(TOP_BUILD)/synth.v $(TOP_BUILD)/outline.mk
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place: $(TOP_BUILD)/placed.def
@@ -71,7 +88,8 @@ $(PORT_RESULTS)/1_synth.odb: $(PORT_BUILD)/synth.v $(PORT_BUILD)/outline.mk $(SB
 	cp $(SBC_PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc
 	$(call orfs_run,$(PORT_CONFIG),$(PORT_BUILD),$(SBC_PORT_SDC),do-1_synth)
 
-$(PORT_BUILD)/floorplan.odb: $(PORT_RESULTS)/1_synth.odb $(PORT_CONFIG) $(SBC_FLOW_DIR)/common.mk $(PORT_FLOORPLAN_SCRIPTS)
+$(PORT_BUILD)/floorplan.odb: $(PORT_RESULTS)/1_synth.odb $(PORT_CONFIG) $(SBC_FLOW_DIR)/common.mk $(PORT_FLOORPLAN_SCRIPTS) \
+    $(FLOORPLAN_TOOL_SCRIPTS)
 	$(call orfs_run,$(PORT_CONFIG),$(PORT_BUILD),$(SBC_PORT_SDC),do-floorplan)
 	cp $(PORT_RESULTS)/2_floorplan.odb $@
 
@@ -79,16 +97,47 @@ $(PORT_BUILD)/placed.odb: $(PORT_BUILD)/floorplan.odb $(PLACE_SCRIPTS)
 	$(call orfs_run,$(PORT_CONFIG),$(PORT_BUILD),$(SBC_PORT_SDC),do-place)
 	cp $(PORT_RESULTS)/3_place.odb $@
 
-$(PORT_BUILD)/sbc_port.lef: $(PORT_BUILD)/placed.odb $(SBC_FLOW_DIR)/scripts/abstract.tcl
+$(PORT_BUILD)/cts.odb: $(PORT_BUILD)/placed.odb $(CTS_SCRIPTS)
+	$(call orfs_run,$(PORT_CONFIG),$(PORT_BUILD),$(SBC_PORT_SDC),do-cts)
+	cp $(PORT_RESULTS)/4_cts.odb $@
+
+$(PORT_BUILD)/grt.odb: $(PORT_BUILD)/cts.odb $(GRT_SCRIPTS)
+	$(call orfs_run,$(PORT_CONFIG),$(PORT_BUILD),$(SBC_PORT_SDC),do-5_1_grt)
+	cp $(PORT_RESULTS)/5_1_grt.odb $@
+
+$(PORT_BUILD)/routed.odb: $(PORT_BUILD)/grt.odb
+	$(call orfs_run,$(PORT_CONFIG),$(PORT_BUILD),$(SBC_PORT_SDC),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(PORT_RESULTS)/5_route.odb $@
+
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/routed.odb $(FINAL_SCRIPTS)
+	$(call orfs_run,$(PORT_CONFIG),$(PORT_BUILD),$(SBC_PORT_SDC),do-finish)
+	cp $(PORT_RESULTS)/6_final.def $(PORT_BUILD)/final.def
+	cp $(PORT_RESULTS)/6_final.v $(PORT_BUILD)/final.v
+	cp $(PORT_RESULTS)/6_final.odb $@
+
+$(PORT_BUILD)/final.def: $(PORT_BUILD)/final.odb ;
+
+$(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.odb
+	$(call orfs_run,$(PORT_CONFIG),$(PORT_BUILD),$(SBC_PORT_SDC),do-gds)
+	cp $(PORT_RESULTS)/6_final.gds $@
+
+$(PORT_BUILD)/final.png: $(PORT_BUILD)/final.def $(SBC_FLOW_DIR)/scripts/picture.tcl
+	$(call picture,$(PICTURE_LEFS) $(call macro_lefs,$(SBC_PORT_MACROS)),$<,$@,0.1)
+
+# views of the routed partition, one corner a session
+$(PORT_BUILD)/sbc_port.lef: $(PORT_BUILD)/final.odb $(SBC_FLOW_DIR)/scripts/abstract.tcl
 	grep -v '^set_driving_cell' $(firstword $(SBC_PORT_SDCS)) > $(PORT_BUILD)/abstract.sdc
 	$(call pnr_script,$(SBC_FLOW_DIR)/scripts/abstract.tcl,$(PORT_BUILD)/abstract_slow.log, \
 	  SBC_DB=$(abspath $<) SBC_SDC=$(abspath $(PORT_BUILD)/abstract.sdc) SBC_CORNER=slow \
+	  SBC_SPEF=$(abspath $(PORT_RESULTS)/6_final.spef) \
 	  SBC_LIBS="$(WC_LIBS_PORT)" SBC_LIB_OUT=$(abspath $(PORT_BUILD)/sbc_port_slow.lib) SBC_LEF_OUT=$(abspath $@))
 	$(call pnr_script,$(SBC_FLOW_DIR)/scripts/abstract.tcl,$(PORT_BUILD)/abstract_fast.log, \
 	  SBC_DB=$(abspath $<) SBC_SDC=$(abspath $(PORT_BUILD)/abstract.sdc) SBC_CORNER=fast \
+	  SBC_SPEF=$(abspath $(PORT_RESULTS)/6_final.spef) \
 	  SBC_LIBS="$(BC_LIBS_PORT)" SBC_LIB_OUT=$(abspath $(PORT_BUILD)/sbc_port_fast.lib))
 	$(call pnr_script,$(SBC_FLOW_DIR)/scripts/abstract.tcl,$(PORT_BUILD)/abstract_typical.log, \
 	  SBC_DB=$(abspath $<) SBC_SDC=$(abspath $(PORT_BUILD)/abstract.sdc) SBC_CORNER=typical \
+	  SBC_SPEF=$(abspath $(PORT_RESULTS)/6_final.spef) \
 	  SBC_LIBS="$(TC_LIBS_PORT)" SBC_LIB_OUT=$(abspath $(PORT_BUILD)/sbc_port_typical.lib))
 
 # sbc_top
@@ -121,13 +170,19 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/outline.mk $(SBC_T
 	cp $(SBC_TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-1_synth)
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(SBC_FLOW_DIR)/common.mk $(TOP_FLOORPLAN_SCRIPTS)
+$(TOP_BUILD)/floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(SBC_FLOW_DIR)/common.mk $(TOP_FLOORPLAN_SCRIPTS) \
+    $(FLOORPLAN_TOOL_SCRIPTS)
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-floorplan)
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb $(PLACE_SCRIPTS)
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-place)
 	cp $(TOP_RESULTS)/3_place.odb $@
+
+# picture of a saved stage from its DEF, drawn by openroad's own viewer
+# $(1) LEF files, $(2) DEF, $(3) PNG, $(4) microns a pixel
+picture = QT_QPA_PLATFORM=offscreen SBC_LEFS="$(1)" SBC_DEF=$(abspath $(2)) SBC_PNG=$(abspath $(3)) SBC_RESOLUTION=$(4) \
+  openroad -exit -no_splash -no_init $(SBC_FLOW_DIR)/scripts/picture.tcl > $(3).log 2>&1
 
 # DEF of each saved stage
 %.def: %.odb

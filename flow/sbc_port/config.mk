@@ -72,3 +72,26 @@ export SBC_SCAN_MAX_LENGTH = 1000
 export SBC_SCAN_EXCLUDE =
 export SBC_SCAN_NO_END = *sync*
 export SBC_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+
+# clock tree
+# the partition's share of the clock budget is 250 ps of insertion and 60 ps of skew; the tree is
+# built to 40 ps, which leaves the rest to routing and repair
+export PRE_CTS_TCL = $(SBC_FLOW)/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(SBC_FLOW)/scripts/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+export SBC_CTS_SKEW = 40
+export SBC_CTS_SINK_BLOCKS =
+export SBC_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
+export HOLD_SLACK_MARGIN = 6
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(SBC_FLOW)/scripts/global_route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+# fill cells alone go in after routing, because decaps placed then can break spacing to wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export POST_FINAL_REPORT_TCL = $(SBC_FLOW)/scripts/final_timing.tcl
+
+include $(SBC_FLOW)/../tools/layout.mk

@@ -93,3 +93,5 @@ export SBC_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 # final report
 # M8 and M9 carry no resistance in the platform, which stops the drop analysis
 export PRE_FINAL_REPORT_TCL = $(SBC_FLOW)/scripts/layer_rc_top.tcl
+
+include $(SBC_FLOW)/../tools/layout.mk

@@ -4,9 +4,10 @@ foreach lib $::env(SBC_LIBS) {
   read_liberty $lib
 }
 read_db $::env(SBC_DB)
+set ::clock_tree_built 1
 read_sdc $::env(SBC_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SBC_SPEF)
 
 # the model carries the partition's own clock latency, not the top's source latency
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,94 @@
+set block [ord::get_db_block]
+
+# memories onto the register tree
+# each memory clock pin gets a copy of the leaf buffer of the nearest register on its own clock,
+# placed at the pin and fed from the net one level above the leaf buffer's own. the level is
+# skipped because the copy's input wire and the pin's 25 fF made a memory on the leaf's own net
+# 15 to 30 ps later than its registers
+proc leaf_buffers {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} { continue }
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} { continue }
+      lappend nets [$output getNet]
+      foreach load [[$output getNet] getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          dict lappend found $inst [$load getInst]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set index 0
+foreach entry $::sbc_memory_clocks {
+  lassign $entry iterm root_name
+  lassign [centre [$iterm getBBox]] x y
+  set best ""
+  set best_distance 0
+  dict for {leaf registers} [leaf_buffers [$block findNet $root_name]] {
+    foreach register $registers {
+      lassign [centre [$register getBBox]] rx ry
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 941 "no register leaf of $root_name for [[$iterm getInst] getName]"
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$index]
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  set feed [[$best findITerm A] getNet]
+  foreach driver [$feed getITerms] {
+    if {[$driver isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s from a copy of %s, %.1f um from its nearest register" \
+    [[$iterm getInst] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# constraints behind the tree
+# port delays now count from the mean clock arrival at the registers
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] read_constraints.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# hold cells
+# the platform bars the HB delay cells with all other xp cells, but hold repair needs them at the
+# memory pins
+unset_dont_use [get_lib_cells $::env(SBC_HOLD_CELLS)]
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] report_stage.tcl]
+report_stage cts
