@@ -14,7 +14,9 @@ module rel_seq
   input  logic [31:0] wdata,
   output logic        rel_start,
   output logic [31:0] rel_slot,
-  output logic        rel_apply,
+  output logic [7:0]  port_start,
+  output logic [7:0][31:0] port_slot,
+  output logic [7:0]  port_apply,
   output logic [31:0] stamp,
   output logic        stamp_block_start,
   output logic        stamp_follows,
@@ -38,6 +40,9 @@ module rel_seq
   logic        stop_pending;
   logic        follows_next;
   logic        block_start;
+  logic        first_write;
+  logic [31:0] slot_next;
+  logic [31:0] slot_ahead;
   logic        count_done;
   logic        fire;
   logic        halt;
@@ -55,7 +60,9 @@ module rel_seq
     return 2'(sum % 6'd3);
   endfunction
 
-  assign block_start = (rel_slot[4:0] == 5'd0) && (mod3({1'b0, rel_slot[31:5]}) == 2'd0);
+  function automatic logic starts_block (input logic [31:0] slot);
+    return (slot[4:0] == 5'd0) && (mod3({1'b0, slot[31:5]}) == 2'd0);
+  endfunction
 
   // period end on an even edge
   assign count_done = (count == 16'd0);
@@ -77,11 +84,13 @@ module rel_seq
       stop_pending <= 1'b0;
       count        <= '0;
       rel_start    <= 1'b0;
-      rel_apply    <= 1'b0;
+      port_start   <= '0;
+      port_apply   <= '0;
     end else begin
-      run       <= run_next;
-      rel_start <= fire;
-      rel_apply <= load;
+      run        <= run_next;
+      rel_start  <= fire;
+      port_start <= {8{fire}};
+      port_apply <= {8{load}};
 
       case (state)
         IDLE: begin
@@ -123,19 +132,37 @@ module rel_seq
   end
 
   // slot numbers
+  // a port takes any change of rel_slot other than the step in the cycle after rel_start as a new
+  // first slot and flushes its window, so a port's copy can't lag rel_start by a stage. the
+  // count runs a cycle ahead instead (slot_ahead, the next slot if nothing is written), and every
+  // copy, and block_start, is one register after it.
+  assign first_write = write_first && state != RUNNING;
+  assign slot_next   = first_write ? wdata : slot_ahead;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rel_slot          <= '0;
+      slot_ahead  <= '0;
+      rel_slot    <= '0;
+      port_slot   <= '0;
+      block_start <= 1'b1;
+    end else begin
+      slot_ahead  <= slot_next + 32'(fire);
+      rel_slot    <= slot_next;
+      port_slot   <= {8{slot_next}};
+      block_start <= first_write ? starts_block(wdata) : starts_block(slot_ahead);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       follows_next      <= 1'b0;
       stamp_block_start <= 1'b0;
       stamp_follows     <= 1'b0;
     end else if (rel_start) begin
-      rel_slot          <= rel_slot + 32'd1;
       follows_next      <= 1'b1;
       stamp_block_start <= block_start;
       stamp_follows     <= follows_next;
-    end else if (write_first && state != RUNNING) begin
-      rel_slot     <= wdata;
+    end else if (first_write) begin
       follows_next <= 1'b0;
     end
   end
