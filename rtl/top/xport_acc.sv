@@ -39,14 +39,13 @@ module xport_acc (
   logic [7:0][3:0]         mask_q;
   logic [7:0][3:0]         late_q;
   logic [7:0]              hit_q;
-  logic [31:0]             mask_all;
-  logic [5:0]              ones;
   logic                    valid_a;
   logic                    first_a;
-  logic signed [21:0]      half_i [2];
-  logic signed [21:0]      half_q [2];
-  logic [5:0]              count_q;
-  logic                    flag_q;
+  logic signed [20:0]      pair_i [4];
+  logic signed [20:0]      pair_q [4];
+  logic [3:0][3:0]         pair_tiles;
+  logic [3:0]              pair_late;
+  logic [5:0]              tiles;
   logic                    valid_b;
   logic                    first_b;
   logic signed [22:0]      sum_i;
@@ -79,16 +78,9 @@ module xport_acc (
   assign hit           = |hit_q;
   assign release_first = valid_q[0] && first_q[0];
   assign late          = late_q;
-  assign mask_all      = mask_q;
 
-  always_comb begin
-    ones = '0;
-    for (int t = 0; t < 32; t++) begin
-      ones = ones + 6'(mask_all[t]);
-    end
-  end
-
-  // cross-port sum, first half
+  // cross-port sum, first step
+  // ports c and c + 4 face each other across the spine, so each pair is added where they meet
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_a <= 1'b0;
@@ -99,21 +91,35 @@ module xport_acc (
 
   always_ff @(posedge clk) begin
     first_a <= first_q[0];
-    for (int h = 0; h < 2; h++) begin
-      half_i[h] <= 22'($signed(in_i[4*h])) + 22'($signed(in_i[4*h+1])) + 22'($signed(in_i[4*h+2])) + 22'($signed(in_i[4*h+3]));
-      half_q[h] <= 22'($signed(in_q[4*h])) + 22'($signed(in_q[4*h+1])) + 22'($signed(in_q[4*h+2])) + 22'($signed(in_q[4*h+3]));
+    for (int c = 0; c < 4; c++) begin
+      pair_i[c] <= 21'($signed(in_i[c])) + 21'($signed(in_i[c+4]));
+      pair_q[c] <= 21'($signed(in_q[c])) + 21'($signed(in_q[c+4]));
     end
   end
 
-  // contributing tiles and slot flag, held for the release
+  function automatic logic [3:0] ones (input logic [7:0] mask);
+    logic [3:0] count;
+    count = '0;
+    for (int t = 0; t < 8; t++) begin
+      count = count + 4'(mask[t]);
+    end
+    return count;
+  endfunction
+
+  // contributing tiles and slot flag of each pair, held for the release
+  // every pair takes the release from its own ports, which run in lockstep with port 0
   always_ff @(posedge clk) begin
-    if (release_first) begin
-      count_q <= ones;
-      flag_q  <= |late_q;
+    for (int c = 0; c < 4; c++) begin
+      if (valid_q[c] && first_q[c]) begin
+        pair_tiles[c] <= ones({mask_q[c], mask_q[c+4]});
+        pair_late[c]  <= |{late_q[c], late_q[c+4]};
+      end
     end
   end
 
-  // cross-port sum, second half
+  assign tiles = 6'(pair_tiles[0]) + 6'(pair_tiles[1]) + 6'(pair_tiles[2]) + 6'(pair_tiles[3]);
+
+  // cross-port sum, second step
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_b <= 1'b0;
@@ -124,9 +130,9 @@ module xport_acc (
 
   always_ff @(posedge clk) begin
     first_b <= first_a;
-    sum_i   <= 23'(half_i[0]) + 23'(half_i[1]);
-    sum_q   <= 23'(half_q[0]) + 23'(half_q[1]);
-    scale_q <= SCALE[count_q];
+    sum_i   <= 23'(pair_i[0]) + 23'(pair_i[1]) + 23'(pair_i[2]) + 23'(pair_i[3]);
+    sum_q   <= 23'(pair_q[0]) + 23'(pair_q[1]) + 23'(pair_q[2]) + 23'(pair_q[3]);
+    scale_q <= SCALE[tiles];
   end
 
   // rescale, products with each six bits of the scale
@@ -171,7 +177,7 @@ module xport_acc (
 
   always_ff @(posedge clk) begin
     sample_first <= first_c;
-    sample_flag  <= flag_q;
+    sample_flag  <= |pair_late;
     sample_i     <= rescale(part_i);
     sample_q     <= rescale(part_q);
   end
