@@ -74,11 +74,14 @@ set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_cl
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_cfg]
 
 # resets
-# each reset is asynchronous and is bounded to one period of its own domain's clock, so that
-# assertion reaches every synchronizer of the domain within a cycle. hold is left out because
-# assertion is asynchronous and release is synchronized.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_dsp_n]
-set_max_delay 1481.4 -ignore_clock_latency -from [get_ports rst_lnk_n]
+# each reset is asynchronous and only has to reach every synchronizer of its domain well
+# inside the 40 ns shortest pulse. rst_dsp_n and rst_lnk_n cross the die to all eight
+# partitions, so they are bounded to 2 ns. release may then differ by up to three clk_dsp
+# cycles between partitions, which nothing depends on, because the sequencer stays idle
+# until software arms it. hold is left out because assertion is asynchronous and release
+# is synchronized.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_dsp_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_lnk_n]
 set_max_delay 2962.8 -ignore_clock_latency -from [get_ports rst_egr_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports {rst_dsp_n rst_lnk_n rst_egr_n rst_cfg_n}]

@@ -44,8 +44,8 @@ set_output_delay {*}$scan_outside -min 0 $data_outputs
 # resets
 # the resets stay asynchronous in shift and keep their functional bounds. hold is left out
 # because assertion is asynchronous and release is synchronized.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_dsp_n]
-set_max_delay 1481.4 -ignore_clock_latency -from [get_ports rst_lnk_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_dsp_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_lnk_n]
 set_max_delay 2962.8 -ignore_clock_latency -from [get_ports rst_egr_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports {rst_dsp_n rst_lnk_n rst_egr_n rst_cfg_n}]
