@@ -265,10 +265,11 @@ class Combiner:
         self.link_status = [0] * 8
         self.last_slot = [0] * 8
         self.commits = [dict() for _ in range(TILES)]
+        gap = self.unread is not None or self.writing is not None
         if self.unread is not None:
             self.unread.abandoned = True
         self.flush()
-        self.gap = bool(self.sent) or self.writing is not None
+        self.gap = gap
         self.corner = CornerTurn()
         self.writing = None
 
@@ -278,9 +279,7 @@ class Combiner:
     def reset_egr(self):
         if self.unread is not None:
             self.unread.abandoned = True
-        elif self.sent:
-            self.sent[-1].abandoned = True
-        self.gap = True
+            self.gap = True
 
     # registers
 

@@ -1,0 +1,987 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases from the reference model."""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import sbc_model as m
+
+# scenario opcodes, one command of four 32-bit words each
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_WAIT_NS = 0x03
+OP_TRAFFIC = 0x04
+OP_LEAD = 0x05
+OP_SKIP = 0x06
+OP_PACKET = 0x07
+OP_WAIT_SLOT = 0x08
+OP_RESET = 0x09
+OP_DIV_SYNC = 0x0A
+OP_STALL = 0x0B
+OP_BLOCKS = 0x0C
+OP_XFER_RESET = 0x0D
+OP_ROGUE = 0x0E
+OP_TREADY_RANDOM = 0x0F
+OP_MEASURE = 0x10
+OP_ABANDON = 0x11
+OP_HEADER = 0x12
+OP_WATCHDOG = 0x13
+
+# packet flags
+BOGUS = 1
+BAD_CRC = 2
+WRONG_BEAM = 4
+STRAY = 8
+
+# reset mask bits
+DSP, LNK, EGR, CFG = 1, 2, 4, 8
+# reset flags
+KEEP_SENDERS = 1
+ACCESS_AFTER = 2
+ALIGN = 4
+
+LNK_NS = 1.4814
+PACKET_WORDS = 17
+LINK_RESUME = 24
+
+# timing corners: release shift, last word to mask, release to free (LANES = 4)
+NOMINAL = (0, 3, 70)
+CORNERS = [NOMINAL, (-3, 1, 66), (-3, 6, 74), (6, 1, 66), (6, 6, 74), (0, 1, 74), (0, 6, 66)]
+
+# register access: duration and effect, in clk_lnk cycles
+ACCESS_MIN = 18
+ACCESS_MAX = 60
+ACCESS_EFFECT = 15
+
+SHADOW_OFFSETS = set(range(0x3F)) - {o for o in range(0x40) if (o & 0xF) >= 6}
+
+
+def is_counter(address):
+    if address in (m.OVERRUN_COUNT, m.ERROR) or m.LATE_COUNT <= address < m.LATE_COUNT + m.TILES:
+        return True
+    return m.PORT_BASE <= address < m.PORT_BASE + 0x800 and m.DROP_COUNT <= (address & 0xFF) <= m.LINK_STATUS
+
+
+def is_shadow(address):
+    if address in (m.APPLY, m.REL_PERIOD):
+        return True
+    return m.PORT_BASE <= address < m.PORT_BASE + 0x800 and (address & 0xFF) in SHADOW_OFFSETS
+
+
+class Packet:
+    def __init__(self, port, slot, data_tile, start, header_tile=None, flags=0, words=16, standard=False):
+        self.port = port
+        self.slot = slot
+        self.data_tile = data_tile
+        self.header_tile = data_tile if header_tile is None else header_tile
+        self.start = start
+        self.flags = flags
+        self.words = words
+        self.standard = standard
+        self.header = None
+
+
+class Traffic:
+    def __init__(self, first, count, period, leads):
+        self.first = first
+        self.count = count
+        self.period = period
+        self.leads = leads
+        self.offset = max(leads) + 2
+        self.skips = set()
+        self.extras = []
+
+    def release_estimate(self, slot):
+        return self.offset + (slot - self.first) * self.period
+
+    def rel_delay(self):
+        return max(self.leads) - 19
+
+    def packets(self):
+        out = [[] for _ in range(8)]
+        for slot in range(self.first, self.first + self.count):
+            for port in range(8):
+                for j in range(4):
+                    tile = 4 * port + j
+                    if (tile, slot) in self.skips:
+                        continue
+                    start = self.release_estimate(slot) - self.leads[port] + PACKET_WORDS * j
+                    out[port].append(Packet(port, slot, tile, start, standard=True))
+        for packet in self.extras:
+            out[packet.port].append(packet)
+        for queue in out:
+            queue.sort(key=lambda p: (p.start, not p.standard))
+        return out
+
+
+class Case:
+    def __init__(self, name, lanes, seed, shift=2, tight=False):
+        self.name = name
+        self.lanes = lanes
+        self.seed = seed
+        self.shift = shift
+        self.tight = tight
+        self.free_cycles = 64 * 4 // lanes + 6
+        self.ops = []
+        self.timed = []
+        self.setup = []
+        self.traffic = None
+        self.cursor = None
+        self.cursor_max = None
+        self.order = 0
+        self.blocks = 0
+        self.abandon = []
+        self.resets = []
+        self.stalls = []
+        self.overruns = []
+        self.arms = []
+        self.end_time = 0
+        self.check_until = 2 ** 62
+
+    # commands
+
+    def op(self, opcode, a=0, b=0, c=0, d=0):
+        self.ops.append((opcode, a & 0xFFFFFF, b & m.MASK32, c & m.MASK32, d & m.MASK32))
+
+    def timed_event(self, low, high, kind, *args):
+        self.order += 1
+        self.timed.append((low, high, self.order, kind, args))
+
+    def advance(self, count=1):
+        low = self.cursor
+        high = self.cursor_max
+        self.cursor += ACCESS_MIN * count
+        self.cursor_max += ACCESS_MAX * count
+        return low, high + ACCESS_EFFECT
+
+    def write(self, address, data):
+        self.op(OP_WRITE, 0, address, data)
+        if self.cursor is None:
+            self.setup.append(("write", address, data))
+        else:
+            low, high = self.advance()
+            self.timed_event(low, high, "write", address, data)
+
+    def read(self, address, expect=None, mask=m.MASK32):
+        self.order += 1
+        index = len(self.ops)
+        self.op(OP_READ, 0, address, 0, mask)
+        if self.cursor is None:
+            self.setup.append(("read", address, index, mask, expect))
+        else:
+            low, high = self.advance()
+            self.timed_event(low, high, "read", address, index, mask, expect)
+
+    def wait_ns(self, ns):
+        self.op(OP_WAIT_NS, 0, ns)
+        if self.cursor is not None:
+            cycles = int(ns / LNK_NS)
+            self.cursor += cycles
+            self.cursor_max += cycles + 1
+
+    def at(self, slot, offset=0):
+        target = self.traffic.release_estimate(slot) + offset
+        assert self.cursor is None or self.cursor_max < target, (self.name, slot, offset, self.cursor_max, target)
+        self.op(OP_WAIT_SLOT, 0, slot, offset)
+        self.cursor = target
+        self.cursor_max = target + 1
+
+    def program(self, coefficients, period):
+        for tile in range(m.TILES):
+            for field, value in enumerate(coefficients[tile]):
+                if value or field == m.ENABLE:
+                    self.write(m.tile_reg(tile, field), value)
+        self.write(m.REL_PERIOD, period)
+        self.write(m.APPLY, 1)
+
+    def start(self, first, count, period, leads):
+        self.traffic = Traffic(first, count, period, leads)
+        self.write(m.REL_FIRST, first)
+        self.write(m.REL_DELAY, self.traffic.rel_delay())
+        self.write(m.CTRL, 1)
+        self.setup.append(("arm",))
+        self.read(m.STATUS, 1)
+        self.read(m.REL_SLOT, first)
+        self.traffic_op = len(self.ops)
+        self.op(OP_TRAFFIC, period, first, count, self.traffic.offset)
+        self.cursor = 0
+        self.cursor_max = 1
+        return self.traffic
+
+    def rearm(self, first):
+        """Arm the sequencer again after rst_dsp_n, on the stream that is still running."""
+        self.write(m.REL_FIRST, first)
+        self.write(m.REL_DELAY, self.traffic.rel_delay())
+        low, high = self.cursor, self.cursor_max + ACCESS_MAX
+        self.write(m.CTRL, 1)
+        self.arms.append((low, high, first))
+
+    def skip(self, tile, slot):
+        self.traffic.skips.add((tile, slot))
+
+    def packet(self, tile, slot, time, header_tile=None, flags=0, words=16):
+        """An extra packet whose header is due at time cycles from the release estimate of slot."""
+        start = self.traffic.release_estimate(slot) + time
+        self.traffic.extras.append(Packet(tile // 4, slot, tile, start, header_tile, flags, words))
+
+    def reset(self, mask, length_ns=40, flags=0, align=0, access=None):
+        cycles = int(length_ns / LNK_NS) + 1
+        resume = 0
+        if self.cursor is None:
+            self.setup.append(("reset", mask))
+        else:
+            start = self.cursor
+            self.resets.append((start, start + cycles, mask, flags))
+            self.cursor += cycles + 2
+            self.cursor_max += cycles + 4
+            if mask & LNK:
+                resume = LINK_RESUME
+        self.op(OP_RESET, mask, length_ns, flags | align << 8, resume)
+        if access is not None:
+            address, data = access
+            self.write(address, data)
+            self.read(address, data)
+
+    def stall(self, beats, block=None):
+        if block is None:
+            self.op(OP_STALL, 0, 0, beats)
+            self.stalls.append((self.cursor, beats))
+        else:
+            self.op(OP_STALL, 1, block, beats)
+
+    def expect_blocks(self, count):
+        self.blocks = count
+
+    # timing emulation
+
+    def emulate(self, corner):
+        shift, mask_latency, free_base = corner
+        free_latency = free_base - 70 + self.free_cycles
+        traffic = self.traffic
+        period = traffic.period
+        queues = traffic.packets()
+        resets = sorted(self.resets)
+        events = []
+        link_resets = [(low, high) for low, high, mask, flags in resets if mask & LNK and not flags & KEEP_SENDERS]
+        for port, queue in enumerate(queues):
+            free_at = -10 ** 9
+            for packet in queue:
+                header = max(packet.start, free_at)
+                length = 1 if packet.flags & STRAY else packet.words + 1
+                aborted = False
+                removed = False
+                for low, high in link_resets:
+                    if header < low < header + length:
+                        aborted = True
+                        free_at = low
+                    elif low <= header and packet.start < high + LINK_RESUME:
+                        removed = True
+                packet.header = None if removed else header
+                if removed:
+                    continue
+                events.append((header, 1, "header", packet))
+                if aborted:
+                    continue
+                free_at = header + length
+                if not packet.flags & STRAY and packet.words == 16:
+                    events.append((header + 16 + mask_latency, -2, "end", packet))
+        for low, high, mask, flags in resets:
+            if mask & LNK:
+                events.append((low, 0, "rst_lnk", None))
+            if mask & DSP:
+                events.append((low, 0, "rst_dsp", None))
+        for low, high, first in self.arms:
+            events.append(((low + high) // 2, 0, "arm", first))
+        events.sort(key=lambda e: (e[0], e[1]))
+
+        fates = []
+        positions = {}
+        state = {"armed": True, "running": False, "rel_slot": traffic.first, "first": traffic.first}
+        releases = []
+        frees = []
+        in_progress = {}
+        live = set()
+        horizon = self.end_time
+        queue = events
+        index = 0
+        next_release = None
+        offsets = self.offsets_by_slot()
+        while True:
+            candidates = []
+            if index < len(queue):
+                candidates.append(queue[index][:2] + ("event",))
+            if next_release is not None and next_release[0] <= horizon:
+                candidates.append((next_release[0], -1, "release"))
+            if frees:
+                frees.sort()
+                candidates.append((frees[0][0], 0, "free"))
+            if not candidates:
+                break
+            time, priority, kind = min(candidates)
+            if kind == "release":
+                slot = next_release[1]
+                releases.append((time, slot))
+                state["rel_slot"] = slot + 1
+                for tile in range(m.TILES):
+                    offset = offsets(tile, slot)
+                    held = slot if offset >= 0 else slot - 1
+                    position = (tile, held % 8)
+                    if positions.get(position, (None,))[0] == held:
+                        frees.append((time + free_latency, position, held))
+                next_release = (time + period, slot + 1)
+                continue
+            if kind == "free":
+                _, position, slot = frees.pop(0)
+                if positions.get(position, (None,))[0] == slot:
+                    del positions[position]
+                continue
+            time, priority, what, item = queue[index]
+            index += 1
+            if what == "rst_lnk":
+                positions.clear()
+                in_progress.clear()
+                live.clear()
+                fates.append((time, "rst_lnk", None))
+                continue
+            if what == "rst_dsp":
+                positions.clear()
+                live.clear()
+                state["armed"] = False
+                state["running"] = False
+                state["rel_slot"] = 0
+                next_release = None
+                frees.clear()
+                fates.append((time, "rst_dsp", None))
+                continue
+            if what == "arm":
+                state["armed"] = True
+                state["rel_slot"] = item
+                state["first"] = item
+                fates.append((time, "arm", item))
+                continue
+            packet = item
+            if what == "header":
+                aborted = in_progress.pop(packet.port, None)
+                if aborted is not None and aborted.words < 16:
+                    fates.append((time, "framing", aborted))
+                    position = (aborted.header_tile, aborted.slot % 8)
+                    if positions.get(position, (None,))[0] == aborted.slot:
+                        del positions[position]
+                if packet.flags & STRAY:
+                    fates.append((time, "stray", packet))
+                    continue
+                slot = packet.slot
+                tile = packet.header_tile
+                position = (tile, slot % 8)
+                window = state["armed"] or state["running"]
+                if (tile // 4 != packet.port or packet.flags & WRONG_BEAM or not window
+                        or (slot - state["rel_slot"]) & m.MASK32 >= 8 or position in positions):
+                    fates.append((time, "drop", packet))
+                    continue
+                positions[position] = (slot, "claimed")
+                in_progress[packet.port] = packet
+                live.add(packet)
+                fates.append((time, "claim", packet))
+                continue
+            if what == "end":
+                if packet not in live:
+                    continue
+                live.discard(packet)
+                position = (packet.header_tile, packet.slot % 8)
+                if positions.get(position, (None,))[0] != packet.slot:
+                    continue
+                if packet.flags & BAD_CRC:
+                    del positions[position]
+                    fates.append((time, "bad_crc", packet))
+                    continue
+                if (packet.slot - state["rel_slot"]) & m.MASK32 >= 2 ** 31 or not (state["armed"] or state["running"]):
+                    del positions[position]
+                    fates.append((time, "late_commit", packet))
+                    continue
+                positions[position] = (packet.slot, "committed")
+                fates.append((time, "commit", packet))
+                if state["armed"] and not state["running"] and packet.slot == state["first"]:
+                    state["armed"] = False
+                    state["running"] = True
+                    delay = traffic.rel_delay()
+                    next_release = (time - mask_latency + 3 + delay + shift, packet.slot)
+                continue
+        return fates, releases
+
+    def offsets_by_slot(self):
+        changes = self.offset_changes
+
+        def offset_of(tile, slot):
+            value = 0
+            for boundary, values in changes:
+                if slot >= boundary:
+                    value = values[tile]
+            return value
+        return offset_of
+
+    # building
+
+    def signature(self, fates, releases):
+        release_at = {}
+        for t, slot in releases:
+            release_at.setdefault(slot, []).append(t)
+        out = []
+        for time, kind, packet in fates:
+            start = packet.start if isinstance(packet, Packet) else time
+            if start > min(self.end_time - 8 * self.traffic.period, self.check_until):
+                continue
+            seen = None
+            if kind == "commit":
+                seen = tuple(any(r <= time for r in release_at.get(packet.slot + k, [])) for k in (-1, 0))
+            if packet is None or not isinstance(packet, Packet):
+                out.append((kind, packet, seen))
+            else:
+                out.append((kind, packet.port, packet.slot, packet.header_tile, packet.start, seen))
+        return sorted(out, key=repr)
+
+    def build(self, offset_changes, end_time):
+        self.offset_changes = offset_changes
+        self.end_time = end_time
+        results = [self.emulate(corner) for corner in CORNERS]
+        nominal = self.signature(*results[0])
+        for corner, result in zip(CORNERS[1:], results[1:]):
+            other = self.signature(*result)
+            if other != nominal and not self.tight:
+                diff = [(a, b) for a, b in zip(nominal, other) if a != b][:4] or (len(nominal), len(other))
+                raise SystemExit(f"{self.name}: packet fates depend on timing at corner {corner}: {diff}")
+        return results[0]
+
+    def run_model(self, fates, releases):
+        model = m.Combiner(self.lanes, self.seed, self.shift)
+        expects = {}
+        for item in self.setup:
+            if item[0] == "write":
+                model.write(item[1], item[2])
+            elif item[0] == "reset":
+                if item[1] & DSP:
+                    model.reset_dsp()
+                if item[1] & LNK:
+                    model.reset_lnk()
+                if item[1] & EGR:
+                    model.reset_egr()
+            elif item[0] == "read":
+                _, address, index, mask, expect = item
+                value = model.read(address)
+                if expect is not None:
+                    assert value == expect, (self.name, hex(address), value, expect)
+                expects[index] = value
+        timeline = []
+        order = 0
+        for time, kind, item in fates:
+            order += 1
+            timeline.append((time, -1 if kind in ("commit", "late_commit", "bad_crc") else 1, order, kind, item))
+        first_release = {}
+        for time, slot in releases:
+            order += 1
+            timeline.append((time, 0, order, "release", slot))
+        for low, high, order_, kind, args in self.timed:
+            if kind == "write":
+                timeline.append((low, 2, order_, "write", args))
+                if is_counter(args[0]):
+                    timeline.append((high, 2, order_, "write_end", args))
+                timeline.append((low, 2, order_, "window", ("write", args, low, high)))
+            else:
+                timeline.append((low, 2, order_, "probe", args))
+                timeline.append((high, 2, order_, "probe_end", args))
+        for start, end, mask, flags in self.resets:
+            if mask & EGR:
+                timeline.append((start, 1, 0, "rst_egr", None))
+        for time, beats in self.stalls:
+            if beats > 100:
+                timeline.append((time + 100, 1, 0, "overrun", None))
+        timeline.sort(key=lambda e: (e[0], e[1], e[2]))
+
+        boundaries = [t for t, s in releases if s % m.BLOCK_SLOTS == 0]
+        probes = {}
+        probe_times = {}
+        written = {}
+        cleared = {}
+        running = False
+        for time, _, order_, kind, item in timeline:
+            if kind == "release":
+                if not running:
+                    model.first_release()
+                    running = True
+                model.release(item)
+            elif kind == "rst_lnk":
+                model.reset_lnk()
+            elif kind == "rst_dsp":
+                model.reset_dsp()
+                running = False
+            elif kind == "rst_egr":
+                model.reset_egr()
+            elif kind == "arm":
+                pass
+            elif kind == "overrun":
+                model.overrun()
+            elif kind == "write":
+                model.write(*item)
+                written[item[0]] = time
+                cleared[item[0]] = model.read(item[0])
+            elif kind == "write_end":
+                assert model.read(item[0]) == cleared[item[0]], (self.name, "counter changes during its clear", hex(item[0]))
+            elif kind == "window":
+                _, (address, data), low, high = item
+                if is_shadow(address) and (model.apply_pending or address == m.APPLY):
+                    for boundary in boundaries:
+                        assert not low - 4 <= boundary <= high + 4, (self.name, "shadow write at a block boundary", hex(address))
+            elif kind == "probe":
+                address, index, mask, expect = item
+                probes[index] = model.read(address)
+                probe_times[index] = time
+            elif kind == "probe_end":
+                address, index, mask, expect = item
+                value = probes[index]
+                if written.get(address, -1) < probe_times[index]:
+                    later = model.read(address)
+                    assert later == value, (self.name, "register changes during its read", hex(address), value, later)
+                if expect is not None:
+                    assert value == expect, (self.name, hex(address), value, expect)
+                expects[index] = value
+            elif kind in ("claim",):
+                model.packet(item.port, item.slot, "claim")
+            elif kind in ("drop", "bad_crc", "late_commit"):
+                model.packet(item.port, item.slot, kind)
+            elif kind == "framing":
+                model.packet(item.port, item.slot, "framing")
+            elif kind == "stray":
+                model.packet(item.port, item.slot, "stray")
+            elif kind == "commit":
+                model.packet(item.port, item.slot, "commit", item.header_tile)
+            elif kind == "overflow_event":
+                model.packet(item, 0, "overflow")
+        model.flush()
+        return model, expects
+
+    def write_files(self, directory, model, expects):
+        blocks = model.sent[:self.blocks]
+        assert len(blocks) == self.blocks, (self.name, len(model.sent), self.blocks)
+        beats = []
+        for block in blocks:
+            for data, user, last in block.beats:
+                beats.append(f"{last << 136 | user << 128 | data:035x}")
+        ops = []
+        for index, (opcode, a, b, c, d) in enumerate(self.ops):
+            if opcode == OP_READ:
+                c = expects.get(index, 0)
+            ops.append((opcode, a, b, c, d))
+        if self.traffic is not None:
+            extra = []
+            for port, lead in enumerate(self.traffic.leads):
+                extra.append((OP_LEAD, port, lead, 0, 0))
+            for tile, slot in sorted(self.traffic.skips):
+                extra.append((OP_SKIP, tile, slot, 0, 0))
+            for p in self.traffic.extras:
+                time = p.start - self.traffic.release_estimate(p.slot)
+                extra.append((OP_PACKET, p.flags << 16 | p.header_tile << 8 | p.data_tile, p.slot, time & m.MASK32, p.words))
+            ops[self.traffic_op:self.traffic_op] = extra
+        for index, block in enumerate(blocks):
+            if block.abandoned:
+                ops.insert(0, (OP_ABANDON, index, 0, 0, 0))
+        ops.insert(0, (OP_HEADER, self.lanes, self.seed, self.shift, self.blocks))
+        ops.append((OP_END, 0, 0, 0, 0))
+        lines = ["// generated by model/gen_cases.py, do not edit"]
+        for opcode, a, b, c, d in ops:
+            lines.append(f"{opcode << 24 | a:08x} {b & m.MASK32:08x} {c & m.MASK32:08x} {d & m.MASK32:08x}")
+        os.makedirs(directory, exist_ok=True)
+        with open(os.path.join(directory, f"{self.name}.scn.hex"), "w") as f:
+            f.write("\n".join(lines) + "\n")
+        beat_lines = ["// generated by model/gen_cases.py, do not edit"] + beats
+        with open(os.path.join(directory, f"{self.name}.beats.hex"), "w") as f:
+            f.write("\n".join(beat_lines) + "\n")
+
+
+def coefficient_set(seed, tiles=range(m.TILES), offsets=None, rotated=range(0, m.TILES, 3)):
+    rows = []
+    for tile in range(m.TILES):
+        h = int(m.mix32(seed * 977 + tile))
+        h2 = int(m.mix32(h))
+        slope0 = phase0 = slope1 = phase1 = 0
+        if tile in rotated:
+            slope0 = h & 0xFFFF
+            phase0 = h >> 16
+            slope1 = h2 & 0xFFFF
+            phase1 = h2 >> 16
+        offset = 0
+        if offsets and tile in offsets:
+            offset = offsets[tile] & 0x7F
+        rows.append([slope0, phase0, slope1, phase1, offset, int(tile in tiles)])
+    return rows
+
+
+def offsets_of(rows):
+    out = []
+    for row in rows:
+        value = row[m.OFFSET]
+        out.append(value - 128 if value >= 64 else value)
+    return out
+
+
+def base_case(name, lanes, seed, shift, period, first, coefficients, leads=None, tight=False):
+    case = Case(name, lanes, seed, shift, tight)
+    case.read(m.ID, 0x5BC00000 | lanes)
+    case.program(coefficients, period)
+    if leads is None:
+        leads = [4 * period] * 8
+    traffic = case.start(first, 0, period, leads)
+    return case, traffic
+
+
+def finish(case, traffic, checked, end_slot, offset_changes=None):
+    traffic.count = end_slot - traffic.first + 8
+    case.expect_blocks(checked)
+    if offset_changes is None:
+        offset_changes = [(0, case.initial_offsets)]
+    end_time = traffic.release_estimate(end_slot)
+    ops = case.ops
+    index = case.traffic_op
+    opcode, a, b, c, d = ops[index]
+    ops[index] = (opcode, a, b, traffic.count, d)
+    case.op(OP_BLOCKS, checked)
+    return case.build(offset_changes, end_time)
+
+
+def read_late_counts(case, tiles=range(m.TILES)):
+    for tile in tiles:
+        case.read(m.LATE_COUNT + tile)
+
+
+def read_port_counters(case, ports=range(8)):
+    for port in ports:
+        for offset in (m.DROP_COUNT, m.CRC_COUNT, m.LATE_COMMIT_COUNT, m.LINK_STATUS):
+            case.read(m.port_reg(port, offset))
+
+
+def case_workload(lanes):
+    scale = 4 // lanes
+    period = 68 * scale
+    offsets = {3: 5, 9: -7, 14: 31, 20: -63, 27: 63, 30: 1}
+    rows = coefficient_set(11, offsets=offsets)
+    first = 96 * 44739000
+    case, traffic = base_case("workload", lanes, 0x1234ABCD, 2, period, first, rows)
+    case.initial_offsets = offsets_of(rows)
+    case.op(OP_MEASURE, 1, 3)
+    case.at(first + 96 * 3 + 40)
+    read_late_counts(case, range(0, 32, 5))
+    return case, finish(case, traffic, 4, first + 96 * 5)
+
+
+def case_late(lanes):
+    scale = 4 // lanes
+    period = 72 * scale
+    offsets = {5: 32, 9: -17, 17: 63, 22: -63}
+    rows = coefficient_set(23, tiles=range(30), offsets=offsets)
+    first = 96 * 3000001
+    case, traffic = base_case("late", lanes, 0x0BADF00D, 0, period, first, rows)
+    case.initial_offsets = offsets_of(rows)
+    for slot in range(first, first + 96 * 3 + 8):
+        case.skip(30, slot)
+        case.skip(31, slot)
+    case.skip(5, first + 11)
+    case.packet(5, first + 11, -period + 20)
+    case.skip(9, first + 20)
+    case.packet(9, first + 20, -6)
+    for tile in range(32):
+        case.skip(tile, first + 30)
+        if tile != 12:
+            case.skip(tile, first + 40)
+    case.skip(3, first + 50)
+    case.skip(7, first + 60)
+    case.packet(7, first + 60, 30)
+    case.skip(26, first + 70)
+    case.at(first + 80)
+    read_late_counts(case)
+    read_port_counters(case, (0, 1, 2, 3, 4, 5))
+    case.at(first + 96 + 40)
+    read_late_counts(case, (5, 9, 17, 22, 26, 30))
+    case.write(m.LATE_COUNT + 26, 0)
+    case.read(m.LATE_COUNT + 26)
+    return case, finish(case, traffic, 1, first + 96 + 92)
+
+
+def case_errors(lanes):
+    scale = 4 // lanes
+    period = 72 * scale
+    offsets = {1: 9, 6: -3, 13: 40}
+    rows = coefficient_set(37, offsets=offsets)
+    first = 96 * 12345
+    case, traffic = base_case("errors", lanes, 0x5EED0037, 2, period, first, rows)
+    case.initial_offsets = offsets_of(rows)
+    r = first
+    case.skip(4, r + 10)
+    case.packet(4, r + 10, -200, header_tile=5)
+    case.packet(6, r + 20, -150, flags=BOGUS)
+    case.skip(7, r + 30)
+    case.packet(7, r + 30, -6)
+    case.skip(8, r + 40)
+    case.packet(8, r + 40, -300, flags=BAD_CRC)
+    case.packet(8, r + 40, -200)
+    case.skip(10, r + 50)
+    case.packet(10, r + 50, -300, words=9)
+    case.packet(10, r + 50, -200)
+    case.packet(12, r + 60, -150, flags=STRAY)
+    case.packet(12, r + 70, -150, header_tile=20, flags=BOGUS)
+    case.packet(13, r + 71, -150, flags=WRONG_BEAM | BOGUS)
+    case.packet(14, r + 90, -20 * period - 150, flags=BOGUS)
+    case.at(r + 96)
+    read_port_counters(case, (1, 2, 3))
+    read_late_counts(case, (4, 5, 6, 7, 8, 10, 12, 13, 14))
+    case.at(r + 96 + 20)
+    case.write(m.port_reg(2, m.LINK_STATUS), 2)
+    case.read(m.port_reg(2, m.LINK_STATUS))
+    case.write(m.port_reg(1, m.DROP_COUNT), 0)
+    case.read(m.port_reg(1, m.DROP_COUNT))
+    case.write(m.port_reg(2, m.CRC_COUNT), 0)
+    case.read(m.port_reg(2, m.CRC_COUNT))
+    return case, finish(case, traffic, 1, first + 96 + 92)
+
+
+def case_spread(lanes):
+    scale = 4 // lanes
+    period = 72 * scale
+    free = 64 * scale + 6
+    rows = coefficient_set(47)
+    first = 96 * 777
+    early = 8 * period - free
+    late = 19 + 3 * PACKET_WORDS
+    leads = [early, late] + [4 * period] * 6
+    case, traffic = base_case("spread", lanes, 0x00C0FFEE, 2, period, first, rows, leads, tight=True)
+    case.initial_offsets = offsets_of(rows)
+    case.skip(7, first + 40)
+    case.packet(7, first + 40, -19 + 12)
+    case.skip(4, first + 41)
+    case.skip(3, first + 59)
+    case.skip(0, first + 60)
+    case.packet(0, first + 60, -early - 12)
+    case.at(first + 80)
+    read_late_counts(case, range(8))
+    read_port_counters(case, (0, 1))
+    return case, finish(case, traffic, 1, first + 96 * 2)
+
+
+def case_egress(lanes):
+    scale = 4 // lanes
+    period = 68 * scale
+    rows = coefficient_set(41, offsets={2: 11, 19: -40})
+    first = 96 * 2024
+    case, traffic = base_case("egress", lanes, 0x77EE0041, 2, period, first, rows)
+    case.initial_offsets = offsets_of(rows)
+    case.stall(12, block=0)
+    case.at(first + 96 + 40)
+    case.stall(600)
+    case.at(first + 96 * 2 + 20)
+    case.read(m.OVERRUN_COUNT, 1)
+    case.write(m.OVERRUN_COUNT, 0)
+    case.read(m.OVERRUN_COUNT, 0)
+    return case, finish(case, traffic, 2, first + 96 * 3 + 92)
+
+
+def case_coef(lanes):
+    scale = 4 // lanes
+    period = 68 * scale
+    min_period = 68 * scale
+    rows = coefficient_set(53, offsets={3: 5, 12: 17, 25: -2})
+    first = 96 * 5150
+    case = Case("coef", lanes, 0xC0EF0053, 2)
+    case.read(m.ID, 0x5BC00000 | lanes)
+    case.read(m.REL_PERIOD, min_period)
+    case.write(m.REL_PERIOD, min_period - 1)
+    case.read(m.REL_PERIOD, min_period)
+    case.read(m.ERROR, 1)
+    case.write(m.ERROR, 1)
+    case.read(m.ERROR, 0)
+    case.write(m.REL_PERIOD, 4095)
+    case.read(m.REL_PERIOD, 4095)
+    case.write(m.tile_reg(3, m.OFFSET), 0x40)
+    case.read(m.tile_reg(3, m.OFFSET), 0)
+    case.write(m.tile_reg(3, m.OFFSET), 0x41)
+    case.read(m.tile_reg(3, m.OFFSET), 0x41)
+    case.read(0x00FF, 0)
+    case.read(0x1FFF, 0)
+    case.write(0x00FE, 0xFFFFFFFF)
+    case.read(0x00FE, 0)
+    case.read(m.APPLY, 0)
+    case.program(rows, period)
+    traffic = case.start(first, 0, period, [4 * period] * 8)
+    case.initial_offsets = offsets_of(rows)
+    new_rows = [list(row) for row in rows]
+    for tile in (0, 3, 8, 12, 17, 25, 30, 31):
+        h = int(m.mix32(tile + 900))
+        new_rows[tile][m.SLOPE0] = h & 0xFFFF
+        new_rows[tile][m.PHASE1] = h >> 16
+    new_rows[3][m.OFFSET] = (-9) & 0x7F
+    new_rows[12][m.OFFSET] = 0
+    new_rows[8][m.ENABLE] = 0
+    case.at(first + 70)
+    for tile in (0, 3, 8, 12, 17, 25, 30, 31):
+        for field in range(6):
+            if new_rows[tile][field] != rows[tile][field]:
+                case.write(m.tile_reg(tile, field), new_rows[tile][field])
+    case.at(first + 96 + 40)
+    case.read(m.tile_reg(3, m.OFFSET), (-9) & 0x7F)
+    case.write(m.APPLY, 1)
+    case.read(m.APPLY, 1)
+    case.at(first + 2 * 96 + 20)
+    case.read(m.APPLY, 0)
+    read_late_counts(case, (3, 8, 12, 25))
+    changes = [(0, offsets_of(rows)), (first + 2 * 96, offsets_of(new_rows))]
+    return case, finish(case, traffic, 3, first + 96 * 4, changes)
+
+
+def quiet(case, traffic, low, high, margin=24):
+    """Leave every link idle from low to high, so that no packet spans a reset there."""
+    for slot in range(traffic.first, traffic.first + 2000):
+        for port in range(8):
+            for j in range(4):
+                start = traffic.release_estimate(slot) - traffic.leads[port] + PACKET_WORDS * j
+                if start + PACKET_WORDS > low - margin and start < high + margin:
+                    case.skip(4 * port + j, slot)
+        if traffic.release_estimate(slot) - max(traffic.leads) > high + margin:
+            break
+
+
+def case_link(lanes):
+    scale = 4 // lanes
+    period = 68 * scale
+    rows = coefficient_set(61, offsets={1: 3, 10: -5, 21: 50})
+    first = 96 * 90001
+    case, traffic = base_case("link", lanes, 0x11AA0061, 2, period, first, rows)
+    case.initial_offsets = offsets_of(rows)
+    case.at(first + 30, 26)
+    case.reset(LNK, 60)
+    case.at(first + 96 + 10)
+    read_late_counts(case)
+    read_port_counters(case)
+    case.at(first + 96 + 70)
+    case.rogue_time = traffic.release_estimate(first + 96 + 70)
+    case.check_until = case.rogue_time - 8 * period
+    case.op(OP_ROGUE, 2, 24, 36)
+    case.reset(LNK, 60, KEEP_SENDERS)
+    case.wait_ns(200)
+    case.read(m.port_reg(2, m.LINK_STATUS), None, 1)
+    return case, finish(case, traffic, 1, first + 96 + 92)
+
+
+def case_resets(lanes):
+    scale = 4 // lanes
+    period = 68 * scale
+    rows = coefficient_set(71, offsets={4: 7, 15: -12})
+    first = 96 * 31337
+    case, traffic = base_case("resets", lanes, 0x7E5E7071, 2, period, first, rows)
+    case.initial_offsets = offsets_of(rows)
+    case.at(first + 96 + 40)
+    case.reset(EGR, 40, ACCESS_AFTER, access=(m.tile_reg(31, m.SLOPE1), 0x1357))
+    case.at(first + 96 + 60)
+    case.reset(CFG, 40, ACCESS_AFTER, access=(m.tile_reg(30, m.SLOPE1), 0x2468))
+    case.at(first + 2 * 96 + 40)
+    reset_time = traffic.release_estimate(first + 2 * 96 + 40)
+    quiet(case, traffic, reset_time, reset_time + 60)
+    case.reset(DSP, 40, ACCESS_AFTER, access=(m.REL_DELAY, 0x55))
+    restart = first + 3 * 96
+    case.read(m.STATUS, 0)
+    for tile in range(m.TILES):
+        case.write(m.tile_reg(tile, m.ENABLE), 1)
+    if period != 68 * scale:
+        case.write(m.REL_PERIOD, period)
+    case.write(m.APPLY, 1)
+    case.rearm(restart)
+    case.at(restart - 3)
+    for port in range(8):
+        case.write(m.port_reg(port, m.DROP_COUNT), 0)
+    case.at(restart + 50)
+    read_port_counters(case, (0, 5))
+    read_late_counts(case, (0, 4, 15))
+    enabled = [0] * m.TILES
+    changes = [(0, offsets_of(rows)), (restart, enabled)]
+    return case, finish(case, traffic, 3, restart + 96 * 2, changes)
+
+
+def case_clocks(lanes):
+    scale = 4 // lanes
+    period = 68 * scale
+    rows = coefficient_set(83, offsets={6: 21})
+    first = 96 * 4444
+    case = Case("clocks", lanes, 0xC10C0083, 2)
+    case.op(OP_RESET, LNK | EGR, 60, 8 | 1 << 16, 0)
+    case.op(OP_RESET, LNK | EGR, 60, 8 | 3 << 16, 0)
+    case.op(OP_RESET, LNK | EGR, 60, 8 | 2 << 16, 0)
+    for k in range(8):
+        case.op(OP_XFER_RESET, CFG, k, m.REL_DELAY, 0x100 + k)
+        case.write(m.REL_DELAY, 0x200 + k)
+        case.read(m.REL_DELAY, 0x200 + k)
+    for k in range(8):
+        case.op(OP_XFER_RESET, DSP, k, m.REL_DELAY, 0x300 + k)
+        case.write(m.REL_DELAY, 0x400 + k)
+        case.read(m.REL_DELAY, 0x400 + k)
+    for phase in range(4):
+        case.reset(EGR, 40, ALIGN | ACCESS_AFTER, align=phase, access=(m.REL_FIRST, 0x10 + phase))
+    for phase in range(2):
+        case.reset(LNK, 40, ALIGN | ACCESS_AFTER, align=phase, access=(m.REL_FIRST, 0x20 + phase))
+    for mask in (CFG, DSP, LNK, EGR, DSP | LNK | EGR | CFG):
+        case.reset(mask, 40, ACCESS_AFTER, access=(m.REL_FIRST, 0x30 + mask))
+    case.read(m.REL_DELAY, 0)
+    case.program(rows, period)
+    traffic = case.start(first, 0, period, [4 * period] * 8)
+    case.initial_offsets = offsets_of(rows)
+    case.at(first + 50)
+    case.op(OP_DIV_SYNC, 0)
+    case.at(first + 60)
+    case.op(OP_DIV_SYNC, 0)
+    return case, finish(case, traffic, 1, first + 96 * 2)
+
+
+CASES = [case_workload, case_late, case_errors, case_spread, case_egress, case_coef, case_link, case_resets, case_clocks]
+
+
+def generate(case_function, lanes, root):
+    case, (fates, releases) = case_function(lanes)
+    if case.name == "link":
+        fates = list(fates)
+        fates.append((case.rogue_time + 10, "overflow_event", 2))
+        fates.sort(key=lambda f: f[0])
+    model, expects = case.run_model(fates, releases)
+    case.write_files(os.path.join(root, f"lanes{lanes}"), model, expects)
+    return case, model
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    names = []
+    for lanes in (4, 2):
+        for function in CASES:
+            name = function.__name__[5:]
+            if args.only and name not in args.only:
+                continue
+            case, model = generate(function, lanes, args.out)
+            names.append(name)
+            print(f"lanes {lanes} {name}: {len(case.ops)} commands, {case.blocks} blocks")
+
+    # beats that both sizes share are kept once
+    for name in set(names):
+        paths = [os.path.join(args.out, f"lanes{lanes}", f"{name}.beats.hex") for lanes in (4, 2)]
+        shared = os.path.join(args.out, f"{name}.beats.hex")
+        if all(os.path.exists(path) for path in paths):
+            contents = [open(path).read() for path in paths]
+            if contents[0] == contents[1]:
+                with open(shared, "w") as f:
+                    f.write(contents[0])
+                for path in paths:
+                    os.remove(path)
+            elif os.path.exists(shared):
+                os.remove(shared)
+
+
+if __name__ == "__main__":
+    main()
