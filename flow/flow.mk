@@ -46,7 +46,7 @@ FINAL_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,final_timing.tcl report_st
 PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SBC_CELL_LEFS)
 
 .PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final port-views \
-  top-synth top-floorplan top-place
+  top-synth top-floorplan top-place top-cts top-grt top-route top-final
 port-synth: $(PORT_BUILD)/synth.v $(PORT_BUILD)/outline.mk
 port-floorplan: $(PORT_BUILD)/floorplan.def
 port-place: $(PORT_BUILD)/placed.def
@@ -60,6 +60,12 @@ port-views: $(PORT_BUILD)/sbc_port.lef
 top-synth: $(TOP_BUILD)/synth.v $(TOP_BUILD)/outline.mk
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place: $(TOP_BUILD)/placed.def
+top-cts: $(TOP_BUILD)/cts.odb
+top-grt: $(TOP_BUILD)/grt.odb
+top-route: $(TOP_BUILD)/routed.odb
+	$(call router_markers,$(TOP_REPORTS)/5_route_drc.rpt)
+top-final: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+	$(call constraint_gaps,$(TOP_REPORTS)/final_constraints.rpt,$(TOP_LOGS))
 
 # sbc_port
 
@@ -183,6 +189,34 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb $(PLACE_SCRIPTS)
 # $(1) LEF files, $(2) DEF, $(3) PNG, $(4) microns a pixel
 picture = QT_QPA_PLATFORM=offscreen SBC_LEFS="$(1)" SBC_DEF=$(abspath $(2)) SBC_PNG=$(abspath $(3)) SBC_RESOLUTION=$(4) \
   openroad -exit -no_splash -no_init $(SBC_FLOW_DIR)/scripts/picture.tcl > $(3).log 2>&1
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(CTS_SCRIPTS) $(SBC_FLOW_DIR)/scripts/cts_trunk.tcl
+	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-cts)
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(GRT_SCRIPTS)
+	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-5_1_grt)
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grt.odb
+	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/routed.odb $(FINAL_SCRIPTS)
+	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-finish)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.odb $@
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb ;
+
+# the partition's GDS is merged in by the flow's GDS step
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PORT_BUILD)/final.gds
+	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-gds)
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(SBC_FLOW_DIR)/scripts/picture.tcl
+	$(call picture,$(PICTURE_LEFS) $(call macro_lefs,$(SBC_TOP_MACROS)) $(PORT_BUILD)/sbc_port.lef,$<,$@,0.25)
 
 # DEF of each saved stage
 %.def: %.odb

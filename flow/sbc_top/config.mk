@@ -14,6 +14,7 @@ export SDC_FILE = $(SBC_SDC)
 SBC_PORT_VIEWS = $(SBC_BUILD)/../sbc_port
 export ADDITIONAL_LEFS = $(foreach macro,$(SBC_TOP_MACROS),$(ASAP7_DIR)/lef/$(macro).lef) $(SBC_PORT_VIEWS)/sbc_port.lef
 export ADDITIONAL_LIBS = $(foreach macro,$(SBC_TOP_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_GDS = $(SBC_PORT_VIEWS)/final.gds
 
 # corners
 export CORNER = WC
@@ -93,5 +94,29 @@ export SBC_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 # final report
 # M8 and M9 carry no resistance in the platform, which stops the drop analysis
 export PRE_FINAL_REPORT_TCL = $(SBC_FLOW)/scripts/layer_rc_top.tcl
+
+# clock tree
+# clk_dsp and clk_lnk reach the partitions over the project's own trunks, and the tree builder
+# grows the taps' trees and those of clk_egr and clk_cfg at the west end
+export PRE_CTS_TCL = $(SBC_FLOW)/scripts/cts_trunk.tcl
+export POST_CTS_TCL = $(SBC_FLOW)/scripts/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SBC_TRUNK_CLOCKS = clk_dsp clk_lnk
+export SBC_LOCAL_CLOCKS = clk_egr clk_cfg
+export SBC_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export SBC_TRUNK_STEP = 70
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+export SBC_CTS_SKEW = 40
+export SBC_CTS_SINK_BLOCKS = sbc_port
+export SBC_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
+export HOLD_SLACK_MARGIN = 6
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(SBC_FLOW)/scripts/global_route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export POST_FINAL_REPORT_TCL = $(SBC_FLOW)/scripts/final_timing.tcl
 
 include $(SBC_FLOW)/../tools/layout.mk

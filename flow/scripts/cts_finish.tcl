@@ -2,9 +2,10 @@ set block [ord::get_db_block]
 
 # memories onto the register tree
 # each memory clock pin gets a copy of the leaf buffer of the nearest register on its own clock,
-# placed at the pin and fed from the net one level above the leaf buffer's own. the level is
-# skipped because the copy's input wire and the pin's 25 fF made a memory on the leaf's own net
-# 15 to 30 ps later than its registers
+# placed at the pin and fed from the net one level above the leaf buffer's own, unless that is
+# a trunk net. the level is skipped because the copy's input wire and the pin's 25 fF made a
+# memory on the leaf's own net 15 to 30 ps later than its registers. trunk buffers are never
+# copied
 proc leaf_buffers {root} {
   set found {}
   set nets [list $root]
@@ -18,6 +19,7 @@ proc leaf_buffers {root} {
       set output [$inst findITerm Y]
       if {[$output getNet] eq "NULL"} { continue }
       lappend nets [$output getNet]
+      if {[$inst isDoNotTouch]} { continue }
       foreach load [[$output getNet] getITerms] {
         set master [[$load getInst] getMaster]
         if {[$master isSequential] && ![string match ICG* [$master getName]]} {
@@ -57,8 +59,10 @@ foreach entry $::sbc_memory_clocks {
   $net setSigType CLOCK
   set feed [[$best findITerm A] getNet]
   foreach driver [$feed getITerms] {
-    if {[$driver isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
-      set feed [[[$driver getInst] findITerm A] getNet]
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {[$driver isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]
+        && ![$upper isDoNotTouch]} {
+      set feed $upper
     }
   }
   [$buffer findITerm A] connect $feed

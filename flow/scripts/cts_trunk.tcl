@@ -1,0 +1,169 @@
+source [file join [file dirname [info script]] cts_prepare.tcl]
+
+# clock trunks
+# each trunked clock runs from its source at the west end along the spine's centre line to the
+# middle of the partition columns, and from there as an H-tree to one tap buffer per column. a tap
+# drives the clock pins of the column's two partitions and the spine's sinks nearest to it, and
+# the tree builder grows the taps' own trees
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::sbc_trunk_master [[ord::get_db] findMaster $::env(SBC_TRUNK_BUFFER)]
+set step [expr {round($::env(SBC_TRUNK_STEP) * $dbu)}]
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+
+proc trunk_buffer {clock source x y} {
+  set block [ord::get_db_block]
+  set master $::sbc_trunk_master
+  set index [llength [dict get $::sbc_trunk_cells $clock]]
+  set buffer [odb::dbInst_create $block $master clkbuf_trunk_${clock}_$index]
+  set net [odb::dbNet_create $block clknet_trunk_${clock}_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  dict lappend ::sbc_trunk_cells $clock $buffer
+  return $net
+}
+
+# one node of the H-tree at the middle of its columns; returns {column_x tap_net ...}
+proc trunk_node {clock source columns y} {
+  set x [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
+  set net [trunk_buffer $clock $source $x $y]
+  if {[llength $columns] == 1} {
+    return [list [lindex $columns 0] $net]
+  }
+  set half [expr {[llength $columns] / 2}]
+  return [concat [trunk_node $clock $net [lrange $columns 0 [expr {$half - 1}]] $y] \
+    [trunk_node $clock $net [lrange $columns $half end] $y]]
+}
+
+# partitions and the spine's centre line
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(SBC_CTS_SINK_BLOCKS)} {
+    lappend partitions $inst
+  }
+}
+set rows {}
+foreach inst $partitions {
+  lassign [centre [$inst getBBox]] x y
+  dict lappend rows $y $inst
+}
+if {[dict size $rows] != 2} {
+  utl::error FLW 951 "expected two rows of partitions, found [dict size $rows]"
+}
+lassign [lsort -integer [dict keys $rows]] south north
+set south_edge [tcl::mathfunc::max {*}[lmap inst [dict get $rows $south] {[$inst getBBox] yMax}]]
+set north_edge [tcl::mathfunc::min {*}[lmap inst [dict get $rows $north] {[$inst getBBox] yMin}]]
+set spine_y [expr {($south_edge + $north_edge) / 2}]
+
+# sinks that stay at a clock's source: the registers that divide it into other clocks
+set dividers {}
+foreach clock [all_clocks] {
+  if {![$clock is_generated]} { continue }
+  foreach source [get_property $clock sources] {
+    foreach start [get_fanin -to $source -startpoints_only -flat] {
+      if {![get_property $start is_port]} {
+        lappend dividers [get_full_name [get_cells -of_objects $start]]
+      }
+    }
+  }
+}
+puts "clock trunks: dividers kept at the source: [lsort -unique $dividers]"
+
+set ::sbc_trunk_cells {}
+set tap_nets {}
+foreach clock $::env(SBC_TRUNK_CLOCKS) {
+  dict set ::sbc_trunk_cells $clock {}
+
+  # source net, as the partitions' own clock pin sees it
+  set source [[[lindex $partitions 0] findITerm $clock] getNet]
+  set columns {}
+  foreach inst $partitions {
+    lassign [centre [[$inst findITerm $clock] getBBox]] x y
+    lappend columns $x
+  }
+  set columns [lsort -integer -unique $columns]
+
+  # repeaters from the source to the middle of the columns
+  lassign [centre [[driver_of $source] getBBox]] x y
+  set middle [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
+  set feed $source
+  for {set x [expr {$x + $step}]} {$x < $middle - $step / 2} {incr x $step} {
+    set feed [trunk_buffer $clock $feed $x $spine_y]
+  }
+  set taps [trunk_node $clock $feed $columns $spine_y]
+
+  # sinks onto the taps: partition pins by column, all others to the nearest tap
+  set moved 0
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[lsearch -exact [dict get $::sbc_trunk_cells $clock] $inst] >= 0
+        || [$inst getName] in $dividers} {
+      continue
+    }
+    lassign [centre [$iterm getBBox]] x y
+    set best ""
+    foreach {column tap} $taps {
+      set distance [expr {abs($column - $x)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $tap
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    incr moved
+  }
+  foreach {column tap} $taps {
+    lappend tap_nets [$tap getName]
+  }
+  puts [format "clock trunks: %s, %d buffers, %d taps at x = %s um, %d sinks moved" $clock \
+    [llength [dict get $::sbc_trunk_cells $clock]] [expr {[llength $taps] / 2}] \
+    [join [lmap {column tap} $taps {format %.1f [expr {double($column) / $dbu}]}] ", "] $moved]
+  # the taps' own nets stay free for the tree builder
+  foreach buffer [dict get $::sbc_trunk_cells $clock] {
+    set_dont_touch [get_cells [$buffer getName]]
+    set net [[$buffer findITerm Y] getNet]
+    if {[lsearch -exact $taps $net] < 0} {
+      set_dont_touch [get_nets [$net getName]]
+    }
+  }
+}
+global_connect
+
+# nets that the tree builder grows: the taps, the nets of the clocks at the west end, and every
+# gated net below them, since a net behind a clock gate gets no tree unless it is named
+set grown $tap_nets
+foreach clock $::env(SBC_LOCAL_CLOCKS) {
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    lappend grown [get_full_name [get_nets -of_objects $pin]]
+  }
+}
+set grown [lsort -unique $grown]
+set nets [lmap name $grown {$block findNet $name}]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gated [[[$iterm getInst] findITerm GCLK] getNet]
+      lappend grown [$gated getName]
+      lappend nets $gated
+    }
+  }
+}
+set grown [lsort -unique $grown]
+puts "clock trunks: the tree builder grows [llength $grown] nets"
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $grown]]
