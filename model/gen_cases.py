@@ -776,7 +776,7 @@ def case_egress(lanes):
     case, traffic = base_case("egress", lanes, 0x77EE0041, 2, period, first, rows)
     case.initial_offsets = offsets_of(rows)
     case.stall(12, block=0)
-    case.at(first + 96 + 40)
+    case.at(first + 96 + 2)
     case.stall(600)
     case.at(first + 96 * 2 + 20)
     case.read(m.OVERRUN_COUNT, 1)
