@@ -97,9 +97,11 @@ foreach clock $::env(SBC_TRUNK_CLOCKS) {
   set columns [lsort -integer -unique $columns]
 
   # repeaters from the source to the middle of the columns
+  # the first stands at the source, because the clock mux drove 70 um of trunk and slowed the
+  # edge at the dividers behind it
   lassign [centre [[driver_of $source] getBBox]] x y
   set middle [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
-  set feed $source
+  set feed [trunk_buffer $clock $source $x $y]
   for {set x [expr {$x + $step}]} {$x < $middle - $step / 2} {incr x $step} {
     set feed [trunk_buffer $clock $feed $x $spine_y]
   }
