@@ -46,7 +46,7 @@ ALIGN = 4
 
 LNK_NS = 1.4814
 PACKET_WORDS = 17
-LINK_RESUME = 24
+LINK_RESUME = -PACKET_WORDS
 
 # timing corners: release shift, last word to mask, release to free (LANES = 4)
 NOMINAL = (0, 3, 70)
@@ -280,6 +280,8 @@ class Case:
                         free_at = low
                     elif low <= header and packet.start < high + LINK_RESUME:
                         removed = True
+                    elif low <= header < high + 4:
+                        header = high + 4
                 packet.header = None if removed else header
                 if removed:
                     continue
