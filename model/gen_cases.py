@@ -29,7 +29,6 @@ OP_TREADY_RANDOM = 0x0F
 OP_MEASURE = 0x10
 OP_ABANDON = 0x11
 OP_HEADER = 0x12
-OP_WATCHDOG = 0x13
 
 # packet flags
 BOGUS = 1
@@ -41,8 +40,8 @@ STRAY = 8
 DSP, LNK, EGR, CFG = 1, 2, 4, 8
 # reset flags
 KEEP_SENDERS = 1
-ACCESS_AFTER = 2
 ALIGN = 4
+DIV_DURING = 8
 
 LNK_NS = 1.4814
 PACKET_WORDS = 17
@@ -240,11 +239,17 @@ class Case:
             self.cursor_max += cycles + 4
             if mask & LNK:
                 resume = LINK_RESUME
-        self.op(OP_RESET, mask, length_ns, flags | align << 8, resume)
+        self.op(OP_RESET, mask, length_ns, flags | align << 8, resume & m.MASK32)
         if access is not None:
             address, data = access
             self.write(address, data)
             self.read(address, data)
+
+    def transfer_reset(self, mask, cycles, address, data):
+        """A reset asserted cycles clk_cfg cycles into a register write, which may or may not take effect."""
+        assert self.cursor is None
+        self.op(OP_XFER_RESET, mask, cycles, address, data)
+        self.setup.append(("reset", mask))
 
     def stall(self, beats, block=None):
         if block is None:
@@ -638,12 +643,12 @@ def base_case(name, lanes, seed, shift, period, first, coefficients, leads=None,
     return case, traffic
 
 
-def finish(case, traffic, checked, end_slot, offset_changes=None):
+def finish(case, traffic, checked, end_slot, offset_changes=None, tail=0):
     traffic.count = end_slot - traffic.first + 8
     case.expect_blocks(checked)
     if offset_changes is None:
         offset_changes = [(0, case.initial_offsets)]
-    end_time = traffic.release_estimate(end_slot)
+    end_time = traffic.release_estimate(end_slot + tail)
     ops = case.ops
     index = case.traffic_op
     opcode, a, b, c, d = ops[index]
@@ -672,6 +677,8 @@ def case_workload(lanes):
     case, traffic = base_case("workload", lanes, 0x1234ABCD, 2, period, first, rows)
     case.initial_offsets = offsets_of(rows)
     case.op(OP_MEASURE, 1, 3)
+    case.at(first + 96 + 50)
+    case.read(m.STATUS, 2)
     case.at(first + 96 * 3 + 40)
     read_late_counts(case, range(0, 32, 5))
     return case, finish(case, traffic, 4, first + 96 * 5)
@@ -700,6 +707,7 @@ def case_late(lanes):
     case.skip(7, first + 60)
     case.packet(7, first + 60, 30)
     case.skip(26, first + 70)
+    case.op(OP_TREADY_RANDOM, 0, 5, 8)
     case.at(first + 80)
     read_late_counts(case)
     read_port_counters(case, (0, 1, 2, 3, 4, 5))
@@ -744,7 +752,11 @@ def case_errors(lanes):
     case.read(m.port_reg(1, m.DROP_COUNT))
     case.write(m.port_reg(2, m.CRC_COUNT), 0)
     case.read(m.port_reg(2, m.CRC_COUNT))
-    return case, finish(case, traffic, 1, first + 96 + 92)
+    end_slot = first + 96 + 92
+    case.at(end_slot + 6)
+    for port in (0, 1, 3, 7):
+        case.read(m.port_reg(port, m.LAST_SLOT), end_slot + 7)
+    return case, finish(case, traffic, 1, end_slot, tail=12)
 
 
 def case_spread(lanes):
@@ -881,13 +893,13 @@ def case_resets(lanes):
     case, traffic = base_case("resets", lanes, 0x7E5E7071, 2, period, first, rows)
     case.initial_offsets = offsets_of(rows)
     case.at(first + 96 + 40)
-    case.reset(EGR, 40, ACCESS_AFTER, access=(m.tile_reg(31, m.SLOPE1), 0x1357))
+    case.reset(EGR, 40, access=(m.tile_reg(31, m.SLOPE1), 0x1357))
     case.at(first + 96 + 60)
-    case.reset(CFG, 40, ACCESS_AFTER, access=(m.tile_reg(30, m.SLOPE1), 0x2468))
+    case.reset(CFG, 40, access=(m.tile_reg(30, m.SLOPE1), 0x2468))
     case.at(first + 2 * 96 + 40)
     reset_time = traffic.release_estimate(first + 2 * 96 + 40)
     quiet(case, traffic, reset_time, reset_time + 60)
-    case.reset(DSP, 40, ACCESS_AFTER, access=(m.REL_DELAY, 0x55))
+    case.reset(DSP, 40, access=(m.REL_DELAY, 0x55))
     restart = first + 3 * 96
     case.read(m.STATUS, 0)
     for tile in range(m.TILES):
@@ -913,23 +925,22 @@ def case_clocks(lanes):
     rows = coefficient_set(83, offsets={6: 21})
     first = 96 * 4444
     case = Case("clocks", lanes, 0xC10C0083, 2)
-    case.op(OP_RESET, LNK | EGR, 60, 8 | 1 << 16, 0)
-    case.op(OP_RESET, LNK | EGR, 60, 8 | 3 << 16, 0)
-    case.op(OP_RESET, LNK | EGR, 60, 8 | 2 << 16, 0)
+    for offset in (1, 3, 2):
+        case.reset(LNK | EGR, 60, DIV_DURING | offset << 16)
     for k in range(8):
-        case.op(OP_XFER_RESET, CFG, k, m.REL_DELAY, 0x100 + k)
+        case.transfer_reset(CFG, k, m.REL_DELAY, 0x100 + k)
         case.write(m.REL_DELAY, 0x200 + k)
         case.read(m.REL_DELAY, 0x200 + k)
     for k in range(8):
-        case.op(OP_XFER_RESET, DSP, k, m.REL_DELAY, 0x300 + k)
+        case.transfer_reset(DSP, k, m.REL_DELAY, 0x300 + k)
         case.write(m.REL_DELAY, 0x400 + k)
         case.read(m.REL_DELAY, 0x400 + k)
     for phase in range(4):
-        case.reset(EGR, 40, ALIGN | ACCESS_AFTER, align=phase, access=(m.REL_FIRST, 0x10 + phase))
+        case.reset(EGR, 40, ALIGN, align=phase, access=(m.REL_FIRST, 0x10 + phase))
     for phase in range(2):
-        case.reset(LNK, 40, ALIGN | ACCESS_AFTER, align=phase, access=(m.REL_FIRST, 0x20 + phase))
+        case.reset(LNK, 40, ALIGN, align=phase, access=(m.REL_FIRST, 0x20 + phase))
     for mask in (CFG, DSP, LNK, EGR, DSP | LNK | EGR | CFG):
-        case.reset(mask, 40, ACCESS_AFTER, access=(m.REL_FIRST, 0x30 + mask))
+        case.reset(mask, 40, access=(m.REL_FIRST, 0x30 + mask))
     case.read(m.REL_DELAY, 0)
     case.program(rows, period)
     traffic = case.start(first, 0, period, [4 * period] * 8)
