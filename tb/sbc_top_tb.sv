@@ -144,6 +144,8 @@ module sbc_top_tb;
 
   // run state
   string test_name = "workload";
+  bit powered = 1'b0;
+  int link_reset_cycles = 0;
   int errors = 0;
   int lanes = 4;
   logic [31:0] seed = 0;
@@ -362,7 +364,9 @@ module sbc_top_tb;
         end
       end
     end else begin
+      link_reset_cycles = rst_lnk_n && rst_dsp_n ? 0 : link_reset_cycles + 1;
       for (int p = 0; p < eight; p++) begin
+        if (powered && link_reset_cycles > 2 && ing_credit[p]) fail($sformatf("port %0d grants a credit in reset", p));
         if ((rst_lnk_n || keep_senders) && ing_credit[p]) credits[p]++;
         if (credits[p] > 8 && !keep_senders && !rogue_used[p]) fail($sformatf("port %0d granted more than 8 credits", p));
       end
@@ -390,7 +394,9 @@ module sbc_top_tb;
 
     if (edge_phase == 2'd3) begin
       beat = {egr_tlast, egr_tuser, egr_tdata};
-      if (!rst_egr_n) begin
+      if (!powered) begin
+        held_valid = 1'b0;
+      end else if (!rst_egr_n) begin
         egr_reset_cycles++;
         if (egr_reset_cycles > 2 && egr_tvalid) fail("egr_tvalid high in egress reset");
         held_valid = 1'b0;
@@ -409,8 +415,10 @@ module sbc_top_tb;
   int cfg_reset_cycles = 0;
 
   always @(negedge clk_cfg) begin
-    if (!cfg_ack && cfg_rdata != 0) fail("cfg_rdata not 0 while cfg_ack is 0");
-    if (!rst_cfg_n || !rst_dsp_n) begin
+    if (powered && !cfg_ack && cfg_rdata != 0) fail("cfg_rdata not 0 while cfg_ack is 0");
+    if (!powered) begin
+      cfg_reset_cycles = 0;
+    end else if (!rst_cfg_n || !rst_dsp_n) begin
       cfg_reset_cycles++;
       if (cfg_reset_cycles > 3 && cfg_ack) fail("cfg_ack high in reset");
     end else begin
@@ -608,6 +616,7 @@ module sbc_top_tb;
     #20.0;
     pulse_div_sync(1);
     #100.0;
+    powered = 1'b1;
     drive_resets(DSP | LNK | EGR | CFG, 1'b1);
     cfg_read(16'h0000, id);
     lanes = int'(id[3:0]);
