@@ -59,6 +59,7 @@ module win_rd
   logic [BANKS-1:0]                request_ce;
   logic [BANKS-1:0][7:0]           request_addr;
   logic [TILES-1:0][63:0]          crossbar;
+  logic [1:0]                      free_hold;
 
   // release steps
   // step t covers two clk_dsp cycles, and step_phase marks the first, which starts at an even edge
@@ -220,20 +221,25 @@ module win_rd
   assign lane_odd = step[0];
 
   // positions to free once the reads are done
+  // the request spans the clk_lnk edge between its two cycles, so it is taken exactly once
+  // whichever side of that edge the clk_lnk logic samples, which zero-delay simulation leaves open
   always_ff @(posedge clk_dsp) begin
     if (!rst_n) begin
-      free_valid <= 1'b0;
+      free_hold <= '0;
     end else begin
-      free_valid <= step_phase && step == LAST_STEP;
+      free_hold <= {free_hold[0], step_phase && step == LAST_STEP};
     end
   end
 
-  assign free_slot = slot_low;
-
-  always_comb begin
-    for (int t = 0; t < TILES; t++) begin
-      free_current[t] = !offset[t][6];
+  always_ff @(posedge clk_dsp) begin
+    if (step_phase && step == LAST_STEP) begin
+      free_slot <= slot_low;
+      for (int t = 0; t < TILES; t++) begin
+        free_current[t] <= !offset[t][6];
+      end
     end
   end
+
+  assign free_valid = |free_hold;
 
 endmodule
