@@ -358,7 +358,8 @@ spine's registers are at 0x0000 to 0x00FF and those of port p at
      - ``LAST_SLOT``
      - RO
      - 0
-     - Slot number of the last header that passed the header check.
+     - Slot number of the last header with a good tile, beam and channel
+       block, whether or not it lay in the window.
 
 Shadow registers are read back as written. Their active copies are loaded by
 a global apply, see the specification.
@@ -424,10 +425,13 @@ in every place that uses it. Each must be held asserted for at least 40 ns.
        header are then discarded. Releases that find their slots cleared
        count the tiles as late.
    * - ``rst_dsp_n``
-     - Every register returns to its reset value, the sequencer goes idle,
-       the corner-turn, its blocks in progress and the egress FIFO are
-       emptied, ``egr_tvalid`` is 0 and no credit is granted. Software must
-       program and arm the block again.
+     - Every register of the spine and every coefficient returns to its
+       reset value, the sequencer goes idle, the corner-turn, its blocks in
+       progress and the egress FIFO are emptied, ``egr_tvalid`` is 0 and no
+       credit is granted. The receivers keep their credit counts and
+       counters, and the window is cleared when ``REL_SLOT`` returns to 0.
+       The first block sent afterwards has no gap bit, as after power-up.
+       Software must program and arm the block again.
    * - ``rst_egr_n``
      - The egress FIFO is emptied and ``egr_tvalid`` is 0. A block being
        sent is abandoned, and the next complete block is sent with the gap

@@ -54,8 +54,11 @@ Ingress and the alignment window
 Receiver
 ~~~~~~~~
 
-``lnk_rx`` takes words from the link into an 8-word FIFO under credit flow
-control. A header word passes the header check when all of these hold:
+``lnk_rx`` takes words from the link under credit flow control. It accepts a
+word in every ``clk_lnk`` cycle and never stalls, so its 8 credits cover the
+link's round trip and its input store never holds more than one word. A word
+that arrives with no credit for it is the overflow case of the interface
+description. A header word passes the header check when all of these hold:
 
 * ``tile`` / 4 equals ``port_index`` and ``tile`` is below 32,
 * ``beam`` is 0 or 1, ``chblk`` is below 6, and ``beam`` x 6 + ``chblk``
@@ -65,15 +68,26 @@ control. A header word passes the header check when all of these hold:
 * the tile's window position ``slot`` mod 8 is free.
 
 A packet that fails the check is dropped whole and counted in
-``DROP_COUNT``. One that passes claims its position, updates ``LAST_SLOT``,
-and has its 16 payload words written into the window as they arrive. The
+``DROP_COUNT``. One that passes claims its position and has its 16 payload
+words written into the window as they arrive. ``LAST_SLOT`` takes the slot of
+every header that passes the first two conditions, whatever its window and
+position, so that software can see the slots arriving before it arms the
+sequencer. The
 CRC-32 is computed over the payload at 256 bits per cycle. When the last word
 has been taken, a good CRC commits the slot, tagged with its slot number. A
 bad CRC frees the position and counts in ``CRC_COUNT``. A commit of a slot
 that has already been released is refused, frees the position and counts in
 ``LATE_COMMIT_COUNT``. A header that arrives before 16 payload words, or a
 payload word with no header before it, sets ``LINK_STATUS.framing``, and the
-packet in progress is dropped and its position freed.
+packet in progress is dropped and its position freed without a count in
+``DROP_COUNT``.
+
+Each position remembers one slot. When ``rel_slot`` changes other than by the
+step after a release (a new ``REL_FIRST``, or ``rst_dsp_n``), the port clears
+every claim and commit, because the positions' slots no longer match the
+window. A packet whose claim is cleared this way is dropped without a count.
+``rst_dsp_n`` alone withholds credits but keeps the receivers' credit count,
+which the senders keep too.
 
 Window layout
 ~~~~~~~~~~~~~
@@ -114,7 +128,9 @@ by a static read lag per tile of 0 to 3 ``clk_lnk`` cycles, chosen when the
 offsets are loaded. Tile 0 takes lag 0, and each following tile the smallest
 lag that gives ``(OFFSET - lag) mod 8`` unlike those of the tiles before it.
 This always succeeds, because each tile has four candidate values and at most
-three are taken. No two reads in flight then meet in one bank. Every tile is
+three are taken. With LANES = 2 a tile reads only in every other ``clk_lnk``
+cycle, so the key also holds the parity of the tile's read cycle, and two
+tiles conflict only when both key values match. No two reads in flight then meet in one bank. Every tile is
 re-aligned to the fixed worst lag of 3 ``clk_lnk`` cycles, so all eight ports
 have equal latency whatever their offsets.
 
@@ -154,7 +170,9 @@ non-zero offset, because one more slot is held.
      - 487 cycles, 721 ns
      - 415 cycles, 615 ns
 
-The requirements call for about 850 ns of arrival spread. The 512-sample
+With LANES = 2 a release takes 128 cycles and a position is free about 134
+cycles after its release begins, with P at least 136. The requirements call
+for about 850 ns of arrival spread. The 512-sample
 window gives about 720 ns at 1.2 Gsample/s once one slot in flight, the
 packet's transfer and the read lag are taken out.
 
@@ -240,8 +258,11 @@ for i below 3071, and word 3071 for i = 3071. The corner-turn works in place:
 block k is read in egress order, and block k + 1 is written into the addresses
 just read. Both walk one address sequence, a running sum modulo 3071 with
 stride s, and at the start of each written block the stride becomes
-(s x 384) mod 3071. The first block after ``rst_dsp_n`` is written with stride
-1. Address 3071 always holds word 3071.
+(s x 384) mod 3071. The first block after ``rst_dsp_n`` is written with a
+stride of 1, and address 3071 always holds word 3071. Releases before the
+first block boundary after arming are summed but not written to the
+corner-turn, so the first block sent starts at a slot that is a multiple of
+96.
 
 The reader reads word pairs (times 2t and 2t + 1 of one channel pair) and
 exchanges their halves, so that each beat holds one channel's two time samples
