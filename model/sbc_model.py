@@ -240,6 +240,11 @@ class Combiner:
         self.writing = None
         self.unread = None
         self.corner = CornerTurn()
+        self.drop_count = [0] * 8
+        self.crc_count = [0] * 8
+        self.late_commit_count = [0] * 8
+        self.link_status = [0] * 8
+        self.last_slot = [0] * 8
         self.reset_dsp()
 
     # resets
@@ -259,17 +264,11 @@ class Combiner:
         self.overrun_count = 0
         self.error = 0
         self.late_count = [0] * TILES
-        self.drop_count = [0] * 8
-        self.crc_count = [0] * 8
-        self.late_commit_count = [0] * 8
-        self.link_status = [0] * 8
-        self.last_slot = [0] * 8
         self.commits = [dict() for _ in range(TILES)]
-        gap = self.unread is not None or self.writing is not None
         if self.unread is not None:
             self.unread.abandoned = True
         self.flush()
-        self.gap = gap
+        self.gap = False
         self.corner = CornerTurn()
         self.writing = None
 
