@@ -71,7 +71,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=late",
+      "+test=errors",
+      "+test=spread",
+      "+test=egress",
+      "+test=coef",
+      "+test=link",
+      "+test=resets",
+      "+test=clocks"
     ],
     "instance": "dut.u_port0",
     "timescale": "1ns/1ps"

@@ -82,7 +82,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=late",
+      "+test=errors",
+      "+test=spread",
+      "+test=egress",
+      "+test=coef",
+      "+test=link",
+      "+test=resets",
+      "+test=clocks"
     ],
     "timescale": "1ns/1ps"
   },
