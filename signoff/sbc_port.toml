@@ -21,6 +21,11 @@ sdc = ["constraints/sbc_port.shift.sdc", "constraints/sbc_port.drivers.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# the corner-turn memories stand in the top-level testbench that tests the partition in place
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 # port budgets, derived from the top's in the functional constraints
 [[timing.port]]
 name = "ing_*"
