@@ -58,7 +58,9 @@ Receiver
 word in every ``clk_lnk`` cycle and never stalls, so its 8 credits cover the
 link's round trip and its input store never holds more than one word. A word
 that arrives with no credit for it is the overflow case of the interface
-description. A header word passes the header check when all of these hold:
+description. Each credit pulse is registered once more at the top's ingress
+edge before it leaves the block, so the top has ``clk_lnk`` registers of its
+own tree there, from whose mean clock arrival the ingress budgets count. A header word passes the header check when all of these hold:
 
 * ``tile`` / 4 equals ``port_index`` and ``tile`` is below 32,
 * ``beam`` is 0 or 1, ``chblk`` is below 6, and ``beam`` x 6 + ``chblk``

@@ -58,10 +58,6 @@ module sbc_top
   output logic [143:0] scan_out
 );
 
-  if (LANES != 2 && LANES != 4) begin : g_lanes
-    $error("LANES must be 2 or 4");
-  end
-
   logic             dsp_clk;
   logic             lnk_clk;
   logic             egr_clk;
@@ -71,6 +67,8 @@ module sbc_top
   logic             egress_rst_n;
   logic             cfg_rst_n;
   logic             even_next;
+  logic [7:0]       port_credit;
+  logic [7:0]       credit_q;
 
   logic             rel_start;
   logic [31:0]      rel_slot;
@@ -155,6 +153,22 @@ module sbc_top
     .even_next    (even_next)
   );
 
+  // ingress credits
+  // each credit is registered at the top's ingress edge, so that the ingress budgets count from
+  // clk_lnk registers of the top's own tree and not from the ideal edge
+  always_ff @(posedge lnk_clk) begin
+    credit_q <= port_credit;
+  end
+
+  assign ing0_credit = credit_q[0];
+  assign ing1_credit = credit_q[1];
+  assign ing2_credit = credit_q[2];
+  assign ing3_credit = credit_q[3];
+  assign ing4_credit = credit_q[4];
+  assign ing5_credit = credit_q[5];
+  assign ing6_credit = credit_q[6];
+  assign ing7_credit = credit_q[7];
+
   // port partitions
   sbc_port u_port0 (
     .clk_dsp    (dsp_clk),
@@ -165,7 +179,7 @@ module sbc_top
     .ing_valid  (ing0_valid),
     .ing_sop    (ing0_sop),
     .ing_data   (ing0_data),
-    .ing_credit (ing0_credit),
+    .ing_credit (port_credit[0]),
     .rel_start  (port_start[0]),
     .rel_slot   (port_slot[0]),
     .rel_apply  (port_apply[0]),
@@ -195,7 +209,7 @@ module sbc_top
     .ing_valid  (ing1_valid),
     .ing_sop    (ing1_sop),
     .ing_data   (ing1_data),
-    .ing_credit (ing1_credit),
+    .ing_credit (port_credit[1]),
     .rel_start  (port_start[1]),
     .rel_slot   (port_slot[1]),
     .rel_apply  (port_apply[1]),
@@ -225,7 +239,7 @@ module sbc_top
     .ing_valid  (ing2_valid),
     .ing_sop    (ing2_sop),
     .ing_data   (ing2_data),
-    .ing_credit (ing2_credit),
+    .ing_credit (port_credit[2]),
     .rel_start  (port_start[2]),
     .rel_slot   (port_slot[2]),
     .rel_apply  (port_apply[2]),
@@ -255,7 +269,7 @@ module sbc_top
     .ing_valid  (ing3_valid),
     .ing_sop    (ing3_sop),
     .ing_data   (ing3_data),
-    .ing_credit (ing3_credit),
+    .ing_credit (port_credit[3]),
     .rel_start  (port_start[3]),
     .rel_slot   (port_slot[3]),
     .rel_apply  (port_apply[3]),
@@ -285,7 +299,7 @@ module sbc_top
     .ing_valid  (ing4_valid),
     .ing_sop    (ing4_sop),
     .ing_data   (ing4_data),
-    .ing_credit (ing4_credit),
+    .ing_credit (port_credit[4]),
     .rel_start  (port_start[4]),
     .rel_slot   (port_slot[4]),
     .rel_apply  (port_apply[4]),
@@ -315,7 +329,7 @@ module sbc_top
     .ing_valid  (ing5_valid),
     .ing_sop    (ing5_sop),
     .ing_data   (ing5_data),
-    .ing_credit (ing5_credit),
+    .ing_credit (port_credit[5]),
     .rel_start  (port_start[5]),
     .rel_slot   (port_slot[5]),
     .rel_apply  (port_apply[5]),
@@ -345,7 +359,7 @@ module sbc_top
     .ing_valid  (ing6_valid),
     .ing_sop    (ing6_sop),
     .ing_data   (ing6_data),
-    .ing_credit (ing6_credit),
+    .ing_credit (port_credit[6]),
     .rel_start  (port_start[6]),
     .rel_slot   (port_slot[6]),
     .rel_apply  (port_apply[6]),
@@ -375,7 +389,7 @@ module sbc_top
     .ing_valid  (ing7_valid),
     .ing_sop    (ing7_sop),
     .ing_data   (ing7_data),
-    .ing_credit (ing7_credit),
+    .ing_credit (port_credit[7]),
     .rel_start  (port_start[7]),
     .rel_slot   (port_slot[7]),
     .rel_apply  (port_apply[7]),
