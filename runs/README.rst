@@ -46,3 +46,39 @@ little. Area is standard-cell area without the memories.
      - n/a
      - 2,794
      - 57.3%
+   * - :doc:`port-route-1`
+     - 504d96b
+     - sbc_port
+     - routed, GDS, views
+     - 30,720
+     - +11.4
+     - 0
+     - -0.4 (fast)
+     - 6 edges
+     - 0
+     - n/a
+     - 61%
+   * - :doc:`top-place-2`
+     - 1351edc
+     - sbc_top
+     - placed
+     - n/a
+     - -59.0
+     - -105.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`top-cts-1`
+     - 3a7cb39
+     - sbc_top
+     - clock tree; global route failed
+     - 34,284
+     - -128
+     - -7,987
+     - -222 (slow)
+     - failed
+     - n/a
+     - n/a
+     - n/a
