@@ -183,9 +183,18 @@ module xport_acc (
   end
 
 `ifndef SYNTHESIS
+  // checks start once the reset has been seen, since a random start state means nothing
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the eight ports run in lockstep
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (valid_q == '0 || valid_q == '1)
         else $error("psum_valid differs between ports: %b", valid_q);
       assert (!valid_q[0] || first_q == '0 || first_q == '1)
