@@ -82,3 +82,15 @@ little. Area is standard-cell area without the memories.
      - n/a
      - n/a
      - n/a
+   * - :doc:`port-signoff-1`
+     - 504d96b layout
+     - sbc_port
+     - whole sign-off
+     - 25,371 synthesized
+     - met
+     - 0
+     - -0.4 (func, FF)
+     - n/a
+     - 0
+     - n/a
+     - 61%

@@ -1,0 +1,56 @@
+port-signoff-1: first whole sign-off of the partition
+=====================================================
+
+The sign-off command was run whole on the layout of port-route-1 (routed at
+commit 504d96b), from a checkout of the RTL, constraints and configurations
+as they stood at commit 2a3e4e3 plus the later bench and model commits, with
+four cores. It took about 27 minutes. The lock check had no locked folder to
+compare in that checkout and was not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Reason
+   * - design, size, placement, lvs, grid, crossings, routing, macros, bench,
+       parasitics, corners, power, exceptions, clocks, constrained, sdc, ir,
+       coverage, drc
+     - pass
+     -
+   * - structure
+     - fail
+     - ``reg_wdata[31:16]`` unread; ``scan_out[0]`` with two drivers
+   * - equiv, rtl
+     - fail
+     - ``u_coef_regs.active_lag[1]``: the stitched flop's D takes the scan
+       output's net and its SI the flop's own next state
+   * - electrical
+     - fail
+     - seven ``scan_in`` ports reach a flop with no buffer
+   * - slack
+     - fail
+     - hold -0.4 ps in func at FF (``rel_slot[21]``); hold -38 to -41 ps in
+       shift on ``scan_in[6]`` into a lane's chain
+   * - gatesim
+     - fail
+     - the spine's lockstep assertion fired at time 0 from random start
+       states, before the reset had acted
+
+The report lines of the failing checks::
+
+    fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input": reg_wdata[16], ...
+    fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0]
+    fail registers: 1 of 4697 registers' next states differ from the synthesised netlist: u_coef_regs.active_lag[1]
+    fail port_buffers: 7 ports meet logic with no buffer or pad between: scan_in[11], scan_in[3], ...
+    fail hold/func/FF: -0.000438 ns (at least 0), rel_slot[21] to rel_slot_q[21]$_DFF_P_/D
+    fail hold/shift/SS: -0.03795 ns (at least 0), scan_in[6] to g_lane[2].u_lane.piece[65]$_DFF_P_/SI
+    fail synth/test=workload: fails from seed1, seed2: %Error: xport_acc.sv:190: Assertion failed ...
+
+Fixes that followed: the assertions wait for the reset (committed); the
+partition's ``reg_wdata`` narrows to the 16 bits that its registers use; the
+chain stitching and the scan ports' buffering and hold repair in shift go to
+the flow. Coverage passed at this layout's RTL, and the mutants check did not
+run, because its RTL reading failed the workload with no mutant on (a race
+between the divided clocks and ``clk_dsp`` in zero-delay simulation, under
+repair in the RTL).
