@@ -2,9 +2,8 @@ port-signoff-1: first whole sign-off of the partition
 =====================================================
 
 The sign-off command was run whole on the layout of port-route-1 (routed at
-commit 504d96b), from a checkout of the RTL, constraints and configurations
-as they stood at commit 2a3e4e3 plus the later bench and model commits, with
-four cores. It took about 27 minutes. The lock check had no locked folder to
+commit 504d96b), from a checkout of commit e9e7562 for the RTL, constraints,
+bench and configurations, with four cores. It took about 27 minutes. The lock check had no locked folder to
 compare in that checkout and was not judged.
 
 .. list-table::
