@@ -14,7 +14,7 @@ compare in that checkout and was not judged.
      - Reason
    * - design, size, placement, lvs, grid, crossings, routing, macros, bench,
        parasitics, corners, power, exceptions, clocks, constrained, sdc, ir,
-       coverage, drc
+       coverage, mutants, drc
      - pass
      -
    * - structure
@@ -46,10 +46,40 @@ The report lines of the failing checks::
     fail hold/shift/SS: -0.03795 ns (at least 0), scan_in[6] to g_lane[2].u_lane.piece[65]$_DFF_P_/SI
     fail synth/test=workload: fails from seed1, seed2: %Error: xport_acc.sv:190: Assertion failed ...
 
+   * - record
+     - error
+     - no row in ``runs/signoff.csv`` yet
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS / TT / FF
+     - +19.7 / +194.0 / +224.0 ps
+   * - Hold slack, func, SS / TT / FF
+     - +18.4 / +7.9 / -0.4 ps
+   * - Clock latency, clk_dsp at SS
+     - 189 ps
+   * - Clock skew
+     - 58 ps
+   * - Clock slew at the registers, TT
+     - 25.1 ps
+   * - Utilization
+     - 60.5%
+   * - Power, workload at TT
+     - 69.3 mW, of which 51.0 mW is the banks' estimate
+   * - Static IR drop
+     - 0.73% (5.1 mV)
+   * - Lines and branches covered
+     - 99.7% and 99.5%
+   * - Mutants caught, all and control
+     - 86.7% and 85.0%
+
 Fixes that followed: the assertions wait for the reset (committed); the
 partition's ``reg_wdata`` narrows to the 16 bits that its registers use; the
 chain stitching and the scan ports' buffering and hold repair in shift go to
-the flow. Coverage passed at this layout's RTL, and the mutants check did not
-run, because its RTL reading failed the workload with no mutant on (a race
-between the divided clocks and ``clk_dsp`` in zero-delay simulation, under
-repair in the RTL).
+the flow. Coverage and mutants passed on the partition's RTL. At the top, the mutants
+check had earlier failed to start, because its reading of the RTL failed the
+workload with no mutant on (a race between the divided clocks and
+``clk_dsp`` in zero-delay simulation, under repair in the RTL).
