@@ -7,7 +7,7 @@ LEVELS := sbc_port sbc_top
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: ci model-test cases bench early place check-floorplan clean
+.PHONY: ci model-test cases bench early place check-floorplan signoff clean
 
 # model and cases
 model-test:
@@ -35,6 +35,12 @@ check-floorplan: $(PORT_BUILD)/placed.def $(TOP_BUILD)/placed.def
 	python3 scripts/check_floorplan.py $(TOP_BUILD)
 
 ci: model-test checks-rtl bench place early check-floorplan
+
+# whole sign-off of both levels, the partition first, then the project's own checks
+signoff: port-final port-views top-final
+	signoff run signoff/sbc_port.toml --out build/signoff/sbc_port
+	signoff run signoff/sbc_top.toml --out build/signoff/sbc_top
+	$(MAKE) checks-rtl checks-layout
 
 clean:
 	rm -rf build/*
