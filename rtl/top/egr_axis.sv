@@ -20,8 +20,11 @@ module egr_axis (
   input  logic         egr_tready
 );
 
-  // a pair holds the two time samples of one channel pair, as read
   logic [4:0]   fifo_write;
+  logic [1:0]   egr_phase;
+  logic [4:0]   fifo_written;
+
+  // a pair holds the two time samples of one channel pair, as read
   logic [127:0] even_data  [8];
   logic         even_first [8];
   logic         even_gap   [8];
@@ -43,6 +46,29 @@ module egr_axis (
       fifo_write <= '0;
     end else if (word_valid) begin
       fifo_write <= fifo_write + 5'd1;
+    end
+  end
+
+  // egr_clk phase on dsp_clk
+  // egress_rst_n is released two dsp_clk edges after an egr_clk edge, so egr_phase is 3 in the
+  // dsp_clk cycle that ends at an egr_clk edge
+  always_ff @(posedge dsp_clk) begin
+    if (!egress_rst_n) begin
+      egr_phase <= 2'd2;
+    end else begin
+      egr_phase <= egr_phase + 2'd1;
+    end
+  end
+
+  // write count for the egr_clk side
+  // it follows fifo_write one edge late and never moves at an edge shared with egr_clk, so the
+  // reader sees a pair only once its words have settled, whichever way a zero-delay simulation
+  // orders that edge
+  always_ff @(posedge dsp_clk) begin
+    if (!egress_rst_n) begin
+      fifo_written <= '0;
+    end else if (egr_phase != 2'd3) begin
+      fifo_written <= fifo_write;
     end
   end
 
@@ -98,7 +124,7 @@ module egr_axis (
 
   // FIFO read, on egr_clk
   // a pair is visible once its odd word is written
-  assign ready_beats = {fifo_write[4:1], 1'b0} - fifo_read;
+  assign ready_beats = {fifo_written[4:1], 1'b0} - fifo_read;
   assign take        = ready_beats != 5'd0 && (!egress_valid || egr_tready);
   assign pair        = fifo_read[3:1];
   assign later       = fifo_read[0];
@@ -146,5 +172,21 @@ module egr_axis (
 
   // valid falls with the reset itself, not at the next edge
   assign egr_tvalid = egress_valid && egr_rst_n;
+
+  // checks
+  assert property (@(posedge dsp_clk) disable iff (!egress_rst_n) egr_phase == 2'd0 |-> $stable(fifo_written))
+    else $error("write count changed at an egr_clk edge");
+
+`ifndef SYNTHESIS
+  // egr_phase is 0 in exactly the dsp_clk cycles that start with an egr_clk edge
+  logic egr_toggle = 1'b0;
+
+  always_ff @(posedge egr_clk) begin
+    egr_toggle <= !egr_toggle;
+  end
+
+  assert property (@(posedge dsp_clk) disable iff (!egress_rst_n) $changed(egr_toggle) == (egr_phase == 2'd0))
+    else $error("egr_phase off the egr_clk edges");
+`endif
 
 endmodule
