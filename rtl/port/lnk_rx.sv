@@ -3,7 +3,7 @@ module lnk_rx
 (
   input  logic                  clk_lnk,
   input  logic                  clear,
-  input  logic                  credit_hold,
+  input  logic                  dsp_reset,
   input  logic                  scan_en,
   input  logic [2:0]            port_index,
 
@@ -98,8 +98,8 @@ module lnk_rx
   end
 
   // release seen on clk_lnk
-  // rel_start falls in the second half of a clk_lnk cycle, so the next clk_lnk edge always takes
-  // it, and the window sees a release one clk_lnk cycle after the port does
+  // the release and its slot change only at the odd clk_dsp edge, so every clk_lnk edge takes them
+  // cleanly, and the window sees a release one clk_dsp cycle after the port does
   always_ff @(posedge clk_lnk) begin
     next_slot <= rel_slot;
     releasing <= rel_start;
@@ -107,9 +107,10 @@ module lnk_rx
 
   // credits
   // a word is taken in the cycle after it arrives, so the receiver is full only when the sender
-  // has spent its credits, and a credit counts for a word at in_valid two cycles after it
+  // has spent its credits, and a credit counts for a word at in_valid two cycles after it. a dsp
+  // reset only holds the credits back, because the senders keep theirs through it
   assign take = in_valid && held != 4'd0;
-  assign grant = pending != 4'd0 && !credit_hold;
+  assign grant = pending != 4'd0 && !dsp_reset;
 
   always_ff @(posedge clk_lnk) begin
     if (clear) begin

@@ -44,16 +44,15 @@ module sbc_port
 
   logic                          dsp_rst_n;
   logic                          lnk_rst_n;
+  logic                          lnk_dsp_rst_n;
   logic                          lnk_clear;
-  logic                          credit_hold;
 
   logic [2:0]                    port_index_q;
   logic                          rel_start_q;
   logic [31:0]                   rel_slot_q;
   logic                          rel_apply_q;
-  logic                          rel_start_d;
-  logic [31:0]                   rel_slot_d;
-  logic [1:0]                    jump;
+  logic                          lnk_release;
+  logic [31:0]                   lnk_slot;
   logic                          flush;
   logic                          reg_valid_q;
   logic                          reg_we_q;
@@ -130,12 +129,15 @@ module sbc_port
     .rst_out_n (lnk_rst_n)
   );
 
-  assign lnk_clear = !lnk_rst_n;
+  // rst_dsp_n is synchronized to clk_lnk as well, for the receiver's credit hold, so that no clk_dsp
+  // register has to reach clk_lnk for it
+  rst_sync u_rst_dsp_lnk (
+    .clk       (clk_lnk),
+    .rst_in_n  (rst_dsp_n),
+    .rst_out_n (lnk_dsp_rst_n)
+  );
 
-  // a clk_dsp reset only holds the credits back, because the senders keep theirs through it
-  always_ff @(posedge clk_lnk) begin
-    credit_hold <= !dsp_rst_n;
-  end
+  assign lnk_clear = !lnk_rst_n;
 
   // input registers
   always_ff @(posedge clk_dsp) begin
@@ -159,39 +161,32 @@ module sbc_port
     reg_wdata_q <= reg_wdata[15:0];
   end
 
-  // window flush
-  // rel_slot steps by one after each release, and any other change means a new first slot, so the
-  // window is cleared to keep claims made for the old slots from aliasing the new ones
+  // release, slot and window flush for clk_lnk
+  // these change only at the odd clk_dsp edge, so that a clk_lnk edge never meets a change and a
+  // zero-delay simulation gives one result whichever clock it takes first. while the clk_lnk logic is
+  // in reset the phase is unknown, and they follow every edge. rel_slot steps by one after a release,
+  // and any other change clears the window, so that claims for the old slots can't alias the new ones
   always_ff @(posedge clk_dsp) begin
-    if (!dsp_rst_n) begin
-      rel_start_d <= 1'b0;
-      jump <= '0;
-    end else begin
-      rel_start_d <= rel_start_q;
-      jump <= {jump[0], rel_slot_q != rel_slot_d && !rel_start_d};
+    if (first_half || lnk_clear) begin
+      lnk_release <= rel_start && dsp_rst_n;
+      lnk_slot <= rel_slot_q;
+      flush <= !dsp_rst_n || (rel_slot_q != lnk_slot && !lnk_release);
     end
   end
-
-  always_ff @(posedge clk_dsp) begin
-    rel_slot_d <= rel_slot_q;
-  end
-
-  // two clk_dsp cycles, so that clk_lnk samples it exactly once
-  assign flush = |jump;
 
   // ingress
   lnk_rx u_lnk_rx (
     .clk_lnk        (clk_lnk),
     .clear          (lnk_clear),
-    .credit_hold    (credit_hold),
+    .dsp_reset      (!lnk_dsp_rst_n),
     .scan_en        (scan_en),
     .port_index     (port_index_q),
     .ing_valid      (ing_valid),
     .ing_sop        (ing_sop),
     .ing_data       (ing_data),
     .ing_credit     (ing_credit),
-    .rel_slot       (rel_slot_q),
-    .rel_start      (rel_start_q),
+    .rel_slot       (lnk_slot),
+    .rel_start      (lnk_release),
     .flush          (flush),
     .free_valid     (free_valid),
     .free_slot      (free_slot),
@@ -381,6 +376,15 @@ module sbc_port
 
   assert property (@(posedge clk_dsp) disable iff (!dsp_rst_n) rel_start_q |-> !first_half)
     else $error("rel_start not in the clk_dsp cycle that starts with a clk_lnk edge");
+
+  assert property (@(posedge clk_dsp) disable iff (lnk_clear) first_half |-> $stable({lnk_release, lnk_slot, flush}))
+    else $error("release, slot or flush for clk_lnk changed at a clk_lnk edge");
+
+  assert property (@(posedge clk_dsp) disable iff (!dsp_rst_n) first_half |-> $stable(free_valid))
+    else $error("window free request changed at a clk_lnk edge");
+
+  assert property (@(posedge clk_dsp) disable iff (!dsp_rst_n) first_half && free_valid |-> $stable({free_slot, free_current}))
+    else $error("window free slot changed at a clk_lnk edge");
 
 `ifndef SYNTHESIS
   // the samples of a release run on past the start of the next one, so two releases are followed
