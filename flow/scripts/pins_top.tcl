@@ -19,10 +19,26 @@ foreach term [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
   set partition_pin ""
   if {[string match $::env(SBC_PINS_STRAIGHT) $name]} {
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq $::env(SBC_PARTITION)} {
-        set partition_pin $iterm
+    # a credit leaves through a register and buffers of the top, so follow data and buffer
+    # inputs a few cells back, never a clock or scan pin, which reach every partition
+    set nets [list $net]
+    for {set depth 0} {$depth < 6 && $partition_pin eq ""} {incr depth} {
+      set next {}
+      foreach search $nets {
+        foreach iterm [$search getITerms] {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] getName] eq $::env(SBC_PARTITION)} {
+            set partition_pin $iterm
+          } elseif {[$iterm isOutputSignal]} {
+            foreach input [$inst getITerms] {
+              if {[[$input getMTerm] getName] in {D A} && [$input getNet] ne "NULL"} {
+                lappend next [$input getNet]
+              }
+            }
+          }
+        }
       }
+      set nets $next
     }
   }
   if {$partition_pin eq ""} {
