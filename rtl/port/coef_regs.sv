@@ -13,6 +13,7 @@ module coef_regs
   output logic [31:0]            reg_rdata,
 
   input  logic                   apply,
+  input  logic                   link_reset,
   input  logic                   first_half,
   input  logic                   drop_event,
   input  logic                   crc_event,
@@ -152,13 +153,16 @@ module coef_regs
   assign lag = {active_lag, next_lag[0]};
 
   // link counters and status
-  // the clk_lnk events last two clk_dsp cycles and are counted in the first
+  // the clk_lnk events last two clk_dsp cycles and are counted in the first. the receiver's own
+  // registers outlive either reset alone and are cleared only when both are asserted
   assign count_event = {late_event, crc_event, drop_event};
 
   always_ff @(posedge clk_dsp) begin
     for (int k = 0; k < 3; k++) begin
       if (!rst_n) begin
-        count[k] <= '0;
+        if (link_reset) begin
+          count[k] <= '0;
+        end
       end else if (write && reg_addr[7:0] == 8'h40 + 8'(k)) begin
         count[k] <= '0;
       end else if (count_event[k] && first_half && count[k] != '1) begin
@@ -169,7 +173,9 @@ module coef_regs
 
   always_ff @(posedge clk_dsp) begin
     if (!rst_n) begin
-      link_status <= '0;
+      if (link_reset) begin
+        link_status <= '0;
+      end
     end else if (write && reg_addr[7:0] == 8'h43) begin
       link_status <= (link_status & ~reg_wdata[1:0]) | ({framing_event, overflow_event} & {2{first_half}});
     end else begin

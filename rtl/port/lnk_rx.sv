@@ -59,6 +59,7 @@ module lnk_rx
   logic [31:0]           packet_slot;
   logic [31:0]           packet_crc;
   logic                  packet_gclk;
+  logic                  last_gclk;
   logic [31:0]           crc;
   logic [31:0]           crc_next;
   logic [TILES-1:0][7:0] claimed;
@@ -69,6 +70,7 @@ module lnk_rx
   logic [2:0]            header_position;
   logic [3:0]            header_order;
   logic [3:0]            header_mod12;
+  logic                  header_good;
   logic                  header_pass;
   logic [31:0]           check_slot;
   logic [31:0]           slot_ahead;
@@ -143,10 +145,12 @@ module lnk_rx
   assign slot_ahead = check_slot - next_slot;
   assign in_window = slot_ahead[31:3] == '0;
 
-  assign header_pass = in_data[39:34] == {3'b000, port_index}
+  assign header_good = in_data[39:34] == {3'b000, port_index}
                     && in_data[47:41] == '0
                     && in_data[55:48] < 8'd6
-                    && header_order == header_mod12
+                    && header_order == header_mod12;
+
+  assign header_pass = header_good
                     && in_window
                     && !claimed[header_tile][header_position];
 
@@ -168,22 +172,32 @@ module lnk_rx
 
   clk_gate u_packet_gate (
     .clk         (clk_lnk),
-    .enable      ((header && header_pass) || clear),
+    .enable      (header && header_pass),
     .test_enable (scan_en),
     .gclk        (packet_gclk)
   );
 
   always_ff @(posedge packet_gclk) begin
-    if (clear) begin
-      packet_slot <= '0;
-    end else begin
-      packet_slot <= in_data[31:0];
-    end
-  end
-
-  always_ff @(posedge packet_gclk) begin
+    packet_slot <= in_data[31:0];
     packet_tile <= header_tile;
     packet_crc <= in_data[95:64];
+  end
+
+  // last slot seen, outside the window too
+  // it survives either reset alone and is cleared only when both are asserted, as at power-up
+  clk_gate u_last_gate (
+    .clk         (clk_lnk),
+    .enable      (clear ? dsp_reset : header && header_good),
+    .test_enable (scan_en),
+    .gclk        (last_gclk)
+  );
+
+  always_ff @(posedge last_gclk) begin
+    if (clear) begin
+      last_slot <= '0;
+    end else begin
+      last_slot <= in_data[31:0];
+    end
   end
 
   // crc and commit
@@ -260,6 +274,5 @@ module lnk_rx
   assign wr_upper = word_count[0];
   assign wr_row = {packet_tile, packet_slot[2:0], word_count[3:1]};
   assign wr_data = in_data;
-  assign last_slot = packet_slot;
 
 endmodule

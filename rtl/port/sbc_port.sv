@@ -275,6 +275,7 @@ module sbc_port
     .reg_wdata      (reg_wdata_q),
     .reg_rdata      (reg_rdata),
     .apply          (rel_apply_q),
+    .link_reset     (lnk_clear),
     .first_half     (first_half),
     .drop_event     (drop_event),
     .crc_event      (crc_event),
