@@ -80,6 +80,7 @@ module lnk_rx
   logic                  released;
   logic                  crc_good;
   logic                  still_claimed;
+  logic                  flushed;
   logic                  commit;
   logic                  abort;
   logic                  framing;
@@ -225,6 +226,15 @@ module lnk_rx
   assign abort = (last_word && !commit) || (header && state == RECEIVE);
   assign framing = (header && (state == RECEIVE || state == SKIP)) || (payload && state == IDLE);
 
+  // a packet whose claim a flush has cleared ends without a count
+  always_ff @(posedge clk_lnk) begin
+    if (flush) begin
+      flushed <= 1'b1;
+    end else if (header) begin
+      flushed <= 1'b0;
+    end
+  end
+
   // window positions
   assign free_previous = free_slot - 4'd1;
 
@@ -261,8 +271,8 @@ module lnk_rx
       hit_event <= 1'b0;
     end else begin
       drop_event <= header && !header_pass;
-      crc_event <= last_word && !crc_good;
-      late_event <= last_word && crc_good && released;
+      crc_event <= last_word && !crc_good && !flushed;
+      late_event <= last_word && crc_good && released && !flushed;
       overflow_event <= in_valid && !take;
       framing_event <= framing;
       hit_event <= commit && slot_ahead == '0;
