@@ -59,9 +59,12 @@ foreach entry $::sbc_memory_clocks {
   $net setSigType CLOCK
   set feed [[$best findITerm A] getNet]
   foreach driver [$feed getITerms] {
+    if {![$driver isOutputSignal]
+        || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
     set upper [[[$driver getInst] findITerm A] getNet]
-    if {[$driver isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]
-        && ![$upper isDoNotTouch]} {
+    if {![$upper isDoNotTouch]} {
       set feed $upper
     }
   }
