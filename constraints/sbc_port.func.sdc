@@ -33,10 +33,16 @@ source /opt/signoff/sdc.tcl
 
 # ingress link
 # the die budget of 590 ps plus 30 ps for the top's port buffer and the few microns
-# between the die edge and the partition's outer edge
+# between the die edge and the partition's outer edge.
+# the top counts the die budget from the mean clk_lnk arrival at its own credit registers by the
+# ingress edges, which are clocked from the same trunk tap as this partition's clock pin, so the
+# link data can arrive as early as the partition's own clk_lnk insertion (about 100 ps at the
+# fast corner) before its registers are clocked. the -min delay of -100 ps makes the partition's
+# hold repair pad its ingress paths by that much here, where there is room, instead of at the
+# die edge
 set lnk_outside [at_mean_arrival clk_lnk]
 set_input_delay {*}$lnk_outside -max 620 [get_ports {ing_valid ing_sop ing_data[*]}]
-set_input_delay {*}$lnk_outside -min 0 [get_ports {ing_valid ing_sop ing_data[*]}]
+set_input_delay {*}$lnk_outside -min -100 [get_ports {ing_valid ing_sop ing_data[*]}]
 set_output_delay {*}$lnk_outside -max 620 [get_ports ing_credit]
 set_output_delay {*}$lnk_outside -min 0 [get_ports ing_credit]
 
