@@ -45,6 +45,11 @@ GRT_SCRIPTS := $(SBC_FLOW_DIR)/scripts/global_route_layers.tcl
 FINAL_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,final_timing.tcl report_stage.tcl)
 PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SBC_CELL_LEFS)
 
+# layout in CI, as far as each level goes: the partition through detailed routing, and the top
+# through its clock tree, because its global routing still ends with overflow
+.PHONY: flow-ci
+flow-ci: port-route top-cts
+
 .PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final port-views \
   top-synth top-floorplan top-place top-cts top-grt top-route top-final
 port-synth: $(PORT_BUILD)/synth.v $(PORT_BUILD)/outline.mk
@@ -165,7 +170,7 @@ $(TOP_BUILD)/outline.mk: $(TOP_BUILD)/synth.v $(PORT_BUILD)/outline.mk $(SBC_FLO
 	  --partition $(PORT_BUILD)/outline.json \
 	  --utilization $(call config_value,$(TOP_CONFIG),SBC_UTILIZATION) \
 	  --margin $(call config_value,$(TOP_CONFIG),SBC_BUFFER_MARGIN) \
-	  --spine-height $(call config_value,$(TOP_CONFIG),SBC_SPINE_HEIGHT) \
+	  --spine-channel $(call config_value,$(TOP_CONFIG),SBC_SPINE_CHANNEL) \
 	  --west-strip $(call config_value,$(TOP_CONFIG),SBC_WEST_STRIP) \
 	  --edge $(call config_value,$(TOP_CONFIG),SBC_EDGE) \
 	  --json $(TOP_BUILD)/outline.json --make $@ | tee $(TOP_BUILD)/outline.rpt

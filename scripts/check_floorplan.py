@@ -146,10 +146,14 @@ def check_top(check, die, components, pins, blockages, sizes, classes, config):
     north_ok = all(c[4] == "N" and c[3] > middle_y for c in partitions[:4])
     south_ok = all(c[4] == "FS" and c[3] < middle_y for c in partitions[4:])
     check.item(north_ok and south_ok, "partition orientation", "u_port0-3 R0 in the north row, u_port4-7 MX in the south row")
-    upper = [c for c in corner_turn if placed_box(c, sizes)[1] > middle_y - 1]
-    lower = [c for c in corner_turn if placed_box(c, sizes)[1] <= middle_y - 1]
-    turned = all(c[4] == "W" for c in upper) and all(c[4] == "E" for c in lower) and len(upper) == 6
-    check.item(turned, "corner-turn orientation", "six R90 above the spine centre, six R270 below, pins to the centre")
+    spine_y0 = max(placed_box(c, sizes)[3] for c in partitions[4:]) if len(partitions) == 8 else die[1]
+    spine_y1 = min(placed_box(c, sizes)[1] for c in partitions[:4]) if len(partitions) == 8 else die[3]
+    row = sorted(corner_turn, key=lambda c: c[2])
+    in_spine = all(spine_y0 <= placed_box(c, sizes)[1] and placed_box(c, sizes)[3] <= spine_y1 for c in row)
+    one_row = len({round(c[3], 3) for c in row}) == 1
+    facing = [c[4] for c in row] == ["FN", "N"] * 6
+    check.item(in_spine and one_row and facing, "corner-turn orientation",
+               "one row of six facing pairs in the spine, MY then R0, pins into a shared channel")
 
     widest = 0.0
     for north, row in ((True, partitions[:4]), (False, partitions[4:])):
@@ -225,8 +229,8 @@ def main():
     if level == "sbc_top":
         check.item(config.get("SBC_PARTITION_ORIENT") == "R0 MX", "settings: partitions",
                    "north and south row orientation '%s', planned 'R0 MX'" % config.get("SBC_PARTITION_ORIENT"))
-        check.item(config.get("SBC_CORNER_TURN_ORIENT") == "R90 R270", "settings: corner turn",
-                   "upper and lower row orientation '%s', planned 'R90 R270'" % config.get("SBC_CORNER_TURN_ORIENT"))
+        check.item(config.get("SBC_CORNER_TURN_ORIENT") == "MY R0", "settings: corner turn",
+                   "pair orientation '%s', planned 'MY R0'" % config.get("SBC_CORNER_TURN_ORIENT"))
 
     # utilization: cells, taps and macros over the core, the top's less the partitions' outlines
     missing_masters = sorted({c[1] for c in components if c[1] not in sizes})

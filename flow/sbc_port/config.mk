@@ -25,7 +25,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 include $(SBC_BUILD)/outline.mk
 export SBC_UTILIZATION = 0.62
 export SBC_BUFFER_MARGIN = 0.12
-export SBC_ASPECT = 0.986
+# wider than tall, so that two rows of four and the spine of one memory row give a die of about 1.8:1
+export SBC_ASPECT = 1.23
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_FLOORPLAN_TCL = $(SBC_FLOW)/scripts/dont_use.tcl
@@ -48,7 +49,9 @@ export MACRO_ROWS_HALO_Y = 1
 export SBC_BANK_PIN_CHANNEL = 18
 export SBC_BANK_PAIR_GAP = 2
 export SBC_BANK_ROW_GAP = 2
-export SBC_BANK_CENTER_Y = 0.52
+# the array sits a little below the middle, which leaves the link receiver and the hold buffers
+# of its ingress paths a 19 um strip along the outer edge
+export SBC_BANK_CENTER_Y = 0.47
 
 # power grid
 export PDN_TCL = $(SBC_FLOW)/scripts/pdn_port.tcl

@@ -29,7 +29,10 @@ include $(SBC_BUILD)/outline.mk
 export SBC_UTILIZATION = 0.60
 # the spine's logic spans the die, and placement repair added 40% to its cells
 export SBC_BUFFER_MARGIN = 0.45
-export SBC_SPINE_HEIGHT = 45
+# the spine is one corner-turn macro tall, with a channel of three row pairs above and below it.
+# with two, the spine logic beside the row filled it, and repair buffers were legalised into the
+# strips along the die edges, whose wires crossed the partitions on M7
+export SBC_SPINE_CHANNEL = 6.48
 export SBC_WEST_STRIP = 6
 export SBC_EDGE = 2
 export MIN_ROUTING_LAYER = M2
@@ -43,10 +46,12 @@ export POST_MACRO_PLACE_TCL = $(SBC_FLOW)/scripts/pins_top.tcl
 export SBC_PIN_LAYER_H = M4
 export SBC_PIN_LAYER_V = M5
 export SBC_PINS_STRAIGHT = ing*
+export SBC_CREDIT_PIN = ing_credit
 
 # macros
 # partitions in two rows of four, west to east; the south row is mirrored so that every
-# ingress edge faces out. corner-turn macros in two rows of six in the spine, pins to its centre
+# ingress edge faces out. corner-turn macros as one row of six facing pairs in the spine, from
+# the west-end units toward mid-spine, with the pin channel as wide as the banks' in the partition
 export MACRO_PLACEMENT_TCL = $(SBC_FLOW)/scripts/macro_place_top.tcl
 export MACRO_PLACE_HALO = 1 1
 # the row halo takes the rows out of the channels between partitions, which would get no taps
@@ -54,8 +59,11 @@ export MACRO_ROWS_HALO_X = $(SBC_CHANNEL_HALO)
 export MACRO_ROWS_HALO_Y = 1.08
 export SBC_PARTITION = sbc_port
 export SBC_PARTITION_ORIENT = R0 MX
-export SBC_CORNER_TURN_ORIENT = R90 R270
-export SBC_CORNER_TURN_GAP = 0
+export SBC_CORNER_TURN_ORIENT = MY R0
+export SBC_CORNER_TURN_PIN_CHANNEL = 18
+export SBC_CORNER_TURN_PAIR_GAP = 2
+export SBC_WEST_UNITS = u_egr_axis u_cfg_port u_clk_ctrl
+export SBC_CORNER_TURN_COLUMN = u_ctb.g_column
 
 # power grid
 # M8 straps over each row's own M6 pin straps, M9 across the die

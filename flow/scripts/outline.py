@@ -82,18 +82,18 @@ def port_outline(args):
     figures = content(args)
     core_area = (figures["needed_area"] + figures["macro_area"]) / args.utilization
     for _ in range(3):
-        width = snap_up(math.sqrt(core_area / args.aspect), args.x_grid)
-        height = snap_up(width * args.aspect, args.y_grid)
+        width = snap_up(math.sqrt(core_area * args.aspect), args.x_grid)
+        height = snap_up(width / args.aspect, args.y_grid)
         taps = (height / args.row_height) * (width / args.tap_distance + 2) * args.tap_area
         core_area = (figures["needed_area"] + figures["macro_area"] + taps) / args.utilization
-    width = snap_up(math.sqrt(core_area / args.aspect), args.x_grid)
-    height = snap_up(width * args.aspect, args.y_grid)
+    width = snap_up(math.sqrt(core_area * args.aspect), args.x_grid)
+    height = snap_up(width / args.aspect, args.y_grid)
     margin = args.core_margin
     figures.update({
         "tap_area": taps,
         "core_width": width, "core_height": height,
         "die_width": width + 2 * margin, "die_height": height + 2 * margin,
-        "core_margin": margin,
+        "core_margin": margin, "aspect": width / height,
         "utilization": (figures["needed_area"] + figures["macro_area"] + taps) / (width * height),
     })
     return figures
@@ -104,8 +104,12 @@ def top_outline(args):
     with open(args.partition) as text:
         partition = json.load(text)
     part_width, part_height = partition["die_width"], partition["die_height"]
-    macro_sizes, _ = read_lef_sizes(args.lef)
-    spine = args.spine_height
+
+    # the spine holds one row of corner-turn macros in their own orientation, with a channel
+    # above and below for the spine's wiring and the rows' halos
+    sizes, classes = read_lef_sizes(args.lef)
+    macro_height = max(sizes[name][1] for name, kind in classes.items() if kind == "BLOCK")
+    spine = macro_height + 2 * args.spine_channel
     height = 2 * args.edge + 2 * part_height + spine
     own_needed = (figures["needed_area"] + figures["macro_area"]) / args.utilization
     columns = args.columns
@@ -123,10 +127,12 @@ def top_outline(args):
     own = width * height - 2 * columns * part_width * part_height
     figures.update({
         "partition_width": part_width, "partition_height": part_height,
-        "channel": channel, "spine_height": spine, "west_strip": args.west_strip, "edge": args.edge,
+        "channel": channel, "spine_height": spine, "spine_macro_height": macro_height,
+        "west_strip": args.west_strip, "edge": args.edge,
         "die_width": width, "die_height": height,
         "core_width": width, "core_height": height, "core_margin": 0.0,
         "own_area": own,
+        "aspect": width / height,
         "utilization": (figures["needed_area"] + figures["macro_area"]) / own,
     })
     return figures
@@ -148,7 +154,7 @@ def main():
     parser.add_argument("--tap-area", type=float, default=0.0292)
     parser.add_argument("--partition")
     parser.add_argument("--columns", type=int, default=4)
-    parser.add_argument("--spine-height", type=float, default=45.0)
+    parser.add_argument("--spine-channel", type=float, default=3.0)
     parser.add_argument("--west-strip", type=float, default=6.0)
     parser.add_argument("--edge", type=float, default=2.0)
     parser.add_argument("--min-channel", type=float, default=2.0)

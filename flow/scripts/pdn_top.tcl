@@ -22,9 +22,7 @@ set m9_pitch $::env(SBC_M9_PITCH)
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 twice as dense as in the partition, so that the narrow rows between the corner-turn macros
-# are crossed by straps
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch \
   -spacing [expr {$m6_pitch / 2 - $m6_width}] -offset $::env(SBC_M6_OFFSET)
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
@@ -67,11 +65,10 @@ dict for {orient insts} $rows {
   set first [expr {min($vdd, $vss)}]
   set starts [expr {$vdd < $vss ? "POWER" : "GROUND"}]
   puts [format "partition row %s: %s, M8 from %.3f um above each copy's edge, %s first" $orient $names $first $starts]
-  # the halo spans half of each channel, which has no rows, and the die edge's row halo
+  # the halo spans half of each channel, which has no rows. it stops at the partition's outer
+  # edge, because the rows along the die edge hold the ingress credit registers and need rails
   set side [expr {$::env(SBC_CHANNEL) / 2}]
-  set outer $::env(MACRO_ROWS_HALO_Y)
-  set outer_north [expr {[[lindex $insts 0] getOrient] ne "MX"}]
-  set halo [list $side [expr {$outer_north ? 0 : $outer}] $side [expr {$outer_north ? $outer : 0}]]
+  set halo [list $side 0 $side 0]
   define_pdn_grid -macro -name row_$orient -instances $pattern -voltage_domains CORE -halo $halo
   add_pdn_stripe -grid row_$orient -layer M8 -width $m8_width -pitch $m6_pitch -starts_with $starts \
     -spacing [expr {$m6_pitch / 2 - $m8_width}] -offset $first
@@ -80,15 +77,15 @@ dict for {orient insts} $rows {
 }
 
 # corner-turn macros
-# turned by 90 degrees their M4 rails run along M5, so stacked vias join them to the M6 straps
-set turned {}
+# their M4 rails run across the M5 straps in R0 and MY, as the banks' do in the partition
+set memories {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "BLOCK" && [$master getName] ne $::env(SBC_PARTITION) \
-      && [lsearch -exact $turned [$master getName]] < 0} {
-    lappend turned [$master getName]
+      && [lsearch -exact $memories [$master getName]] < 0} {
+    lappend memories [$master getName]
   }
 }
-define_pdn_grid -macro -name corner_turn -cells $turned -voltage_domains CORE \
+define_pdn_grid -macro -name corner_turn -cells $memories -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_connect -grid corner_turn -layers {M4 M6}
+add_pdn_connect -grid corner_turn -layers {M4 M5}

@@ -36,8 +36,23 @@ foreach term [$block getBTerms] {
   incr straight
 }
 
-puts "pins: $straight straight over partition pins, [llength $west] on the west edge"
-set_io_pin_constraint -pin_names $west -region left:*
+# the west pins stand at the end of the spine, between the partition rows. spread over the
+# whole edge, they drew the egress logic and its buffers into the strips along the north and
+# south edges, whose wires then crossed the partitions on M7
+set spine_y0 $die_y0
+set spine_y1 $die_y1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SBC_PARTITION)} { continue }
+  set box [$inst getBBox]
+  if {[$box yMin] / $dbu > $die_middle} {
+    set spine_y1 [expr {min($spine_y1, double([$box yMin]) / $dbu)}]
+  } else {
+    set spine_y0 [expr {max($spine_y0, double([$box yMax]) / $dbu)}]
+  }
+}
+puts [format "pins: %d straight over partition pins, %d on the west edge from %.2f to %.2f um" \
+  $straight [llength $west] $spine_y0 $spine_y1]
+set_io_pin_constraint -pin_names $west -region left:$spine_y0-$spine_y1
 place_pins -hor_layers $::env(SBC_PIN_LAYER_H) -ver_layers $::env(SBC_PIN_LAYER_V) \
   -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
@@ -47,3 +62,43 @@ foreach term [$block getBTerms] {
     $pin setPlacementStatus FIRM
   }
 }
+
+# ingress credit registers
+# each stands in the strip between the die edge and its partition, under the partition's credit
+# pin. no top wire can cross a partition, whose M6 pins are joined to the M8 straps by via stacks
+# through M7 along their whole length, so a credit register left to the placer in the spine
+# strung its data wires across the partition and overflowed there
+set placed_credit 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SBC_PARTITION)} { continue }
+  set pin [$inst findITerm $::env(SBC_CREDIT_PIN)]
+  lassign [list [[$pin getBBox] xMin] [[$pin getBBox] yMin]] pin_x pin_y
+  set box [$inst getBBox]
+  set north [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2}]
+  foreach load [[$pin getNet] getITerms] {
+    set register [$load getInst]
+    if {$register eq $inst || ![[$register getMaster] isSequential]} { continue }
+    set best ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set inside [expr {$north ? [$row_box yMin] >= [$box yMax] : [$row_box yMax] <= [$box yMin]}]
+      if {!$inside || [$row_box xMin] > $pin_x || [$row_box xMax] < $pin_x} { continue }
+      set distance [expr {$north ? [$row_box yMin] - [$box yMax] : [$box yMin] - [$row_box yMax]}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $row
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 935 "no row beside [$inst getName] for [$register getName]"
+    }
+    set site [[$best getSite] getWidth]
+    set origin [lindex [$best getOrigin] 0]
+    set x [expr {$origin + round(double($pin_x - $origin) / $site) * $site}]
+    $register setOrient [$best getOrient]
+    $register setLocation $x [[$best getBBox] yMin]
+    $register setPlacementStatus FIRM
+    incr placed_credit
+  }
+}
+puts "pins: $placed_credit credit registers beside their partitions' credit pins"
