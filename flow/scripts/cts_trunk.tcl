@@ -82,6 +82,46 @@ foreach clock [all_clocks] {
 }
 puts "clock trunks: dividers kept at the source: [lsort -unique $dividers]"
 
+# clock source cells at the clock pin's mux
+# the dividers, their next-state logic and the muxes and inverters behind them are moved next to
+# the mux that drives clk_dsp. placed for their data, the dividers stood up to 150 um from it,
+# and the mux's unbuffered output reached their clock pins with a slew of 1 ns
+proc odb_inst {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $name} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+set root_net [[[lindex $partitions 0] findITerm [lindex $::env(SBC_TRUNK_CLOCKS) 0]] getNet]
+set root_driver [[driver_of $root_net] getInst]
+lassign [$root_driver getLocation] root_x root_y
+set source_cells {}
+foreach clock [all_clocks] {
+  if {![$clock is_generated]} { continue }
+  foreach source [get_property $clock sources] {
+    foreach cell [get_fanin -to $source -flat -only_cells] {
+      lappend source_cells [get_full_name $cell]
+    }
+    foreach start [get_fanin -to $source -startpoints_only -flat] {
+      if {[get_property $start is_port]} { continue }
+      set inputs [get_pins -of_objects [get_cells -of_objects $start] -filter "direction == input"]
+      foreach cell [get_fanin -to $inputs -flat -only_cells] {
+        lappend source_cells [get_full_name $cell]
+      }
+    }
+  }
+}
+set source_cells [lsort -unique $source_cells]
+foreach name $source_cells {
+  set inst [odb_inst $name]
+  if {$inst ne "NULL" && $inst ne $root_driver && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setLocation $root_x $root_y
+  }
+}
+puts "clock trunks: [llength $source_cells] clock source cells moved to [$root_driver getName]"
+
 set ::sbc_trunk_cells {}
 set tap_nets {}
 foreach clock $::env(SBC_TRUNK_CLOCKS) {
@@ -112,8 +152,9 @@ foreach clock $::env(SBC_TRUNK_CLOCKS) {
   foreach iterm [$source getITerms] {
     if {[$iterm isOutputSignal]} { continue }
     set inst [$iterm getInst]
+    # the database escapes the brackets in a name that the timer gives plain
     if {[lsearch -exact [dict get $::sbc_trunk_cells $clock] $inst] >= 0
-        || [$inst getName] in $dividers} {
+        || [string map {\\ {}} [$inst getName]] in $dividers} {
       continue
     }
     lassign [centre [$iterm getBBox]] x y
@@ -147,25 +188,34 @@ global_connect
 
 # nets that the tree builder grows: the taps, the nets of the clocks at the west end, and every
 # gated net below them, since a net behind a clock gate gets no tree unless it is named
-set grown $tap_nets
+set roots $tap_nets
 foreach clock $::env(SBC_LOCAL_CLOCKS) {
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    lappend grown [get_full_name [get_nets -of_objects $pin]]
+    lappend roots [get_full_name [get_nets -of_objects $pin]]
   }
 }
-set grown [lsort -unique $grown]
-set nets [lmap name $grown {$block findNet $name}]
+set roots [lsort -unique $roots]
+set gated {}
+set nets [lmap name $roots {$block findNet $name}]
 while {[llength $nets]} {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set gated [[[$iterm getInst] findITerm GCLK] getNet]
-      lappend grown [$gated getName]
-      lappend nets $gated
+      set net_behind [[[$iterm getInst] findITerm GCLK] getNet]
+      lappend gated [$net_behind getName]
+      lappend nets $net_behind
     }
   }
 }
-set grown [lsort -unique $grown]
-puts "clock trunks: the tree builder grows [llength $grown] nets"
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $grown]]
+set gated [lsort -unique $gated]
+set roots [lmap name $roots {if {$name in $gated} continue; set name}]
+
+# gated branches first
+# built in one call with the roots, each branch behind a gate hung a whole tree of its own
+# below a leaf of its root's tree, and its registers came 250 to 300 ps after the rest. built
+# beforehand, the branches are timed when the roots' trees are balanced, so the gates are
+# clocked that much earlier
+puts "clock trunks: the tree builder grows [llength $gated] gated nets, then [llength $roots] roots"
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $roots]]
