@@ -1,8 +1,8 @@
 # clock trees and timing of a saved stage, per path group, into REPORTS_DIR/NAME_timing.rpt
-proc slack_by_clock {delay} {
+proc slack_by_clock {delay scene} {
   set worst {}
   set total {}
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e6] {
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e6] {
     set clock [$path path_group_name]
     set slack [expr {[$path slack] * 1e12}]
     if {![dict exists $worst $clock]} {
@@ -16,14 +16,20 @@ proc slack_by_clock {delay} {
   }
   set lines {}
   foreach clock [lsort [dict keys $worst]] {
-    lappend lines [format "%-5s %-12s wns %8.1f tns %10.1f" $delay $clock [dict get $worst $clock] [dict get $total $clock]]
+    lappend lines [format "%-5s %-5s %-12s wns %8.1f tns %10.1f" $delay $scene $clock [dict get $worst $clock] [dict get $total $clock]]
   }
   return $lines
 }
 
 proc report_stage {name} {
   set rpt $::env(REPORTS_DIR)/${name}_timing.rpt
-  set summary [join [concat [slack_by_clock max] [slack_by_clock min]] \n]
+  set summary {}
+  foreach delay {max min} {
+    foreach scene [sta::scenes] {
+      set summary [concat $summary [slack_by_clock $delay [$scene name]]]
+    }
+  }
+  set summary [join $summary \n]
   sta::redirect_file_begin $rpt.paths
   foreach scene [sta::scenes] {
     report_clock_latency -scenes [$scene name] -digits 1
