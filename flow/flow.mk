@@ -186,7 +186,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(SBC_FLOW_
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-floorplan)
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb $(PLACE_SCRIPTS)
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb $(PLACE_SCRIPTS) $(SBC_FLOW_DIR)/scripts/place_top.tcl
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-place)
 	cp $(TOP_RESULTS)/3_place.odb $@
 

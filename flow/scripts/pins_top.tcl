@@ -19,9 +19,27 @@ foreach term [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
   set partition_pin ""
   if {[string match $::env(SBC_PINS_STRAIGHT) $name]} {
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq $::env(SBC_PARTITION)} {
-        set partition_pin $iterm
+    # a credit port is driven by its register, perhaps through an inverter, and the register's
+    # data comes from the partition pin
+    set nets [list $net]
+    for {set depth 0} {$depth < 3} {incr depth} {
+      foreach candidate $nets {
+        foreach iterm [$candidate getITerms] {
+          if {![$iterm isOutputSignal]} { continue }
+          foreach input {D A} {
+            set pin [[$iterm getInst] findITerm $input]
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL" && [lsearch -exact $nets [$pin getNet]] < 0} {
+              lappend nets [$pin getNet]
+            }
+          }
+        }
+      }
+    }
+    foreach candidate $nets {
+      foreach iterm [$candidate getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::env(SBC_PARTITION)} {
+          set partition_pin $iterm
+        }
       }
     }
   }
