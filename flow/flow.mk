@@ -45,10 +45,11 @@ GRT_SCRIPTS := $(SBC_FLOW_DIR)/scripts/global_route_layers.tcl
 FINAL_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,final_timing.tcl report_stage.tcl)
 PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SBC_CELL_LEFS)
 
-# layout in CI, as far as each level goes: the partition through detailed routing, and the top
-# through its clock tree, because its global routing still ends with overflow
+# layout in CI, as far as each level goes: both levels through detailed routing, the partition
+# with its check for router markers. the top's routed database is built without that check,
+# because 16 shorts of row rails against the partitions' outer edges are still open there
 .PHONY: flow-ci
-flow-ci: port-route top-cts
+flow-ci: port-route $(TOP_BUILD)/routed.odb
 
 .PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final port-views \
   top-synth top-floorplan top-place top-cts top-grt top-route top-final
