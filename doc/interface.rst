@@ -423,13 +423,17 @@ in every place that uses it. Each must be held asserted for at least 40 ns.
      - Every receiver's FIFO, credits, packet in progress, claims and commits
        are cleared. No credit is granted until it ends. Words up to the next
        header are then discarded. Releases that find their slots cleared
-       count the tiles as late.
+       count the tiles as late. ``LAST_SLOT``, the receivers' counters and
+       ``LINK_STATUS`` are kept.
    * - ``rst_dsp_n``
      - Every register of the spine and every coefficient returns to its
        reset value, the sequencer goes idle, the corner-turn, its blocks in
        progress and the egress FIFO are emptied, ``egr_tvalid`` is 0 and no
-       credit is granted. The receivers keep their credit counts and
-       counters, and the window is cleared when ``REL_SLOT`` returns to 0.
+       credit is granted. The receivers keep their credit counts,
+       ``LAST_SLOT``, counters and ``LINK_STATUS``, and the window is
+       cleared while the reset lasts. These are cleared only when
+       ``rst_dsp_n`` and ``rst_lnk_n`` are asserted together, as at
+       power-up.
        The first block sent afterwards has no gap bit, as after power-up.
        Software must program and arm the block again.
    * - ``rst_egr_n``
@@ -499,9 +503,10 @@ signals are on ``clk_dsp`` and are registered at both ends.
    * - ``psum_hit``
      - out
      - A packet of slot ``rel_slot`` was committed in this cycle.
-   * - ``reg_valid``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+   * - ``reg_valid``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[15:0]``
      - in
-     - Register access, one cycle.
+     - Register access, one cycle. The port's registers are at most 16 bits
+       wide, so only the low half of the write data reaches it.
    * - ``reg_rdata[31:0]``
      - out
      - Read data two cycles after ``reg_valid``, 0 otherwise.

@@ -27,12 +27,12 @@ module sbc_port
   input  logic         reg_valid,
   input  logic         reg_we,
   input  logic [15:0]  reg_addr,
-  // verilator lint_off UNUSEDSIGNAL
-  // the port's registers are 16 bits wide, and scan_in is joined when the chains are stitched
-  input  logic [31:0]  reg_wdata,
+  input  logic [15:0]  reg_wdata,
   output logic [31:0]  reg_rdata,
 
   input  logic         scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  // scan_in is joined when the chains are stitched
   input  logic [15:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [15:0]  scan_out
@@ -158,7 +158,7 @@ module sbc_port
     rel_slot_q <= rel_slot;
     reg_we_q <= reg_we;
     reg_addr_q <= reg_addr;
-    reg_wdata_q <= reg_wdata[15:0];
+    reg_wdata_q <= reg_wdata;
   end
 
   // release, slot and window flush for clk_lnk
