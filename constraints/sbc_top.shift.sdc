@@ -49,3 +49,6 @@ set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_lnk_n]
 set_max_delay 2962.8 -ignore_clock_latency -from [get_ports rst_egr_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports {rst_dsp_n rst_lnk_n rst_egr_n rst_cfg_n}]
+# the partitions' views give their reset pins no check, so each pin is made an end of its bound
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_dsp_n] -to [get_pins u_port*/rst_dsp_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_lnk_n] -to [get_pins u_port*/rst_lnk_n]
