@@ -87,7 +87,7 @@ packet in progress is dropped and its position freed without a count in
 Each position remembers one slot. When ``rel_slot`` changes other than by the
 step after a release (a new ``REL_FIRST``, or ``rst_dsp_n``), the port clears
 every claim and commit, because the positions' slots no longer match the
-window. A packet whose claim is cleared this way is dropped without a count.
+window. The window is also held clear while ``rst_dsp_n`` lasts. A packet whose claim is cleared this way is dropped without a count.
 ``rst_dsp_n`` alone withholds credits but keeps the receivers' credit count,
 which the senders keep too.
 
@@ -364,7 +364,8 @@ Resets
 
 There are four asynchronous resets, one per domain, each asserted low.
 ``rst_sync`` synchronizes each one where it is used, in every partition for
-``rst_dsp_n`` and ``rst_lnk_n``. All other registers have synchronous resets
+``rst_dsp_n`` and ``rst_lnk_n``, and once more for ``rst_dsp_n`` on
+``clk_lnk``, where it withholds the credits. All other registers have synchronous resets
 or none, because no ASAP7 scan flip-flop has an asynchronous reset. A port
 grants no credit while its ``clk_lnk`` or ``clk_dsp`` logic is in reset,
 ``egr_tvalid`` is 0 while ``rst_egr_n`` is in effect, and ``cfg_ack`` is 0
