@@ -16,10 +16,10 @@ model-test:
 cases:
 	python3 model/gen_cases.py
 
-# testbench, design and lock at both levels
+# testbench, design and lock at both levels, and the mutants that the testbench must catch
 bench:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 4 --out build/signoff/$$level.bench || exit 1; \
 	done
 
 # layout of both levels as far as the flow goes
@@ -34,7 +34,7 @@ check-floorplan: $(PORT_BUILD)/placed.def $(TOP_BUILD)/placed.def
 	python3 scripts/check_floorplan.py $(PORT_BUILD)
 	python3 scripts/check_floorplan.py $(TOP_BUILD)
 
-ci: model-test checks-rtl bench place early check-floorplan
+ci: model-test checks-rtl bench flow-ci early check-floorplan
 
 # whole sign-off of both levels, the partition first, then the project's own checks
 signoff: port-final port-views top-final

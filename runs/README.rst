@@ -94,3 +94,27 @@ little. Area is standard-cell area without the memories.
      - 0
      - n/a
      - 61%
+   * - :doc:`port-route-2`
+     - 635d04a
+     - sbc_port
+     - routed, GDS, views
+     - 31,487
+     - +14.0
+     - 0
+     - +6.5 (fast)
+     - 0
+     - 0
+     - n/a
+     - 62%
+   * - :doc:`top-route-1`
+     - 635d04a
+     - sbc_top
+     - routed, GDS
+     - 35,707
+     - -57.6
+     - -907.2
+     - -30.1 (fast)
+     - 2 edges
+     - 16
+     - n/a
+     - 33.0%
