@@ -7,7 +7,7 @@ LEVELS := sbc_port sbc_top
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: ci model-test cases bench early place check-floorplan signoff clean
+.PHONY: ci route-ci model-test cases bench early place check-floorplan signoff clean
 
 # model and cases
 model-test:
@@ -34,7 +34,19 @@ check-floorplan: $(PORT_BUILD)/placed.def $(TOP_BUILD)/placed.def
 	python3 scripts/check_floorplan.py $(PORT_BUILD)
 	python3 scripts/check_floorplan.py $(TOP_BUILD)
 
-ci: model-test checks-rtl bench flow-ci early check-floorplan
+# the partition routes with no router marker; the top's routing may fail only while
+# signoff/pending lists it under top_routing, and the row must go once the top routes
+route-ci: port-route
+	if $(MAKE) top-route; then \
+	  if grep -q '^top_routing ' signoff/pending; then \
+	    echo "top_routing is listed in signoff/pending, but the top routes"; exit 1; \
+	  fi; \
+	else \
+	  grep -q '^top_routing ' signoff/pending || exit 1; \
+	  echo "the top's routing fails, as signoff/pending lists under top_routing"; \
+	fi
+
+ci: model-test checks-rtl bench route-ci early check-floorplan
 
 # whole sign-off of both levels, the partition first, then the project's own checks
 signoff: port-final port-views top-final
