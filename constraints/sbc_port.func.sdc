@@ -22,8 +22,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # functional mode
-# scan_en is low outside shift
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is low outside shift. the layout flow sets SBC_SHIFT_PATHS and leaves it free, so that
+# hold repair also sees the shift paths, which then run on the functional clocks
+if {![info exists ::env(SBC_SHIFT_PATHS)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # loads
 # every output drives a repeater of the top within a few microns
@@ -73,7 +76,8 @@ set_false_path -hold -from [get_ports {rst_dsp_n rst_lnk_n}]
 # where scan_in is static and scan_out has no receiver. their ports keep the shift budgets, and
 # a bound of one scan_clk period without a hold check replaces the clk_dsp cycle. the ports are
 # tied off until the chains are stitched at layout, and these exceptions wait for that
-set chain_starts [get_ports {scan_in[*]}]
+# scan_en, which the flow leaves free, takes the same terms as the scan inputs
+set chain_starts [get_ports {scan_in[*] scan_en}]
 set chain_ends [get_ports {scan_out[*]}]
 set_input_delay {*}$dsp_outside -max 3500 $chain_starts
 set_input_delay {*}$dsp_outside -min 0 $chain_starts
@@ -81,7 +85,9 @@ set_output_delay {*}$dsp_outside -max 3500 $chain_ends
 set_output_delay {*}$dsp_outside -min 0 $chain_ends
 if {[llength [get_fanout -from $chain_starts -endpoints_only -flat]]} {
   set_max_delay 10000 -ignore_clock_latency -from $chain_starts
-  set_false_path -hold -from $chain_starts
   set_max_delay 10000 -ignore_clock_latency -to $chain_ends
-  set_false_path -hold -to $chain_ends
+  if {![info exists ::env(SBC_SHIFT_PATHS)]} {
+    set_false_path -hold -from $chain_starts
+    set_false_path -hold -to $chain_ends
+  }
 }

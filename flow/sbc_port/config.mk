@@ -74,7 +74,9 @@ export SBC_SCAN_OUT = scan_out*
 export SBC_SCAN_MAX_LENGTH = 1000
 export SBC_SCAN_EXCLUDE =
 export SBC_SCAN_NO_END = *sync*
-export SBC_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+export SBC_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+# the constraints leave scan_en free in the flow, so that hold repair pads the shift paths too
+export SBC_SHIFT_PATHS = 1
 
 # clock tree
 # the partition's share of the clock budget is 250 ps of insertion and 60 ps of skew; the tree is
@@ -88,7 +90,9 @@ export CTS_CLUSTER_DIAMETER = 20
 export SBC_CTS_SKEW = 40
 export SBC_CTS_SINK_BLOCKS =
 export SBC_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
-export HOLD_SLACK_MARGIN = 6
+# routing left port-to-register hold ends up to 6 ps below the margin that repair gave them
+# after the tree
+export HOLD_SLACK_MARGIN = 12
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(SBC_FLOW)/scripts/global_route_layers.tcl

@@ -97,7 +97,7 @@ export SBC_SCAN_OUT = scan_out*
 export SBC_SCAN_MAX_LENGTH = 1000
 export SBC_SCAN_EXCLUDE = u_clk_ctrl.*
 export SBC_SCAN_NO_END = *sync*
-export SBC_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+export SBC_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # final report
 # M8 and M9 carry no resistance in the platform, which stops the drop analysis

@@ -45,6 +45,19 @@ proc matches_any {name patterns} {
   return 0
 }
 
+proc pin_centre {term} {
+  set box [$term getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc core_point {point} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign $point x y
+  list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]
+}
+
+set port_buffer [[ord::get_db] findMaster $::env(SBC_SCAN_PORT_BUFFER)]
+
 # free scan ports: inputs that drive nothing yet, outputs driven by a tie cell or a buffer of one
 set free_in {}
 set free_out {}
@@ -150,7 +163,17 @@ dict for {domain flops} $domains {
 
     set index [lindex $ports $port_cursor]
     incr port_cursor
-    set previous [[dict get $free_in $index] getNet]
+
+    # port buffer at the scan input
+    set in_term [dict get $free_in $index]
+    set in_buffer [odb::dbInst_create $block $port_buffer scan_in_buffer_$index]
+    set previous [odb::dbNet_create $block scan_in_net_$index]
+    [$in_buffer findITerm A] connect [$in_term getNet]
+    [$in_buffer findITerm Y] connect $previous
+    $in_buffer setLocation {*}[core_point [pin_centre $in_term]]
+    $in_buffer setPlacementStatus PLACED
+    $in_buffer setDoNotTouch 1
+
     foreach inst $chain {
       set si [$inst findITerm SI]
       $si disconnect
@@ -158,38 +181,52 @@ dict for {domain flops} $domains {
       set previous [[$inst findITerm QN] getNet]
     }
 
-    # the scan output moves to a net of its own with a buffer from the last flop, because the
-    # tie net that held it low may also hold other constant pins
+    # the scan output gets a net of its own under the port's name. the tie net that held it low
+    # may also hold other ports and constant pins (a register that synthesis tied low through the
+    # same cell), and placement may have named it after one of these ports, so it is renamed
+    # first. a reader of the DEF would otherwise join the tie net to the port by its name
     set out_term [dict get $free_out $index]
-    set out_net [odb::dbNet_create $block scan_out_net_$index]
+    set out_name [$out_term getName]
     $out_term disconnect
+    set clash [$block findNet $out_name]
+    if {$clash ne "NULL"} {
+      $clash rename scan_tie_net_$index
+    }
+    set out_net [odb::dbNet_create $block $out_name]
     $out_term connect $out_net
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SBC_SCAN_OUT_BUFFER)] scan_out_buffer_$index]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
-    $buffer setLocation {*}[[lindex $chain end] getLocation]
-    $buffer setPlacementStatus PLACED
+    set out_buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$index]
+    [$out_buffer findITerm A] connect $previous
+    [$out_buffer findITerm Y] connect $out_net
+    $out_buffer setLocation {*}[[lindex $chain end] getLocation]
+    $out_buffer setPlacementStatus PLACED
+    $out_buffer setDoNotTouch 1
     lassign $domain root edge
     puts $report "$index $root $edge [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
   }
 }
 close $report
 
-# tie cells and buffers that no longer drive anything
+# tie cells and buffers that no longer drive anything, and the nets they leave empty
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} { continue }
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { continue }
     set used 0
+    set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL"} {
-        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { set used 1 }
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+      lappend nets $net
+      if {[$iterm isOutputSignal] && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} {
+        set used 1
       }
     }
     if {!$used} {
       odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} { odb::dbNet_destroy $net }
+      }
       set removed 1
     }
   }
