@@ -118,3 +118,15 @@ little. Area is standard-cell area without the memories.
      - 16
      - n/a
      - 33.0%
+   * - :doc:`port-route-3`
+     - 2b08e29
+     - sbc_port
+     - routed, GDS, views; equiv, structure, electrical, slack
+     - 31,930
+     - +15.2
+     - 0
+     - +4.9 (fast)
+     - 5 edges
+     - 0
+     - n/a
+     - 62%
