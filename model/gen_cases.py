@@ -385,8 +385,10 @@ class Case:
                 tile = packet.header_tile
                 position = (tile, slot % 8)
                 window = state["armed"] or state["running"]
-                if (tile // 4 != packet.port or packet.flags & WRONG_BEAM or not window
-                        or (slot - state["rel_slot"]) & m.MASK32 >= 8 or position in positions):
+                if tile // 4 != packet.port or packet.flags & WRONG_BEAM:
+                    fates.append((time, "drop_header", packet))
+                    continue
+                if not window or (slot - state["rel_slot"]) & m.MASK32 >= 8 or position in positions:
                     fates.append((time, "drop", packet))
                     continue
                 positions[position] = (slot, "claimed")
@@ -469,6 +471,8 @@ class Case:
             if item[0] == "write":
                 model.write(item[1], item[2])
             elif item[0] == "reset":
+                if item[1] & DSP and item[1] & LNK:
+                    model.reset_link_registers()
                 if item[1] & DSP:
                     model.reset_dsp()
                 if item[1] & LNK:
@@ -502,6 +506,8 @@ class Case:
         for start, end, mask, flags in self.resets:
             if mask & EGR:
                 timeline.append((start, 1, 0, "rst_egr", None))
+            if mask & DSP and mask & LNK:
+                timeline.append((start, 1, 0, "rst_both", None))
         for time, beats in self.stalls:
             if beats > 100:
                 timeline.append((time + 100, 1, 0, "overrun", None))
@@ -526,6 +532,8 @@ class Case:
                 running = False
             elif kind == "rst_egr":
                 model.reset_egr()
+            elif kind == "rst_both":
+                model.reset_link_registers()
             elif kind == "arm":
                 pass
             elif kind == "overrun":
@@ -558,6 +566,8 @@ class Case:
                 model.packet(item.port, item.slot, "claim")
             elif kind in ("drop", "bad_crc", "late_commit"):
                 model.packet(item.port, item.slot, kind)
+            elif kind == "drop_header":
+                model.packet(item.port, item.slot, "drop", header_good=False)
             elif kind == "framing":
                 model.packet(item.port, item.slot, "framing")
             elif kind == "stray":

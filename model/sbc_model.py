@@ -240,11 +240,7 @@ class Combiner:
         self.writing = None
         self.unread = None
         self.corner = CornerTurn()
-        self.drop_count = [0] * 8
-        self.crc_count = [0] * 8
-        self.late_commit_count = [0] * 8
-        self.link_status = [0] * 8
-        self.last_slot = [0] * 8
+        self.reset_link_registers()
         self.reset_dsp()
 
     # resets
@@ -274,6 +270,14 @@ class Combiner:
 
     def reset_lnk(self):
         self.commits = [dict() for _ in range(TILES)]
+
+    def reset_link_registers(self):
+        """rst_dsp_n and rst_lnk_n asserted together, as at power-up."""
+        self.drop_count = [0] * 8
+        self.crc_count = [0] * 8
+        self.late_commit_count = [0] * 8
+        self.link_status = [0] * 8
+        self.last_slot = [0] * 8
 
     def reset_egr(self):
         if self.unread is not None:
@@ -380,27 +384,26 @@ class Combiner:
 
     # link side
 
-    def packet(self, port, slot, fate, tile=None):
-        """A packet on port's link. tile is the tile whose window it is committed to."""
+    def packet(self, port, slot, fate, tile=None, header_good=True):
+        """A packet on port's link. tile is the tile whose window it is committed to.
+
+        LAST_SLOT follows every header whose tile, beam and channel block were good.
+        """
         if fate == "commit":
             assert tile // 4 == port
             assert (slot - self.rel_slot) & MASK32 < 8, "commit outside the window"
             self.commits[tile][slot] = True
-            self.last_slot[port] = slot & MASK32
         elif fate == "claim":
             self.last_slot[port] = slot & MASK32
         elif fate == "drop":
+            if header_good:
+                self.last_slot[port] = slot & MASK32
             self.drop_count[port] = min(self.drop_count[port] + 1, 0xFFFF)
         elif fate == "bad_crc":
-            self.last_slot[port] = slot & MASK32
             self.crc_count[port] = min(self.crc_count[port] + 1, 0xFFFF)
         elif fate == "late_commit":
-            self.last_slot[port] = slot & MASK32
             self.late_commit_count[port] = min(self.late_commit_count[port] + 1, 0xFFFF)
-        elif fate == "framing":
-            self.last_slot[port] = slot & MASK32
-            self.link_status[port] |= 2
-        elif fate == "stray":
+        elif fate in ("framing", "stray"):
             self.link_status[port] |= 2
         elif fate == "overflow":
             self.link_status[port] |= 1

@@ -229,6 +229,31 @@ class Registers(unittest.TestCase):
         model.write(m.port_reg(2, m.DROP_COUNT), 0)
         self.assertEqual(model.read(m.port_reg(2, m.DROP_COUNT)), 0)
 
+    def test_last_slot_follows_good_headers(self):
+        model = m.Combiner()
+        model.packet(2, 700, "claim")
+        self.assertEqual(model.read(m.port_reg(2, m.LAST_SLOT)), 700)
+        model.packet(2, 9000, "drop")
+        self.assertEqual(model.read(m.port_reg(2, m.LAST_SLOT)), 9000)
+        model.packet(2, 9100, "drop", header_good=False)
+        self.assertEqual(model.read(m.port_reg(2, m.LAST_SLOT)), 9000)
+        self.assertEqual(model.read(m.port_reg(2, m.DROP_COUNT)), 2)
+
+    def test_link_registers_kept_through_one_reset(self):
+        model = m.Combiner()
+        model.packet(3, 40, "claim")
+        model.packet(3, 40, "bad_crc")
+        model.packet(3, 0, "overflow")
+        model.reset_dsp()
+        model.reset_lnk()
+        self.assertEqual(model.read(m.port_reg(3, m.LAST_SLOT)), 40)
+        self.assertEqual(model.read(m.port_reg(3, m.CRC_COUNT)), 1)
+        self.assertEqual(model.read(m.port_reg(3, m.LINK_STATUS)), 1)
+        model.reset_link_registers()
+        self.assertEqual(model.read(m.port_reg(3, m.LAST_SLOT)), 0)
+        self.assertEqual(model.read(m.port_reg(3, m.CRC_COUNT)), 0)
+        self.assertEqual(model.read(m.port_reg(3, m.LINK_STATUS)), 0)
+
 
 if __name__ == "__main__":
     unittest.main()
