@@ -29,6 +29,7 @@ OP_TREADY_RANDOM = 0x0F
 OP_MEASURE = 0x10
 OP_ABANDON = 0x11
 OP_HEADER = 0x12
+OP_SCAN_READ = 0x13
 
 # packet flags
 BOGUS = 1
@@ -479,6 +480,8 @@ class Case:
                     model.reset_lnk()
                 if item[1] & EGR:
                     model.reset_egr()
+            elif item[0] == "overflow":
+                model.packet(item[1], 0, "overflow")
             elif item[0] == "read":
                 _, address, index, mask, expect = item
                 value = model.read(address)
@@ -682,7 +685,7 @@ def case_workload(lanes):
     scale = 4 // lanes
     period = 68 * scale
     offsets = {3: 5, 9: -7, 14: 31, 20: -63, 27: 63, 30: 1}
-    rows = coefficient_set(11, offsets=offsets)
+    rows = coefficient_set(11, offsets=offsets, rotated=range(m.TILES))
     first = 96 * 44739000
     case, traffic = base_case("workload", lanes, 0x1234ABCD, 2, period, first, rows)
     case.initial_offsets = offsets_of(rows)
@@ -752,6 +755,31 @@ def case_errors(lanes):
     case.packet(12, r + 70, -150, header_tile=20, flags=BOGUS)
     case.packet(13, r + 71, -150, flags=WRONG_BEAM | BOGUS)
     case.packet(14, r + 90, -20 * period - 150, flags=BOGUS)
+
+    # bad CRCs on two tiles of every port, after the port's other tiles have committed the slot
+    for port in range(8):
+        for slot, j in ((r + 33 + port, port % 4), (r + 80 + port, (port + 2) % 4)):
+            tile = 4 * port + j
+            case.skip(tile, slot)
+            case.packet(tile, slot, -150, flags=BAD_CRC)
+            case.packet(tile, slot, -100)
+
+    # seventeen bad CRCs in a row on one tile of every port, in place of its packets
+    for port in range(8):
+        for slot in range(r + 1, r + 18):
+            case.skip(4 * port + 3, slot)
+            case.packet(4 * port + 3, slot, -4 * period + 3 * PACKET_WORDS, flags=BAD_CRC)
+
+    # last headers: good but outside the window on ports 2 and 4, bad beam on 5, another port's tile on 6
+    end_slot = first + 96 + 92
+    last_slots = {port: end_slot + 7 for port in range(8)}
+    for tile, slot, header_tile, flags in ((9, end_slot + 1000, None, BOGUS), (17, end_slot - 50, None, BOGUS),
+                                           (21, end_slot + 30, None, WRONG_BEAM | BOGUS), (25, end_slot + 30, 1, BOGUS)):
+        time = (end_slot + 7 - slot) * period - 4 * period + 4 * PACKET_WORDS + 8
+        case.packet(tile, slot, time, header_tile=header_tile, flags=flags)
+        if header_tile is None and not flags & WRONG_BEAM:
+            last_slots[tile // 4] = slot
+
     case.at(r + 96)
     read_port_counters(case, (1, 2, 3))
     read_late_counts(case, (4, 5, 6, 7, 8, 10, 12, 13, 14))
@@ -762,10 +790,12 @@ def case_errors(lanes):
     case.read(m.port_reg(1, m.DROP_COUNT))
     case.write(m.port_reg(2, m.CRC_COUNT), 0)
     case.read(m.port_reg(2, m.CRC_COUNT))
-    end_slot = first + 96 + 92
+    case.at(r + 96 + 60)
+    for port in (0, 4, 5, 6, 7):
+        case.read(m.port_reg(port, m.CRC_COUNT), 19)
     case.at(end_slot + 6)
-    for port in (0, 1, 3, 7):
-        case.read(m.port_reg(port, m.LAST_SLOT), end_slot + 7)
+    for port in range(8):
+        case.read(m.port_reg(port, m.LAST_SLOT), last_slots[port] & m.MASK32)
     return case, finish(case, traffic, 1, end_slot, tail=12)
 
 
@@ -803,6 +833,7 @@ def case_egress(lanes):
     case.at(first + 96 + 2)
     case.stall(600)
     case.at(first + 96 * 2 + 20)
+    case.read(m.OVERRUN_COUNT, 1)
     case.read(m.OVERRUN_COUNT, 1)
     case.write(m.OVERRUN_COUNT, 0)
     case.read(m.OVERRUN_COUNT, 0)
@@ -880,6 +911,10 @@ def case_link(lanes):
     first = 96 * 90001
     case, traffic = base_case("link", lanes, 0x11AA0061, 2, period, first, rows)
     case.initial_offsets = offsets_of(rows)
+    case.skip(13, first + 10)
+    case.packet(13, first + 10, -4 * period + PACKET_WORDS, flags=BAD_CRC)
+    case.packet(26, first + 12, -150, flags=WRONG_BEAM | BOGUS)
+    case.packet(17, first + 14, -150, flags=STRAY)
     case.at(first + 30, 26)
     case.reset(LNK, 60)
     case.at(first + 96 + 10)
@@ -902,14 +937,38 @@ def case_resets(lanes):
     first = 96 * 31337
     case, traffic = base_case("resets", lanes, 0x7E5E7071, 2, period, first, rows)
     case.initial_offsets = offsets_of(rows)
+
+    # a bad CRC on port 0, a bad beam and a stray word on port 5, for counters that every reset alone keeps
+    case.skip(1, first + 20)
+    case.packet(1, first + 20, -4 * period + PACKET_WORDS, flags=BAD_CRC)
+    case.packet(21, first + 25, -150, flags=WRONG_BEAM | BOGUS)
+    case.packet(22, first + 27, -150, flags=STRAY)
+
     case.at(first + 96 + 40)
     case.reset(EGR, 40, access=(m.tile_reg(31, m.SLOPE1), 0x1357))
     case.at(first + 96 + 60)
     case.reset(CFG, 40, access=(m.tile_reg(30, m.SLOPE1), 0x2468))
     case.at(first + 2 * 96 + 40)
     reset_time = traffic.release_estimate(first + 2 * 96 + 40)
-    quiet(case, traffic, reset_time, reset_time + 60)
+    quiet(case, traffic, reset_time, reset_time + 900)
+
+    # packets on ports 2 and 6 whose claims the window flush of rst_dsp_n clears, so they end without a count
+    span = first + 2 * 96 + 43
+    for tile, flags in ((9, 0), (25, BAD_CRC)):
+        case.skip(tile, span)
+        case.packet(tile, span, reset_time - traffic.release_estimate(span) - 8, flags=flags)
+
     case.reset(DSP, 40, access=(m.REL_DELAY, 0x55))
+    for port in (0, 2, 5, 6):
+        case.read(m.port_reg(port, m.LAST_SLOT))
+    case.read(m.port_reg(0, m.CRC_COUNT), 1)
+    case.read(m.port_reg(6, m.CRC_COUNT), 0)
+    case.read(m.port_reg(2, m.LATE_COMMIT_COUNT), 0)
+    case.read(m.port_reg(5, m.LINK_STATUS), 2)
+    case.reset(LNK, 40)
+    case.read(m.port_reg(2, m.LAST_SLOT), span)
+    case.read(m.port_reg(0, m.CRC_COUNT), 1)
+    case.read(m.port_reg(5, m.LINK_STATUS), 2)
     restart = first + 3 * 96
     case.read(m.STATUS, 0)
     for tile in range(m.TILES):
@@ -935,6 +994,24 @@ def case_clocks(lanes):
     rows = coefficient_set(83, offsets={6: 21})
     first = 96 * 4444
     case = Case("clocks", lanes, 0xC10C0083, 2)
+    case.op(OP_SCAN_READ, 0, m.ID, 0x5BC00000 | lanes)
+    case.setup.append(("reset", LNK | EGR))
+    case.reset(DSP | LNK | EGR | CFG, 60, DIV_DURING | 1 << 16)
+
+    # rst_dsp_n while the first credits after rst_lnk_n are granted
+    for wait, phase in ((4, 0), (7, 1)):
+        case.reset(LNK, 40)
+        case.wait_ns(wait)
+        case.reset(DSP, 40, ALIGN, align=phase)
+        case.wait_ns(30)
+
+    # an overflow on port 3, kept through each reset alone and cleared by rst_dsp_n with rst_lnk_n
+    case.op(OP_ROGUE, 3, 24, 36)
+    case.reset(LNK, 60, KEEP_SENDERS)
+    case.wait_ns(200)
+    case.setup.append(("overflow", 3))
+    case.read(m.port_reg(3, m.LINK_STATUS), 1, 1)
+
     for offset in (1, 3, 2):
         case.reset(LNK | EGR, 60, DIV_DURING | offset << 16)
     for k in range(8):
@@ -951,6 +1028,7 @@ def case_clocks(lanes):
         case.reset(LNK, 40, ALIGN, align=phase, access=(m.REL_FIRST, 0x20 + phase))
     for mask in (CFG, DSP, LNK, EGR, DSP | LNK | EGR | CFG):
         case.reset(mask, 40, access=(m.REL_FIRST, 0x30 + mask))
+        case.read(m.port_reg(3, m.LINK_STATUS), 0 if mask & DSP and mask & LNK else 1, 1)
     case.read(m.REL_DELAY, 0)
     case.program(rows, period)
     traffic = case.start(first, 0, period, [4 * period] * 8)

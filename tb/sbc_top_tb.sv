@@ -28,6 +28,7 @@ module sbc_top_tb;
   localparam int OP_MEASURE = 8'h10;
   localparam int OP_ABANDON = 8'h11;
   localparam int OP_HEADER = 8'h12;
+  localparam int OP_SCAN_READ = 8'h13;
 
   // reset mask and flags
   localparam int DSP = 1;
@@ -43,6 +44,8 @@ module sbc_top_tb;
   logic clk_dsp = 1'b0;
   logic clk_cfg = 1'b0;
   logic scan_clk = 1'b0;
+  logic scan_mode = 1'b0;
+  bit cfg_clock_on = 1'b1;
   logic div_sync = 1'b0;
   logic rst_dsp_n = 1'b0;
   logic rst_lnk_n = 1'b0;
@@ -54,7 +57,7 @@ module sbc_top_tb;
     forever #(period_ns / 2.0) clk_dsp = ~clk_dsp;
   end
 
-  always #5.0 clk_cfg = ~clk_cfg;
+  always #5.0 clk_cfg = cfg_clock_on && !clk_cfg;
   always #5.0 scan_clk = ~scan_clk;
 
   // ingress
@@ -136,7 +139,7 @@ module sbc_top_tb;
     .cfg_wdata    (cfg_wdata),
     .cfg_ack      (cfg_ack),
     .cfg_rdata    (cfg_rdata),
-    .scan_mode    (1'b0),
+    .scan_mode    (scan_mode),
     .scan_en      (1'b0),
     .scan_in      (144'd0),
     .scan_out     (scan_out)
@@ -179,6 +182,7 @@ module sbc_top_tb;
   logic [255:0] words [8][17];
   bit first_is_header [8];
   bit keep_senders = 1'b0;
+  bit senders_kept = 1'b0;
   int rogue_delay [8];
   int rogue_count [8];
   bit rogue_used [8];
@@ -368,7 +372,7 @@ module sbc_top_tb;
       for (int p = 0; p < eight; p++) begin
         if (powered && link_reset_cycles > 2 && ing_credit[p]) fail($sformatf("port %0d grants a credit in reset", p));
         if ((rst_lnk_n || keep_senders) && ing_credit[p]) credits[p]++;
-        if (credits[p] > 8 && !keep_senders && !rogue_used[p]) fail($sformatf("port %0d granted more than 8 credits", p));
+        if (credits[p] > 8 && !senders_kept && !rogue_used[p]) fail($sformatf("port %0d granted more than 8 credits", p));
       end
     end
 
@@ -396,9 +400,9 @@ module sbc_top_tb;
       beat = {egr_tlast, egr_tuser, egr_tdata};
       if (!powered) begin
         held_valid = 1'b0;
-      end else if (!rst_egr_n) begin
+      end else if (!rst_egr_n || !rst_dsp_n) begin
         egr_reset_cycles++;
-        if (egr_reset_cycles > 2 && egr_tvalid) fail("egr_tvalid high in egress reset");
+        if (egr_reset_cycles > 2 && egr_tvalid) fail("egr_tvalid high in egress or dsp reset");
         held_valid = 1'b0;
       end else begin
         egr_reset_cycles = 0;
@@ -466,6 +470,39 @@ module sbc_top_tb;
     if ((mask & CFG) != 0) rst_cfg_n = level;
   endtask
 
+  // with scan_mode high every clock is scan_clk, so the register port must answer with clk_cfg stopped.
+  // scan_en stays low, so the flip-flops take their functional inputs in netlists with chains as well.
+  // rst_lnk_n and rst_egr_n are held meanwhile, because the held dividers lose the clk_dsp phase
+  task automatic scan_clock_read(input logic [15:0] address, input logic [31:0] expected);
+    int cycles;
+    drive_resets(LNK | EGR, 1'b0);
+    @(negedge scan_clk);
+    cfg_clock_on = 1'b0;
+    scan_mode = 1'b1;
+    repeat (4) @(negedge scan_clk);
+    cfg_req <= 1'b1;
+    cfg_we <= 1'b0;
+    cfg_addr <= address;
+    cycles = 0;
+    do begin
+      @(negedge scan_clk);
+      cycles++;
+    end while (!cfg_ack && cycles < 40);
+    if (!cfg_ack) fail("no cfg_ack on scan_clk with scan_mode high");
+    else if (cfg_rdata !== expected) fail($sformatf("register %04h read %08h on scan_clk, expected %08h", address, cfg_rdata, expected));
+    cfg_req <= 1'b0;
+    cycles = 0;
+    do begin
+      @(negedge scan_clk);
+      cycles++;
+    end while (cfg_ack && cycles < 40);
+    if (cfg_ack) fail("cfg_ack stays high on scan_clk with scan_mode high");
+    scan_mode = 1'b0;
+    cfg_clock_on = 1'b1;
+    #40.0;
+    drive_resets(LNK | EGR, 1'b1);
+  endtask
+
   task automatic pulse_div_sync(input int offset);
     do @(negedge clk_dsp); while (edge_phase != 2'(2 + offset));
     div_sync = 1'b1;
@@ -480,6 +517,10 @@ module sbc_top_tb;
     end
     drive_resets(mask, 1'b0);
     keep_senders = (flags & KEEP_SENDERS) != 0;
+
+    // the senders' credit counts mean nothing after a link reset that leaves them running
+    if (keep_senders) senders_kept = 1'b1;
+
     if ((flags & DIV_DURING) != 0) begin
       #(length_ns / 2.0);
       pulse_div_sync((flags >> 16) & 3);
@@ -488,7 +529,10 @@ module sbc_top_tb;
       #(length_ns);
     end
     drive_resets(mask, 1'b1);
-    if ((mask & LNK) != 0 && !keep_senders) purge_queues(lnk_cycle + resume);
+    if ((mask & LNK) != 0 && !keep_senders) begin
+      purge_queues(lnk_cycle + resume);
+      senders_kept = 1'b0;
+    end
     keep_senders = 1'b0;
   endtask
 
@@ -590,6 +634,7 @@ module sbc_top_tb;
           measure_to = int'(b);
         end
         OP_ABANDON: abandon_allowed[a] = 1'b1;
+        OP_SCAN_READ: scan_clock_read(b[15:0], c);
         default: fail($sformatf("unknown command %02h", opcode));
       endcase
     end
