@@ -952,9 +952,9 @@ def case_resets(lanes):
     reset_time = traffic.release_estimate(first + 2 * 96 + 40)
     quiet(case, traffic, reset_time, reset_time + 900)
 
-    # packets on ports 2 and 6 whose claims the window flush of rst_dsp_n clears, so they end without a count
+    # packets on ports 0, 2, 5 and 6 whose claims the window flush of rst_dsp_n clears, so they end without a count
     span = first + 2 * 96 + 43
-    for tile, flags in ((9, 0), (25, BAD_CRC)):
+    for tile, flags in ((1, 0), (9, 0), (21, BAD_CRC), (25, BAD_CRC)):
         case.skip(tile, span)
         case.packet(tile, span, reset_time - traffic.release_estimate(span) - 8, flags=flags)
 

@@ -46,6 +46,7 @@ module sbc_top_tb;
   logic scan_clk = 1'b0;
   logic scan_mode = 1'b0;
   bit cfg_clock_on = 1'b1;
+  real cfg_half_ns = 5.0;
   logic div_sync = 1'b0;
   logic rst_dsp_n = 1'b0;
   logic rst_lnk_n = 1'b0;
@@ -57,7 +58,7 @@ module sbc_top_tb;
     forever #(period_ns / 2.0) clk_dsp = ~clk_dsp;
   end
 
-  always #5.0 clk_cfg = cfg_clock_on && !clk_cfg;
+  always #(cfg_half_ns) clk_cfg = cfg_clock_on && !clk_cfg;
   always #5.0 scan_clk = ~scan_clk;
 
   // ingress
@@ -470,20 +471,15 @@ module sbc_top_tb;
     if ((mask & CFG) != 0) rst_cfg_n = level;
   endtask
 
-  // with scan_mode high every clock is scan_clk, so the register port must answer with clk_cfg stopped.
-  // scan_en stays low, so the flip-flops take their functional inputs in netlists with chains as well.
-  // rst_lnk_n and rst_egr_n are held meanwhile, because the held dividers lose the clk_dsp phase
-  task automatic scan_clock_read(input logic [15:0] address, input logic [31:0] expected);
-    int cycles;
-    drive_resets(LNK | EGR, 1'b0);
-    @(negedge scan_clk);
-    cfg_clock_on = 1'b0;
-    scan_mode = 1'b1;
-    repeat (4) @(negedge scan_clk);
+  // with scan_mode high every clock is scan_clk. the register port must then answer with clk_cfg
+  // stopped, and in as many scan_clk cycles with clk_cfg running at another rate. scan_en stays low, so
+  // the flip-flops take their functional inputs in netlists with chains as well. rst_lnk_n and
+  // rst_egr_n are held meanwhile, because the held dividers lose the clk_dsp phase
+  task automatic scan_clock_access(input logic [15:0] address, input logic [31:0] expected, output int cycles);
+    cycles = 0;
     cfg_req <= 1'b1;
     cfg_we <= 1'b0;
     cfg_addr <= address;
-    cycles = 0;
     do begin
       @(negedge scan_clk);
       cycles++;
@@ -491,13 +487,32 @@ module sbc_top_tb;
     if (!cfg_ack) fail("no cfg_ack on scan_clk with scan_mode high");
     else if (cfg_rdata !== expected) fail($sformatf("register %04h read %08h on scan_clk, expected %08h", address, cfg_rdata, expected));
     cfg_req <= 1'b0;
-    cycles = 0;
-    do begin
+    repeat (40) begin
       @(negedge scan_clk);
-      cycles++;
-    end while (cfg_ack && cycles < 40);
+      if (!cfg_ack) break;
+    end
     if (cfg_ack) fail("cfg_ack stays high on scan_clk with scan_mode high");
+    repeat (4) @(negedge scan_clk);
+  endtask
+
+  task automatic scan_clock_read(input logic [15:0] address, input logic [31:0] expected);
+    int stopped;
+    int running;
+    drive_resets(LNK | EGR, 1'b0);
+    @(negedge scan_clk);
+    cfg_clock_on = 1'b0;
+    scan_mode = 1'b1;
+    repeat (4) @(negedge scan_clk);
+    scan_clock_access(address, expected, stopped);
+    cfg_half_ns = 1.3;
+    cfg_clock_on = 1'b1;
+    scan_clock_access(address, expected, running);
+    if (running != stopped) fail($sformatf("register read on scan_clk took %0d cycles with clk_cfg running, %0d with it stopped", running, stopped));
+    cfg_clock_on = 1'b0;
+    #10.0;
+    @(negedge scan_clk);
     scan_mode = 1'b0;
+    cfg_half_ns = 5.0;
     cfg_clock_on = 1'b1;
     #40.0;
     drive_resets(LNK | EGR, 1'b1);
