@@ -118,6 +118,8 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
 export SBC_CTS_SKEW = 40
 export SBC_CTS_SINK_BLOCKS = sbc_port
+# the corner-turn's address loop: stride, positions, addresses and the memory address
+export SBC_TAP_GROUP = u_ctb.stride* u_ctb.wr_pos* u_ctb.wr_addr* u_ctb.rd_pos* u_ctb.rd_addr* u_ctb.mem_addr*
 export SBC_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
 export HOLD_SLACK_MARGIN = 6
 

@@ -36,6 +36,25 @@ proc trunk_buffer {clock source x y} {
   return $net
 }
 
+proc nearest_tap {taps x} {
+  set best ""
+  foreach {column tap} $taps {
+    set distance [expr {abs($column - $x)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 # one node of the H-tree at the middle of its columns; returns {column_x tap_net ...}
 proc trunk_node {clock source columns y} {
   set x [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
@@ -147,28 +166,38 @@ foreach clock $::env(SBC_TRUNK_CLOCKS) {
   }
   set taps [trunk_node $clock $feed $columns $spine_y]
 
-  # sinks onto the taps: partition pins by column, all others to the nearest tap
+  # sinks onto the taps: partition pins by column, all others to the nearest tap, except the
+  # registers of one group in SBC_TAP_GROUP, which share the tap nearest their middle. the
+  # corner-turn's address loop straddled the boundary between two taps, whose trees ended
+  # 130 ps apart, and its one-cycle sums missed setup by that much
+  set group_x {}
+  foreach iterm [$source getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![matches_any [string map {\\ {}} [$inst getName]] $::env(SBC_TAP_GROUP)]} {
+      continue
+    }
+    lappend group_x [lindex [centre [$iterm getBBox]] 0]
+  }
+  if {[llength $group_x]} {
+    set group_tap [nearest_tap $taps [expr {[tcl::mathop::+ {*}$group_x] / [llength $group_x]}]]
+  }
   set moved 0
   foreach iterm [$source getITerms] {
     if {[$iterm isOutputSignal]} { continue }
     set inst [$iterm getInst]
     # the database escapes the brackets in a name that the timer gives plain
-    if {[lsearch -exact [dict get $::sbc_trunk_cells $clock] $inst] >= 0
-        || [string map {\\ {}} [$inst getName]] in $dividers} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[lsearch -exact [dict get $::sbc_trunk_cells $clock] $inst] >= 0 || $name in $dividers} {
       continue
     }
-    lassign [centre [$iterm getBBox]] x y
-    set best ""
-    foreach {column tap} $taps {
-      set distance [expr {abs($column - $x)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $tap
-        set best_distance $distance
-      }
+    if {[matches_any $name $::env(SBC_TAP_GROUP)]} {
+      $iterm connect $group_tap
+    } else {
+      $iterm connect [nearest_tap $taps [lindex [centre [$iterm getBBox]] 0]]
     }
-    $iterm connect $best
     incr moved
   }
+  puts [format "clock trunks: %s, %d registers of the tap group" $clock [llength $group_x]]
   foreach {column tap} $taps {
     lappend tap_nets [$tap getName]
   }
