@@ -130,3 +130,15 @@ little. Area is standard-cell area without the memories.
      - 0
      - n/a
      - 62%
+   * - :doc:`top-route-2`
+     - a79a6c6
+     - sbc_top
+     - clock tree; global route failed
+     - n/a
+     - -10.2 (tree)
+     - -15.7
+     - -182.4 (fast, tree)
+     - 358 edges
+     - n/a
+     - n/a
+     - n/a
