@@ -3,7 +3,7 @@ port-route-3: scan stitching, scan port buffers and shift hold
 
 The partition's first whole sign-off (port-signoff-1) failed four checks on
 the scan chains. This run carries commit 2b08e29 from synthesis through
-routing, GDS and the three timing views, and runs the equiv, structure,
+routing, GDS and the three timing views, and runs the equiv, rtl, structure,
 electrical and slack checks on the routed layout.
 
 Cause
@@ -63,6 +63,9 @@ Results
    * - slack
      - fail
      - pass
+   * - rtl
+     - fail (``active_lag[1]``)
+     - pass (1,027 of 14,901 points on random runs)
 
 .. list-table:: Worst slack from sign-off, ps
    :header-rows: 1
@@ -89,6 +92,5 @@ capacity, all with free tracks, and detailed routing left no marker. The
 layout holds 31,930 cells besides taps and fill, 2,139 of them delay cells,
 at 62%.
 
-Not run on this layout: the other sign-off checks, among them rtl, gatesim,
-crossings and drc. The rtl check failed on the same register in
-port-signoff-1, and it compares the same netlist as equiv.
+Not run on this layout: the other sign-off checks, among them gatesim,
+crossings and drc.
