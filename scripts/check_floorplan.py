@@ -35,6 +35,16 @@ class Check:
             self.failures += 1
 
 
+def pending_keys(path="signoff/pending"):
+    keys = {}
+    if os.path.exists(path):
+        with open(path) as text:
+            for line in text:
+                if line.strip():
+                    keys[line.split()[0]] = True
+    return keys
+
+
 def read_config(path):
     settings = {}
     with open(path) as text:
@@ -249,6 +259,19 @@ def main():
     utilization = used / area
     check.item(utilization <= target["utilization"] + 0.005, "utilization",
                "%.1f%% of %.0f um2 (target %.0f%%)" % (100 * utilization, area, 100 * target["utilization"]))
+
+    # the clock tree and repair add up to ten points after placement, so a placed level more than
+    # ten points under its target misses it; such a miss passes only while signoff/pending lists it
+    key = {"sbc_port": "port_utilization", "sbc_top": "top_utilization"}[level]
+    listed = pending_keys().get(key, False)
+    under = utilization < target["utilization"] - 0.10
+    if under and listed:
+        print("open %-22s %.1f%% against %.0f%%, listed in signoff/pending as %s"
+              % ("utilization target", 100 * utilization, 100 * target["utilization"], key))
+    else:
+        check.item(not under and not listed, "utilization target",
+                   "%.1f%% against %.0f%% (at most ten points under), %s %s in signoff/pending"
+                   % (100 * utilization, 100 * target["utilization"], key, "listed" if listed else "not listed"))
 
     if level == "sbc_port":
         check_port(check, die, components, pins, blockages, sizes, classes, config)
