@@ -184,8 +184,9 @@ Starting the release
 After ``rst_dsp_n`` the sequencer is idle and ``rel_slot`` holds
 ``REL_FIRST``. Writing ``CTRL.run`` = 1 arms it. Software chooses
 ``REL_FIRST`` from ``LAST_SLOT`` (for example two slots ahead) so that the
-release meets the slots now arriving. While armed, ports accept headers for
-the eight slots from ``REL_FIRST``. The first commit of slot ``REL_FIRST`` in
+release meets the slots now arriving. While the sequencer is idle or armed,
+ports accept headers for the eight slots from ``REL_SLOT``, which a write of
+``REL_FIRST`` sets. The first commit of slot ``REL_FIRST`` in
 any port (``psum_hit``) starts a count of ``REL_DELAY`` ``clk_lnk`` cycles,
 after which slot ``REL_FIRST`` is released. Each following slot is released
 ``REL_PERIOD`` cycles after the one before. Writing ``run`` = 0 returns the
