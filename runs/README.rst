@@ -142,3 +142,27 @@ little. Area is standard-cell area without the memories.
      - n/a
      - n/a
      - n/a
+   * - :doc:`bench-1`
+     - 24024e0
+     - both
+     - testbench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`ci-flow-1`
+     - ee16f86
+     - both
+     - partition routed, top to the clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - failed (top)
+     - 0 (partition)
+     - n/a
+     - 59.7%, 33.3%
