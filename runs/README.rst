@@ -22,7 +22,7 @@ little. Area is standard-cell area without the memories.
      - DRC
      - Area (um2)
      - Utilization
-   * - :doc:`port-place-1`
+   * - port-place-1
      - 8c6b8fa
      - sbc_port
      - placed
@@ -34,7 +34,7 @@ little. Area is standard-cell area without the memories.
      - n/a
      - 3,670
      - 61%
-   * - :doc:`top-place-1`
+   * - top-place-1
      - 8c6b8fa
      - sbc_top
      - placed
@@ -46,7 +46,7 @@ little. Area is standard-cell area without the memories.
      - n/a
      - 2,794
      - 57.3%
-   * - :doc:`port-route-1`
+   * - port-route-1
      - 504d96b
      - sbc_port
      - routed, GDS, views
@@ -58,7 +58,7 @@ little. Area is standard-cell area without the memories.
      - 0
      - n/a
      - 61%
-   * - :doc:`top-place-2`
+   * - top-place-2
      - 1351edc
      - sbc_top
      - placed
@@ -70,7 +70,7 @@ little. Area is standard-cell area without the memories.
      - n/a
      - n/a
      - n/a
-   * - :doc:`top-cts-1`
+   * - top-cts-1
      - 3a7cb39
      - sbc_top
      - clock tree; global route failed
@@ -82,7 +82,7 @@ little. Area is standard-cell area without the memories.
      - n/a
      - n/a
      - n/a
-   * - :doc:`port-signoff-1`
+   * - port-signoff-1
      - 504d96b layout
      - sbc_port
      - whole sign-off
@@ -94,7 +94,7 @@ little. Area is standard-cell area without the memories.
      - 0
      - n/a
      - 61%
-   * - :doc:`port-route-2`
+   * - port-route-2
      - 635d04a
      - sbc_port
      - routed, GDS, views
@@ -106,7 +106,7 @@ little. Area is standard-cell area without the memories.
      - 0
      - n/a
      - 62%
-   * - :doc:`top-route-1`
+   * - top-route-1
      - 635d04a
      - sbc_top
      - routed, GDS
@@ -118,7 +118,7 @@ little. Area is standard-cell area without the memories.
      - 16
      - n/a
      - 33.0%
-   * - :doc:`port-route-3`
+   * - port-route-3
      - 2b08e29
      - sbc_port
      - routed, GDS, views; equiv, structure, electrical, slack
@@ -130,7 +130,7 @@ little. Area is standard-cell area without the memories.
      - 0
      - n/a
      - 62%
-   * - :doc:`top-route-2`
+   * - top-route-2
      - a79a6c6
      - sbc_top
      - clock tree; global route failed
@@ -142,7 +142,7 @@ little. Area is standard-cell area without the memories.
      - n/a
      - n/a
      - n/a
-   * - :doc:`bench-1`
+   * - bench-1
      - 24024e0
      - both
      - testbench and mutants
@@ -154,7 +154,7 @@ little. Area is standard-cell area without the memories.
      - n/a
      - n/a
      - n/a
-   * - :doc:`ci-flow-1`
+   * - ci-flow-1
      - ee16f86
      - both
      - partition routed, top to the clock tree
