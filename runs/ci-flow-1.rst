@@ -36,5 +36,34 @@ check passed at both levels:
      - pass
      - pass
 
+Placed timing at the slow corner, from each level's placement report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - sbc_port WNS / TNS (ps)
+     - sbc_top WNS / TNS (ps)
+   * - clk_dsp
+     - -21.5 / -44.2
+     - -359.1 / -9,674.5
+   * - clk_lnk
+     - +103.8
+     - +114.8
+   * - clk_egr
+     - n/a
+     - +57.1
+   * - clk_cfg
+     - n/a
+     - +3,278
+
+The partition is within the 5% target (-37 ps) at placement. The top is not:
+its worst ends are ``u_ctb.drop_pending`` (-359.1 ps) and ``u_ctb.rd_pos``
+(-212.7 ps), the corner-turn's overrun and read-position logic, which this
+commit placed far from the memories' row. Commit a79a6c6, which came after
+this run, put the corner-turn's address loop on one clock tap, and
+top-route-2 gives the top at -10.2 ps after the clock tree with it; it was
+not placed again from a clean clone.
+
 The testbench and mutants part of CI was not run in this clone; bench-1 gives
 its figures.
