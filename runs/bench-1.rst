@@ -48,6 +48,9 @@ Mutants
    * - sbc_port, bench of commit 5c7376f
      - 86.7% (26 of 30)
      - 80.0% (16 of 20)
+   * - sbc_port, commit 24024e0
+     - 86.7% (26 of 30)
+     - 85.0% (17 of 20)
 
 The first top run's survivors were answered by tests, not by design changes:
 a phase and slope on every tile of the workload, bad CRCs from two tiles
