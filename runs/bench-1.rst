@@ -45,6 +45,9 @@ Mutants
    * - sbc_top, bench of commit ee16f86
      - 93.3% (28 of 30)
      - 80.0% (16 of 20)
+   * - sbc_top, commit 24024e0
+     - 93.3% (28 of 30)
+     - 80.0% (16 of 20)
    * - sbc_port, bench of commit 5c7376f
      - 86.7% (26 of 30)
      - 80.0% (16 of 20)
