@@ -19,6 +19,7 @@ module clk_ctrl (
 );
 
   logic       sync_q;
+  logic       sync_phase;
   logic       lnk_div;
   logic [1:0] egr_div;
   logic       lnk_phase;
@@ -41,8 +42,11 @@ module clk_ctrl (
   );
 
   // dividers
+  // div_sync is registered twice. sync_q stands by the dividers, which are clocked at the tree's
+  // source about 600 ps ahead of the registers, and sync_phase feeds the dsp logic's copy
   always_ff @(posedge dsp_clk) begin
-    sync_q <= div_sync;
+    sync_q     <= div_sync;
+    sync_phase <= div_sync;
   end
 
   // blocking assignments let the divided clocks rise ahead of the clk_dsp register updates in
@@ -57,11 +61,11 @@ module clk_ctrl (
   // copy of lnk_div that the dsp logic may read
   always_ff @(posedge dsp_clk) begin
     if (!scan_mode) begin
-      lnk_phase <= sync_q | ~lnk_phase;
+      lnk_phase <= sync_phase | ~lnk_phase;
     end
   end
 
-  assign even_next = sync_q | ~lnk_phase;
+  assign even_next = sync_phase | ~lnk_phase;
 
   // divided clocks
   clk_mux u_lnk_mux (
