@@ -16,10 +16,11 @@ model-test:
 cases:
 	python3 model/gen_cases.py
 
-# testbench, design and lock at both levels, and the mutants that the testbench must catch
+# testbench, design and lock at both levels, the coverage of the RTL, and the mutants that the
+# testbench must catch
 bench:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 4 --out build/signoff/$$level.bench || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$$level.bench || exit 1; \
 	done
 
 # layout of both levels as far as the flow goes
