@@ -86,8 +86,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SBC_FLOW)/scripts/place_top.tcl
 export PRE_RESIZE_TCL = $(SBC_FLOW)/scripts/read_constraints.tcl
-export PRE_DETAIL_PLACE_TCL = $(SBC_FLOW)/scripts/read_constraints.tcl
-export POST_DETAIL_PLACE_TCL = $(SBC_FLOW)/scripts/report_placed.tcl
+export PRE_DETAIL_PLACE_TCL = $(SBC_FLOW)/scripts/edge_fence.tcl
+export POST_DETAIL_PLACE_TCL = $(SBC_FLOW)/scripts/place_repair.tcl
 
 # scan
 # chains 128 to 143 are the top's own; the dividers stay out of them
@@ -119,6 +119,8 @@ export CTS_CLUSTER_DIAMETER = 20
 export SBC_CTS_SKEW = 40
 export SBC_CTS_SINK_BLOCKS = sbc_port
 # the corner-turn's address loop: stride, positions, addresses and the memory address
+# registers clocked at the source with the dividers
+export SBC_SOURCE_REGISTERS = u_clk_ctrl.egr_div*
 export SBC_TAP_GROUP = u_ctb.stride* u_ctb.wr_pos* u_ctb.wr_addr* u_ctb.rd_pos* u_ctb.rd_addr* u_ctb.mem_addr*
 export SBC_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
 export HOLD_SLACK_MARGIN = 6

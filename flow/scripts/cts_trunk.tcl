@@ -99,47 +99,20 @@ foreach clock [all_clocks] {
     }
   }
 }
+# the divide-by-4's low bit feeds only its high bit. on a tap it was clocked about 540 ps after
+# the high bit, and the path between them missed hold by up to 180 ps at the fast corner
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[matches_any $name $::env(SBC_SOURCE_REGISTERS)]} {
+    lappend dividers $name
+  }
+}
 puts "clock trunks: dividers kept at the source: [lsort -unique $dividers]"
 
-# clock source cells at the clock pin's mux
-# the dividers, their next-state logic and the muxes and inverters behind them are moved next to
-# the mux that drives clk_dsp. placed for their data, the dividers stood up to 150 um from it,
-# and the mux's unbuffered output reached their clock pins with a slew of 1 ns
-proc odb_inst {name} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string map {\\ {}} [$inst getName]] eq $name} {
-      return $inst
-    }
-  }
-  return "NULL"
-}
+source [file join [file dirname [info script]] clock_sources.tcl]
 set root_net [[[lindex $partitions 0] findITerm [lindex $::env(SBC_TRUNK_CLOCKS) 0]] getNet]
 set root_driver [[driver_of $root_net] getInst]
-lassign [$root_driver getLocation] root_x root_y
-set source_cells {}
-foreach clock [all_clocks] {
-  if {![$clock is_generated]} { continue }
-  foreach source [get_property $clock sources] {
-    foreach cell [get_fanin -to $source -flat -only_cells] {
-      lappend source_cells [get_full_name $cell]
-    }
-    foreach start [get_fanin -to $source -startpoints_only -flat] {
-      if {[get_property $start is_port]} { continue }
-      set inputs [get_pins -of_objects [get_cells -of_objects $start] -filter "direction == input"]
-      foreach cell [get_fanin -to $inputs -flat -only_cells] {
-        lappend source_cells [get_full_name $cell]
-      }
-    }
-  }
-}
-set source_cells [lsort -unique $source_cells]
-foreach name $source_cells {
-  set inst [odb_inst $name]
-  if {$inst ne "NULL" && $inst ne $root_driver && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setLocation $root_x $root_y
-  }
-}
-puts "clock trunks: [llength $source_cells] clock source cells moved to [$root_driver getName]"
+move_clock_sources $root_driver
 
 set ::sbc_trunk_cells {}
 set tap_nets {}

@@ -86,6 +86,10 @@ foreach term [$block getBTerms] {
 # pin. no top wire can cross a partition, whose M6 pins are joined to the M8 straps by via stacks
 # through M7 along their whole length, so a credit register left to the placer in the spine
 # strung its data wires across the partition and overflowed there
+# the register stands clear of the rows that the tap step cuts around the partition. in the row
+# next to the partition the tap step kept that row, whose M1 and M2 rails then overlapped the
+# partition's obstruction along its outer edge
+set row_halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
 set placed_credit 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SBC_PARTITION)} { continue }
@@ -102,6 +106,7 @@ foreach inst [$block getInsts] {
       set inside [expr {$north ? [$row_box yMin] >= [$box yMax] : [$row_box yMax] <= [$box yMin]}]
       if {!$inside || [$row_box xMin] > $pin_x || [$row_box xMax] < $pin_x} { continue }
       set distance [expr {$north ? [$row_box yMin] - [$box yMax] : [$box yMin] - [$row_box yMax]}]
+      if {$distance <= $row_halo} { continue }
       if {$best eq "" || $distance < $best_distance} {
         set best $row
         set best_distance $distance
