@@ -121,6 +121,8 @@ export SBC_CTS_SINK_BLOCKS = sbc_port
 # the corner-turn's address loop: stride, positions, addresses and the memory address
 # registers clocked at the source with the dividers
 export SBC_SOURCE_REGISTERS = u_clk_ctrl.egr_div*
+# registers clocked from the first level of a tap's tree
+export SBC_EARLY_REGISTERS = u_clk_ctrl.sync_q*
 export SBC_TAP_GROUP = u_ctb.stride* u_ctb.wr_pos* u_ctb.wr_addr* u_ctb.rd_pos* u_ctb.rd_addr* u_ctb.mem_addr*
 export SBC_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
 export HOLD_SLACK_MARGIN = 6
