@@ -12,11 +12,11 @@ CHECK_PORT_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_port/parasitics/$(1).spef
 CHECK_TOP_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_top/parasitics/$(1).spef
 CHECK_CORNERS ?= slow fast
 
-.PHONY: checks-rtl checks-layout check-reset check-div-sync check-lanes check-scan check-clock-tree
+.PHONY: checks-rtl checks-layout check-reset check-div-sync check-lanes check-scan check-clock-tree check-flat-timing
 
 checks-rtl: check-reset check-div-sync check-lanes
 
-checks-layout: check-scan check-clock-tree
+checks-layout: check-scan check-clock-tree check-flat-timing
 
 # four-state simulations of the top's RTL
 check-reset:
@@ -37,5 +37,11 @@ check-scan:
 # insertion, skew and clock-path slew of the flat layout
 check-clock-tree:
 	python3 scripts/check_clock_tree.py --top sbc_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_PORT_NETLIST) \
+	  --corner $(CHECK_CORNERS) \
+	  $(foreach corner,$(CHECK_CORNERS),--spef $(corner)=$(call CHECK_TOP_SPEF,$(corner)) --block-spef $(corner)=$(call CHECK_PORT_SPEF,$(corner)))
+
+# setup and hold of the flat layout in both modes, the partition's own registers included
+check-flat-timing:
+	python3 scripts/check_flat_timing.py --top sbc_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_PORT_NETLIST) \
 	  --corner $(CHECK_CORNERS) \
 	  $(foreach corner,$(CHECK_CORNERS),--spef $(corner)=$(call CHECK_TOP_SPEF,$(corner)) --block-spef $(corner)=$(call CHECK_PORT_SPEF,$(corner)))
