@@ -173,11 +173,21 @@ module egr_axis (
   // valid falls with the reset itself, not at the next edge
   assign egr_tvalid = egress_valid && egr_rst_n;
 
+`ifndef SYNTHESIS
   // checks
-  assert property (@(posedge dsp_clk) disable iff (!egress_rst_n) egr_phase == 2'd0 |-> $stable(fifo_written))
+  // they start with the first reset, because from a random start state the synchronized reset
+  // may read released while the phase and the write count are still arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge dsp_clk) begin
+    if (!egress_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge dsp_clk) disable iff (!egress_rst_n || !reset_seen) egr_phase == 2'd0 |-> $stable(fifo_written))
     else $error("write count changed at an egr_clk edge");
 
-`ifndef SYNTHESIS
   // egr_phase is 0 in exactly the dsp_clk cycles that start with an egr_clk edge
   logic egr_toggle = 1'b0;
 
@@ -185,7 +195,7 @@ module egr_axis (
     egr_toggle <= !egr_toggle;
   end
 
-  assert property (@(posedge dsp_clk) disable iff (!egress_rst_n) $changed(egr_toggle) == (egr_phase == 2'd0))
+  assert property (@(posedge dsp_clk) disable iff (!egress_rst_n || !reset_seen) $changed(egr_toggle) == (egr_phase == 2'd0))
     else $error("egr_phase off the egr_clk edges");
 `endif
 
