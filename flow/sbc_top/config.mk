@@ -119,6 +119,9 @@ export CTS_CLUSTER_DIAMETER = 20
 export SBC_CTS_SKEW = 40
 export SBC_CTS_SINK_BLOCKS = sbc_port
 # the corner-turn's address loop: stride, positions, addresses and the memory address
+# registers placed at the clock mux with the dividers: the divide-by-4's low bit, and div_sync's
+# second register, whose input budget leaves little for a wire from the west edge
+export SBC_ROOT_REGISTERS = u_clk_ctrl.egr_div* u_clk_ctrl.sync_phase*
 # registers clocked at the source with the dividers
 export SBC_SOURCE_REGISTERS = u_clk_ctrl.egr_div*
 # registers clocked from the first level of a tap's tree

@@ -1,8 +1,8 @@
 # clock source cells at the clock pin's mux
 # the dividers, their next-state logic and the muxes and inverters behind them stand next to the
 # mux that drives clk_dsp. placed for their data, the dividers stood up to 150 um from it, and
-# the mux's unbuffered output reached their clock pins with a slew of 1 ns. div_sync's register
-# comes along, because its input budget leaves little for a wire from the west edge
+# the mux's unbuffered output reached their clock pins with a slew of 1 ns. the registers of
+# SBC_ROOT_REGISTERS and their next-state logic come along
 proc odb_inst {name} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string map {\\ {}} [$inst getName]] eq $name} {
@@ -27,6 +27,15 @@ proc move_clock_sources {root_driver} {
         foreach cell [get_fanin -to $inputs -flat -only_cells] {
           lappend source_cells [get_full_name $cell]
         }
+      }
+    }
+  }
+  foreach pattern $::env(SBC_ROOT_REGISTERS) {
+    foreach register [get_cells -hierarchical $pattern] {
+      lappend source_cells [get_full_name $register]
+      set inputs [get_pins -of_objects $register -filter "direction == input"]
+      foreach cell [get_fanin -to $inputs -flat -only_cells] {
+        lappend source_cells [get_full_name $cell]
       }
     }
   }
