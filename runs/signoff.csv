@@ -1,0 +1,15 @@
+name,figure,value
+sbc_port,bench_station_msps,1272
+sbc_port,cell_area_um2,4563.55
+sbc_port,core_area_um2,16628.2
+sbc_port,die_area_um2,17192.7
+sbc_port,excepted_endpoints,88
+sbc_port,exceptions,10
+sbc_port,hold_slack_ns,0.008935
+sbc_port,max_delays_ns,10.25
+sbc_port,period_ns,0.7407
+sbc_port,power_mw,68.9757
+sbc_port,setup_slack_ns,0.021125
+sbc_port,synth_cells,25458
+sbc_port,timed_endpoints,20404
+sbc_port,wire_length_um,244987
