@@ -181,10 +181,21 @@ module win_rd
     rd_addr <= request_addr;
   end
 
+`ifndef SYNTHESIS
+  // the check starts once the reset has been seen, since a random start state means nothing
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_dsp) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_read_check
-    assert property (@(posedge clk_dsp) disable iff (!rst_n) $onehot0(bank_hit[b]))
+    assert property (@(posedge clk_dsp) disable iff (!rst_n || !reset_seen) $onehot0(bank_hit[b]))
       else $error("bank %0d read by two tiles in one cycle", b);
   end
+`endif
 
   // crossbar and re-alignment to the lag of 3
   // the read data of lag l enters stage l, so every tile leaves stage 3 at the same step
