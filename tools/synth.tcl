@@ -82,7 +82,13 @@ foreach module [env_or SYNTH_BLACKBOX {}] { lappend rtl_options -blackbox $modul
 read_rtl {*}$rtl_options {*}$files
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize
+# inner stages guide the equivalence check and leave the netlist as it is
+if {[env_or SYNTH_STAGES {}] ne {}} {
+  file delete -force $::env(SYNTH_STAGES)
+  synthesize -stages $::env(SYNTH_STAGES)
+} else {
+  synthesize
+}
 write_netlist -flat -paths $::env(SYNTH_NETLIST)
 report_results
 report_checks -path_delay max -group_path_count 5 -format end

@@ -8,10 +8,10 @@ TOOL_THREADS ?= 8
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
-# synthesis of one level
+# synthesis of one level, with its inner stages beside the netlist for the equivalence check
 # $(1) design JSON, $(2) SDC, $(3) netlist, $(4) cell libraries, $(5) macro libraries,
 # $(6) black-box modules, $(7) log
-synth_run = DESIGN_JSON=$(1) SDC_FILE=$(2) SYNTH_NETLIST=$(3) \
+synth_run = DESIGN_JSON=$(1) SDC_FILE=$(2) SYNTH_NETLIST=$(3) SYNTH_STAGES=$(dir $(3))synth_stages \
   SYNTH_LIBS="$(4)" SYNTH_MACRO_LIBS="$(5)" SYNTH_BLACKBOX="$(6)" \
   DONT_USE_CELLS="$(SBC_DONT_USE)" SLVT_MAX_SHARE=$(SBC_SLVT_MAX_SHARE) SYNTH_LEAK_PRICE=$(SBC_LEAK_PRICE) SYNTH_REBUILD="$(SBC_REBUILD)" \
   SYNTH_THREADS=$(TOOL_THREADS) \
@@ -29,6 +29,11 @@ orfs_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(1) database, $(2) DEF, $(3) log
 pnr_def = SBC_DB=$(abspath $(1)) SBC_DEF=$(abspath $(2)) \
   $(PNR_EXE) -exit -threads $(TOOL_THREADS) $(SBC_FLOW_DIR)/scripts/write_def.tcl > $(3) 2>&1
+
+# a saved stage as a netlist without fill, taps and decaps
+# $(1) database, $(2) netlist, $(3) log
+pnr_netlist = SBC_DB=$(abspath $(1)) SBC_NETLIST=$(abspath $(2)) \
+  $(PNR_EXE) -exit -threads $(TOOL_THREADS) $(SBC_FLOW_DIR)/scripts/write_netlist.tcl > $(3) 2>&1
 
 # a script of the flow's own in one router session
 # $(1) script, $(2) log, $(3) environment
