@@ -128,6 +128,7 @@ $(PORT_BUILD)/final.odb: $(PORT_BUILD)/routed.odb $(FINAL_SCRIPTS)
 	cp $(PORT_RESULTS)/6_final.odb $@
 
 $(PORT_BUILD)/final.def: $(PORT_BUILD)/final.odb ;
+$(PORT_BUILD)/final.v: $(PORT_BUILD)/final.odb ;
 
 $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.odb
 	$(call orfs_run,$(PORT_CONFIG),$(PORT_BUILD),$(SBC_PORT_SDC),do-gds)
@@ -216,6 +217,7 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/routed.odb $(FINAL_SCRIPTS)
 	cp $(TOP_RESULTS)/6_final.odb $@
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb ;
+$(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb ;
 
 # the partition's GDS is merged in by the flow's GDS step
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PORT_BUILD)/final.gds
@@ -228,6 +230,10 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(SBC_FLOW_DIR)/scripts/picture.t
 # DEF of each saved stage
 %.def: %.odb
 	$(call pnr_def,$<,$@,$*.def.log)
+
+# netlist of the routed stage, for the equivalence check where CI ends there
+$(PORT_BUILD)/routed.v $(TOP_BUILD)/routed.v: %/routed.v: %/routed.odb $(SBC_FLOW_DIR)/scripts/write_netlist.tcl
+	$(call pnr_netlist,$<,$@,$@.log)
 
 # one corner's libraries for each of the partition's timing views
 WC_LIBS_PORT = $(SBC_SYNTH_LIBS) $(call macro_libs,$(SBC_PORT_MACROS))
