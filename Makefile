@@ -6,8 +6,10 @@ LEVELS := sbc_port sbc_top
 
 include flow/flow.mk
 include tools/checks.mk
+include tools/equiv.mk
 
-.PHONY: ci route-ci model-test cases bench early place check-floorplan signoff clean
+.PHONY: ci route-ci model-test cases bench early place check-floorplan check-flow check-flow-port check-flow-top \
+  equiv equiv-port equiv-top signoff clean
 
 # model and cases
 model-test:
@@ -35,17 +37,51 @@ check-floorplan: $(PORT_BUILD)/placed.def $(TOP_BUILD)/placed.def
 	python3 scripts/check_floorplan.py $(PORT_BUILD)
 	python3 scripts/check_floorplan.py $(TOP_BUILD)
 
+# faults of the routed layouts: markers, placement, supplies, open nets, constraints and slack
+check-flow: check-flow-port check-flow-top
+
+check-flow-port: $(PORT_BUILD)/routed.odb
+	python3 scripts/check_flow.py $(PORT_BUILD)
+
+check-flow-top: $(TOP_BUILD)/routed.odb
+	python3 scripts/check_flow.py $(TOP_BUILD)
+
+# each level's last netlist in CI against its RTL, in functional mode with the scan outputs
+# left out: the partition's final netlist, and the top's routed one with the partition as a box
+EQUIV_DIR ?= build/equiv
+EQUIV_PORT_NETLIST ?= $(PORT_BUILD)/final.v
+EQUIV_TOP_NETLIST ?= $(TOP_BUILD)/routed.v
+
+equiv: equiv-port equiv-top
+
+equiv-port: $(EQUIV_PORT_NETLIST) $(PORT_BUILD)/synth.v
+	$(call equiv_run,$(SBC_PORT_JSON),$(EQUIV_PORT_NETLIST),$(PORT_BUILD)/synth_stages, \
+	  $(SBC_SYNTH_LIBS) $(call macro_libs,$(SBC_PORT_MACROS)),,scan_out,scan_en=0,$(EQUIV_DIR)/sbc_port)
+
+equiv-top: $(EQUIV_TOP_NETLIST) $(TOP_BUILD)/synth.v
+	$(call equiv_run,$(SBC_TOP_JSON),$(EQUIV_TOP_NETLIST),$(TOP_BUILD)/synth_stages, \
+	  $(SBC_SYNTH_LIBS) $(call macro_libs,$(SBC_TOP_MACROS)) $(PORT_BUILD)/sbc_port_slow.lib,sbc_port,scan_out,scan_en=0, \
+	  $(EQUIV_DIR)/sbc_top)
+
 # the partition routes with no router marker; the top's routing may fail only while
-# signoff/pending lists it under top_routing, and the row must go once the top routes
+# signoff/pending lists it under top_routing, and the row must go once the top routes.
+# each routed level then gets its flow check and equivalence
 route-ci: port-route
+	status=0; \
+	$(MAKE) equiv-port || status=1; \
+	$(MAKE) check-flow-port || status=1; \
 	if $(MAKE) top-route; then \
+	  $(MAKE) check-flow-top || status=1; \
+	  $(MAKE) equiv-top || status=1; \
 	  if grep -q '^top_routing ' signoff/pending; then \
-	    echo "top_routing is listed in signoff/pending, but the top routes"; exit 1; \
+	    echo "top_routing is listed in signoff/pending, but the top routes"; status=1; \
 	  fi; \
+	elif grep -q '^top_routing ' signoff/pending; then \
+	  echo "the top's routing fails, as signoff/pending lists under top_routing; its flow check and equivalence are skipped"; \
 	else \
-	  grep -q '^top_routing ' signoff/pending || exit 1; \
-	  echo "the top's routing fails, as signoff/pending lists under top_routing"; \
-	fi
+	  echo "the top's routing fails, and signoff/pending lists no top_routing"; status=1; \
+	fi; \
+	exit $$status
 
 ci: model-test checks-rtl bench route-ci early check-floorplan
 
