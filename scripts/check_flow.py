@@ -230,7 +230,8 @@ def main():
     if {(delay, corner) for delay, corner, *_ in table.get("slack", [])} != \
             {(delay, corner) for delay in ("max", "min") for corner in corners}:
         failures.append("the session did not report setup and hold at every corner")
-    if negative and timing_key in pending:
+    excused = bool(negative) and timing_key in pending
+    if excused:
         print(f"negative slack, listed in signoff/pending under {timing_key}: {', '.join(negative)}")
     else:
         failures += [f"negative slack: {item}" for item in negative]
@@ -240,6 +241,9 @@ def main():
     if failures:
         print(f"flow check: FAIL, {len(failures)} errors")
         return 1
+    if excused:
+        print(f"flow check: FAIL-pending, {timing_key}")
+        return 0
     print("flow check: PASS")
     return 0
 
