@@ -166,3 +166,15 @@ little. Area is standard-cell area without the memories.
      - 0 (partition)
      - n/a
      - 59.7%, 33.3%
+   * - ci-flow-2
+     - 8cf7e78
+     - both
+     - partition final, top routed; flow check and equivalence
+     - 31,922, 36,688
+     - +15.2, -41.4
+     - 0, -619.2
+     - +4.9, -1.7 (fast)
+     - n/a
+     - 0, 0
+     - n/a
+     - n/a
