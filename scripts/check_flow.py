@@ -198,10 +198,12 @@ def main():
             table["placement"] = [[fault] for fault in placement_faults(placement_report)] or table.get("placement")
         except CheckError as error:
             failures.append(str(error))
-    endpoints = [item for item in table.get("unconstrained", []) if not item[0].startswith("Warning")]
-    failures += [f"constraint check: {item[0]}" for item in table.get("unconstrained", [])
-                 if item[0].startswith("Warning")]
-    table["unconstrained"] = endpoints
+    headings = table.get("unconstrained_heading", [])
+    bounded = table.get("bounded", [])
+    if headings and not table.get("unconstrained") and not bounded:
+        failures += [f"constraint check: {item[0]}" for item in headings]
+    if bounded:
+        print(f"endpoints timed only by a max-delay bound: {len(bounded)}, such as {bounded[0][0]}")
     for kind, label in (("placement", "illegal placement"), ("macro", "illegal macro"),
                         ("supply", "unconnected supply pin"), ("unrouted", "unrouted net"),
                         ("unconstrained", "unconstrained endpoint")):

@@ -108,12 +108,28 @@ foreach scene [sta::scenes] {
 }
 
 # endpoints that no constraint times
+# a listed pin that a max-delay bound times counts as constrained, as in the final constraint
+# report: the partitions' reset pins have checks against clocks that no clocked arrival reaches
 check_setup -verbose -unconstrained_endpoints > $::env(FC_SETUP_RPT)
 set report [open $::env(FC_SETUP_RPT)]
 foreach line [split [read $report] \n] {
-  if {[string trim $line] ne ""} {
-    puts $out "unconstrained,[string map {, ;} [string trim $line]]"
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
   }
+  if {![string match " *" $line]} {
+    puts $out "unconstrained_heading,[string map {, ;} $name]"
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    set ends [find_timing_paths -to $pin -path_delay max]
+    if {[llength $ends] && [get_property [lindex $ends 0] slack] ne "INF"} {
+      puts $out "bounded,[string map {, ;} $name]"
+      continue
+    }
+  }
+  puts $out "unconstrained,[string map {, ;} $name]"
 }
 close $report
 
