@@ -167,7 +167,7 @@ little. Area is standard-cell area without the memories.
      - n/a
      - 59.7%, 33.3%
    * - ci-flow-2
-     - 8cf7e78
+     - 7d127ee
      - both
      - partition final, top routed; flow check and equivalence
      - 31,922, 36,688

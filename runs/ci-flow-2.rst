@@ -1,10 +1,10 @@
 ci-flow-2: the flow check and equivalence in CI
 ===============================================
 
-``make route-ci TOOL_THREADS=4`` was run in a fresh clone of commit 8cf7e78
-with an empty build folder. It took 629 s of wall time and failed, for the two
-reasons below. Both levels routed with no router marker, and both last
-netlists were proved equal to the RTL.
+``make route-ci TOOL_THREADS=4`` was run in a fresh clone of commit 7d127ee
+with an empty build folder. It passed in 799 s of wall time. Both levels
+routed with no router marker, both flow checks ended without a fault of
+their own, and both last netlists were proved equal to the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ netlists were proved equal to the RTL.
      - 0, 0
    * - unconstrained endpoints
      - 0
-     - 16
+     - 0, and 16 timed only by a max-delay bound
    * - worst setup, slow / fast (ps)
      - +15.2 / +188.0
      - -41.4 / +120.2
@@ -38,20 +38,21 @@ netlists were proved equal to the RTL.
      - +1.6 / -1.7
    * - flow check
      - PASS
-     - FAIL
+     - FAIL-pending (``top_timing``)
    * - equivalence
-     - PASS in 51 s, ``final.v``
-     - PASS in 13 s, ``routed.v``, 8 partitions and 12 memories as boxes
+     - PASS in 56 s, ``final.v``
+     - PASS in 14 s, ``routed.v``, 8 partitions and 12 memories as boxes
 
 The top's negative slack is listed in ``signoff/pending`` under
-``top_timing`` and did not fail the check. Its worst setup end is
-``u_ctb.rd_addr[3]`` at clk_dsp, and its worst hold end a scan input of
-``u_egr_axis``. The total negative setup slack is -619.2 ps.
+``top_timing``. Its worst setup end is ``u_ctb.rd_addr[3]`` at clk_dsp, and
+its worst hold end a scan input of ``u_egr_axis``. The total negative setup
+slack is -619.2 ps.
 
-Unconstrained partition reset pins
-----------------------------------
+Partition reset pins
+--------------------
 
-The top's flow check failed on the partitions' reset pins::
+A first run of the same checks, before they counted bounded pins as
+constrained, failed the top on the partitions' reset pins::
 
     constraint check: Warning: There are 16 unconstrained endpoints.
     unconstrained endpoint: u_port0/rst_dsp_n
@@ -68,21 +69,18 @@ trial session on the same database, ``set_input_delay 0 -clock clk_dsp`` on
 ``rst_dsp_n`` took its eight pins off the list and left the eight
 ``rst_lnk_n`` pins.
 
-The final constraint report now counts a listed pin that a max-delay bound
-times as constrained (commit 11910dc), and the flow check was given the same
-rule. Run again on this database, it prints ``endpoints timed only by a
-max-delay bound: 16`` and ends with ``flow check: FAIL-pending, top_timing``.
-With the three bounds from the two reset ports taken out of a copy of the
-constraints, the 16 pins are listed and the check fails.
+The final constraint report counts a listed pin that a max-delay bound times
+as constrained (commit 11910dc), and the flow check now does the same. With
+the three bounds from the two reset ports taken out of a copy of the
+constraints, the 16 pins are listed again and the check fails.
 
-Stale pending row
------------------
+Skipped top
+-----------
 
-The top routed, so ``route-ci`` also failed on the ``top_routing`` row of
-``signoff/pending``, which must go now. The skipping of the top's checks
-while that row is present was tried on a build whose router report held one
-marker: ``route-ci`` printed that the flow check and equivalence are skipped
-and ended with status 0.
+The branch of ``route-ci`` that skips the top's checks was tried on a build
+whose router report held one marker, while the pending file still listed
+``top_routing``: ``route-ci`` printed that the top's flow check and
+equivalence are skipped and ended with status 0.
 
 Not run
 -------
