@@ -86,10 +86,13 @@ route-ci: port-route
 ci: model-test checks-rtl bench route-ci early check-floorplan
 
 # whole sign-off of both levels, the partition first, then the project's own checks
+# every part runs, and the target fails at the end if any part failed
 signoff: port-final port-views top-final
-	signoff run signoff/sbc_port.toml --out build/signoff/sbc_port
-	signoff run signoff/sbc_top.toml --out build/signoff/sbc_top
-	$(MAKE) checks-rtl checks-layout
+	status=0; \
+	signoff run signoff/sbc_port.toml --out build/signoff/sbc_port || status=1; \
+	signoff run signoff/sbc_top.toml --out build/signoff/sbc_top || status=1; \
+	$(MAKE) checks-rtl checks-layout || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
