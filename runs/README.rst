@@ -178,3 +178,39 @@ little. Area is standard-cell area without the memories.
      - 0, 0
      - n/a
      - n/a
+   * - top-route-3
+     - 9b746d1
+     - sbc_top
+     - routed, GDS (main checkout; the same layout from a fresh clone of 11910dc)
+     - 36,688
+     - -41.4 (routed)
+     - -619.2
+     - -1.7 (fast, routed)
+     - 4 edges
+     - 0
+     - 5,040
+     - 34.0%
+   * - port-signoff-2
+     - 1b0f4af layout, 9b746d1 RTL; again at 11910dc
+     - sbc_port
+     - whole sign-off, SIGNOFF PASS
+     - 25,458 synthesized
+     - +21.1
+     - 0
+     - +8.9 (func, FF)
+     - n/a
+     - 0
+     - 4,564
+     - 62%
+   * - top-signoff-1
+     - 9b746d1 layout
+     - sbc_top
+     - whole sign-off, SIGNOFF FAIL (8 checks)
+     - 17,488 synthesized
+     - -31.1
+     - n/a
+     - -227 (shift, SS)
+     - n/a
+     - 0
+     - 5,040
+     - n/a
