@@ -74,16 +74,16 @@ from = ["u_cfg_port.request", "u_cfg_port.ack_dsp"]
 reason = "the register port's request and acknowledge, each synchronized by sync_2ff on the other clock"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_cfg_port.held_we", "u_cfg_port.held_addr", "u_cfg_port.held_wdata"]
-reason = "held on clk_cfg from the request's first cycle until the acknowledge, and taken on clk_dsp through a clock gate that the synchronized request enables"
-
-[[crossing]]
 scheme = "other"
-from = ["u_cfg_port.held_we", "u_cfg_port.held_addr", "u_cfg_port.held_wdata"]
+from = ["u_cfg_port.held_wdata"]
 to = ["scan_out*"]
 modes = ["func"]
 reason = "a scan chain stitched by location ends on a held register-port word, and its scan output is read only in shift mode, where every flop is clocked by scan_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_we", "u_cfg_port.held_addr", "u_cfg_port.held_wdata"]
+reason = "held on clk_cfg from the request's first cycle until the acknowledge, and taken on clk_dsp through a clock gate that the synchronized request enables"
 
 [[crossing]]
 scheme = "qualified"
