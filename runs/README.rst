@@ -7,6 +7,24 @@ the stage says otherwise, in ps, for clk_dsp, the binding clock. Hold is the
 worst hold slack that the stage reports before the clock tree, where it means
 little. Area is standard-cell area without the memories.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 48b869e. The changes of the
+first full pass before it each came from a report: the second div_sync
+register from the dividers' setup after the clock tree (top-route-3), and the
+assertions that wait for the first reset from sign-off's gate-level runs
+(port-signoff-2, top-signoff-1). The outlines at freeze are the partition's
+144.72 x 118.80 um, which its 62% target gives on port-signoff-2's layout (62%
+of its core), and the die's 595.73 x 339.12 um. At 60% the top's own logic and
+memories would need about 36,500 um2 of own area, against the 64,481 um2 that
+the partition rows and the 97 um spine leave (34.0% used, top-signoff-1), so
+the die is set by the partitions and the memory row, not by the top's own
+target.
+
+Run table
+---------
+
 .. list-table::
    :header-rows: 1
 
