@@ -8,8 +8,10 @@ export LAYOUT_THREADS ?= 4
 CHECK_SIGNOFF_DIR ?= build/signoff
 CHECK_PORT_NETLIST ?= $(CHECK_SIGNOFF_DIR)/sbc_port/layout/final.v
 CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF_DIR)/sbc_top/layout/final.v
-CHECK_PORT_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_port/parasitics/$(1).spef
-CHECK_TOP_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_top/parasitics/$(1).spef
+# the sign-off run names its parasitics by the corner's short name
+CHECK_SPEF_NAME = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+CHECK_PORT_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_port/parasitics/$(call CHECK_SPEF_NAME,$(1)).spef
+CHECK_TOP_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_top/parasitics/$(call CHECK_SPEF_NAME,$(1)).spef
 CHECK_CORNERS ?= slow fast
 
 .PHONY: checks-rtl checks-layout check-reset check-div-sync check-lanes check-scan check-clock-tree check-flat-timing
