@@ -102,3 +102,34 @@ Findings
   effect by one clk_dsp cycle, which the specification would have to state.
 - The DRC deck ran on 408 of the die's 2,040 windows, and 350,272 markers in
   17 rules that stock blocks break too were not judged.
+
+The project's checks on this layout
+-----------------------------------
+
+``make check-scan check-clock-tree check-flat-timing`` was run on the netlists
+and parasitics that this run and the partition's wrote (the clock-tree and
+flat checks after 8bc9304, which reads the parasitics by their corner names).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - scan shift
+     - PASS
+     - 16 chains in the partition (4,733 flops), 144 at the top (43,931 flops,
+       longest 449), every chain shifted end to end
+   * - clock tree
+     - FAIL, 12 errors
+     - insertion at SS: clk_dsp 677.8 ps (650), clk_lnk 846.5 ps (765),
+       clk_egr 588.6 ps; skew at crossing registers up to 321.4 ps (120)
+   * - flat timing
+     - FAIL-pending (flat_timing)
+     - lnk to dsp setup -238.0 ps on 5,345 ends, dsp to lnk hold -160.0 ps at
+       SS and -132.9 ps at FF, shift hold -226.9 ps; inside the partitions
+       setup is -178.7 to -238.0 ps, all from clk_lnk's lag
+
+The clock-tree check counts the dividers, which are clocked at the source,
+among clk_dsp's registers, so its clk_dsp skew (633.6 ps) is between a
+divider and a leaf. No SDC limits clock-path slew, so the check measured none.
