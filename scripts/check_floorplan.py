@@ -21,6 +21,7 @@ TARGETS = {
 }
 MAX_CHANNEL_UM = 12.0
 MAX_CHAIN = 1000
+SLVT_SHARE = 0.28
 M7_SHARE = (0.30, 0.37)
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
@@ -196,6 +197,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build")
     parser.add_argument("--config")
+    parser.add_argument("--def", dest="layout", help="another DEF of the level, such as the routed one")
+    parser.add_argument("--slvt-share", type=float, default=SLVT_SHARE)
     args = parser.parse_args()
 
     level = os.path.basename(os.path.normpath(args.build))
@@ -208,7 +211,7 @@ def main():
     check = Check()
 
     needed = {
-        "placed DEF": os.path.join(args.build, "placed.def"),
+        "placed DEF": args.layout or os.path.join(args.build, "placed.def"),
         "outline": os.path.join(args.build, "outline.json"),
         "settings": config_path,
     }
@@ -272,6 +275,14 @@ def main():
         check.item(not under and not listed, "utilization target",
                    "%.1f%% against %.0f%% (at most ten points under), %s %s in signoff/pending"
                    % (100 * utilization, 100 * target["utilization"], key, "listed" if listed else "not listed"))
+
+    # threshold share of the logic cells, fill, taps and decaps left out
+    logic = [c[1] for c in components if "_ASAP7_75t_" in c[1]
+             and not c[1].startswith(("FILLER", "TAPCELL", "DECAP"))]
+    slvt = sum(1 for master in logic if master.endswith("_ASAP7_75t_SL"))
+    share = slvt / len(logic) if logic else 1.0
+    check.item(logic and share <= args.slvt_share, "slvt share",
+               "%.1f%% of %d cells (at most %.0f%%)" % (100 * share, len(logic), 100 * args.slvt_share))
 
     if level == "sbc_port":
         check_port(check, die, components, pins, blockages, sizes, classes, config)
