@@ -71,8 +71,11 @@ export PDN_TCL = $(SBC_FLOW)/scripts/pdn_top.tcl
 export SBC_M6_PITCH = 10.8
 export SBC_M6_OFFSET = 2.7
 export SBC_M8_WIDTH = 1.6
-export SBC_M9_WIDTH = 1.6
-export SBC_M9_PITCH = 21.6
+# the own area's M6 straps reach M9 by stacked vias, whose M7 landing is as wide as the M9 strap
+# and may be 0.64 um at most (M7.W.2); at 1.6 um every crossing broke it
+export SBC_M9_WIDTH = 0.576
+# at 21.6 um the own area's VSS dropped 2.63%, at 10.8 um 2.15%
+export SBC_M9_PITCH = 10.8
 
 # M7 reservation
 # a third of the M7 tracks, in bands, stays free for the chip's buses that cross the die

@@ -19,7 +19,9 @@ set m6_width 0.288
 set m8_width $::env(SBC_M8_WIDTH)
 set m9_width $::env(SBC_M9_WIDTH)
 set m9_pitch $::env(SBC_M9_PITCH)
-define_pdn_grid -name core -voltage_domains CORE
+# the M9 straps are the block's supply pins, as the chip's bumps feed them from above. fed only
+# at the partitions' M6 pin shapes, the static drop read 459%
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
@@ -30,7 +32,8 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.078
+# the stack's V6 cuts stood 34 nm apart at a pitch of 0.078 um, against 45 nm
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08}
 
 # partition rows
 # the first VDD strap of the partition's M6 pins, seen from the bottom of each placed copy
