@@ -232,3 +232,15 @@ Run table
      - 0
      - 5,040
      - n/a
+   * - top-pdn-1
+     - 0958989
+     - sbc_top
+     - routed, GDS; grid, ir (and drc on try 1)
+     - n/a
+     - -68.7 (routed)
+     - -97.5
+     - -8.2 (fast, routed)
+     - n/a
+     - 0
+     - n/a
+     - n/a
