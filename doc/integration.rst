@@ -101,7 +101,8 @@ to 7 on the south edge, each over its own partition. Clocks, ``div_sync``,
 egress, the register port, resets and scan are on the west edge. The block
 routes signals on M1 to M7 and leaves one third of the M7 tracks free for the
 chip's timing and tile-link buses that cross above it. M8 and M9 carry power
-only, and the chip's grid joins the block's M9 straps. The static drop inside
+only. The block's supply pins are its M9 straps, 0.576 um wide at a 10.8 um
+pitch, and the chip's grid joins them from above. The static drop inside
 the block is held to 2% at the top and 1% inside each partition, of the 3%
 per rail, at the estimated memory power (2.5 mW per 256x64 and 4 mW per
 256x128 memory).
