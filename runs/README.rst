@@ -244,3 +244,15 @@ Run table
      - 0
      - n/a
      - n/a
+   * - ci-flow-3
+     - 440e7ff
+     - both
+     - the whole CI, routed at both levels
+     - n/a
+     - -21.5 / +30.1 (placed)
+     - -44.2 / 0
+     - n/a
+     - n/a
+     - 0 / 0
+     - n/a
+     - 59.7%, 32.9% (placed)
