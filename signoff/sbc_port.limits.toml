@@ -30,3 +30,7 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+[[goal]]
+figure = "die_area_um2"        # the outline that 62% utilization gives for the partition's cells and memories at RTL freeze
+max = 17200

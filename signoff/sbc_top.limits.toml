@@ -69,3 +69,7 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_station_msps"  # sustained station samples, from the workload's FIGURE station_msps
 min = 1200
+
+[[goal]]
+figure = "die_area_um2"        # eight partition outlines and the top's own area at 60% of its cells and memories (21,894 um2 at RTL freeze)
+max = 174100
