@@ -55,6 +55,7 @@
       "rtl/common/sync_2ff.sv",
       "rtl/top/cfg_port.sv",
       "rtl/top/clk_ctrl.sv",
+      "rtl/top/clk_tap.sv",
       "rtl/top/ctb.sv",
       "rtl/top/egr_axis.sv",
       "rtl/top/late_cnt.sv",

@@ -22,6 +22,7 @@
     "rtl/port/win_wr.sv",
     "rtl/top/cfg_port.sv",
     "rtl/top/clk_ctrl.sv",
+    "rtl/top/clk_tap.sv",
     "rtl/top/ctb.sv",
     "rtl/top/egr_axis.sv",
     "rtl/top/late_cnt.sv",

@@ -399,12 +399,16 @@ Requests that meet
 Clock dividers
 --------------
 
-``clk_lnk`` and ``clk_egr`` are made from ``clk_dsp`` by registers that no
-reset pin touches. A ``div_sync`` sampled high on a ``clk_dsp`` edge makes
-both divided clocks rise on the next ``clk_dsp`` edge. A ``div_sync`` that
-arrives in phase changes nothing. One that arrives out of phase shortens one
-cycle of each divided clock, so it is allowed only while ``rst_lnk_n`` and
-``rst_egr_n`` are asserted. ``div_sync`` must be pulsed once after power-up,
+``clk_lnk`` and ``clk_egr`` are gated from ``clk_dsp`` by dividers that no
+reset pin touches. Let n be the last ``clk_dsp`` edge that samples
+``div_sync`` high. ``clk_lnk`` then rises on edges n+3, n+5, n+7 and on, and
+``clk_egr`` on edges n+5, n+9 and on. A ``div_sync`` that arrives in phase
+changes nothing, and the divided clocks then also rise on edge n+1. One that
+arrives out of phase lengthens one cycle of each divided clock, so it is
+allowed only while ``rst_lnk_n`` and ``rst_egr_n`` are asserted. A
+``div_sync`` held high for several cycles stops the divided clocks after at
+most one more rising edge.
+``div_sync`` must be pulsed once after power-up and once after each shift,
 since the dividers have no other start value.
 
 Resets

@@ -308,11 +308,11 @@ Clocks
      - 740.7 ps
      - window reads, rotation, sums, corner-turn, registers
    * - ``clk_lnk``
-     - divide by 2 in ``clk_ctrl``
+     - ``clk_dsp`` gated on every second edge
      - 1481.4 ps
      - ingress, window writes
    * - ``clk_egr``
-     - divide by 4 in ``clk_ctrl``
+     - ``clk_dsp`` gated on every fourth edge
      - 2962.8 ps
      - egress
    * - ``clk_cfg``
@@ -324,14 +324,63 @@ Clocks
      - 10 ns
      - shift mode only
 
-The dividers are registers in ``clk_ctrl`` clocked by ``clk_dsp`` and touched
-by no reset. Each divided clock leaves its divider through a clock mux
-(``clk_mux``), whose output is the source of the generated clock. In shift
-mode every clock mux selects ``scan_clk`` and the dividers hold their state.
+The divided clocks are made by integrated clock gates (``clk_gate``) on the
+``clk_dsp`` distribution, so that each shares the tree of ``clk_dsp`` up to
+its gate and differs from it only by the gate's enable. Each partition has a
+``clk_tap`` next to its clock pins, with three gates of the same cell. One
+passes every edge and drives the partition's ``clk_dsp`` pin, one drives its
+``clk_lnk`` pin, and one clocks the top's credit register of that port. The
+egress gate (``u_egr_gate``) in ``clk_ctrl`` makes ``clk_egr``. A gated clock
+rises on a ``clk_dsp`` edge when its enable was 1 in the cycle before, and it
+is high for the high phase of ``clk_dsp``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Next state
+     - Use
+   * - ``sync_q``, ``sync_phase``
+     - ``clk_ctrl``
+     - ``div_sync``
+     - restart of the dividers and of the sequencer's phase
+   * - ``lnk_div``
+     - ``clk_ctrl``
+     - ``sync_q | ~lnk_div``
+     - divide by 2, 1 in the cycle that follows a ``clk_lnk`` edge
+   * - ``egr_div[1:0]``
+     - ``clk_ctrl``
+     - ``sync_q ? 11 : {egr_div[0], ~egr_div[1]}``
+     - divide by 4, 01 in the cycle before a ``clk_egr`` edge
+   * - ``egr_en``
+     - ``clk_ctrl``
+     - ``~sync_q & (egr_div == 00)``
+     - enable of the egress gate
+   * - ``lnk_en``
+     - ``clk_tap``
+     - ``~sync_q & lnk_div``
+     - enable of the partition's ``clk_lnk`` gate and of its credit gate
+   * - ``dsp_on``
+     - ``clk_tap``
+     - 1
+     - enable of the partition's ``clk_dsp`` gate
+
+These are ordinary ``clk_dsp`` registers, touched by no reset and left out of
+the scan chains. ``lnk_en`` is the complement of ``lnk_div``'s next state, and
+``egr_en`` is 1 when ``egr_div``'s next state is 01, so ``clk_lnk`` rises on
+the edge after each cycle in which ``lnk_div`` is 0, and ``clk_egr`` on the
+edge after each cycle in which ``egr_div`` is 01. The rule that ``div_sync``
+sets is given in the interface description (Clock dividers). In shift and
+capture mode every gate passes ``dsp_clk``, which the root clock mux makes
+``scan_clk``, because ``scan_mode`` drives the gates' test enables, and the
+dividers and ``egr_en`` hold their state.
+
 The paths lnk to dsp, dsp to lnk, dsp to egr and egr to dsp are synchronous
 and single-cycle. ``clk_cfg`` meets ``clk_dsp`` only in ``cfg_port``, through
 a request and an acknowledge, each synchronized by two flip-flops
 (``sync_2ff``), with the address and data held stable by the handshake.
+Nothing uses a falling edge of a divided clock.
 
 The insertion delay from the block's clock pin is at most 650 ps for
 ``clk_dsp`` and 765 ps for the divided clocks, and the skew is at most 120 ps
@@ -429,7 +478,9 @@ Scan
 
 Chains hold at most 1,000 flip-flops and stay inside one partition or inside
 the top, 16 chains in each partition and 16 in the top. All chain ends are on
-the west edge. Clock gates take ``scan_en`` on their test enable. The reset
+the west edge. Clock gates take ``scan_en`` on their test enable, except the
+clock gates of the divided clocks and of the partitions' ``clk_dsp``, which
+take ``scan_mode``. The reset
 synchronizers and divider registers are left out of the chains. In shift mode
 (``scan_mode`` = 1, ``scan_en`` = 1) every clock is ``scan_clk`` and the
 dividers hold.

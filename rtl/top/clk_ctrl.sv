@@ -8,7 +8,7 @@ module clk_ctrl (
   input  logic rst_egr_n,
   input  logic rst_cfg_n,
   output logic dsp_clk,
-  output logic lnk_clk,
+  output logic lnk_next,
   output logic egr_clk,
   output logic cfg_clk,
   output logic dsp_rst_n,
@@ -22,6 +22,7 @@ module clk_ctrl (
   logic       sync_phase;
   logic       lnk_div;
   logic [1:0] egr_div;
+  logic       egr_en;
   logic       lnk_phase;
   logic       egress_in_n;
   logic       cfg_in_n;
@@ -42,21 +43,24 @@ module clk_ctrl (
   );
 
   // dividers
-  // div_sync is registered twice. sync_q stands by the dividers, which are clocked at the tree's
-  // source about 600 ps ahead of the registers, and sync_phase feeds the dsp logic's copy
+  // ordinary clk_dsp registers. the divided clocks are gated from dsp_clk, clk_lnk at each
+  // partition's clock pins by clk_tap and clk_egr here, and a gate passes an edge when its enable
+  // was 1 in the cycle before. lnk_next and egr_en are therefore the dividers' next states, taken
+  // as "the next edge is a rising edge of the divided clock"
   always_ff @(posedge dsp_clk) begin
     sync_q     <= div_sync;
     sync_phase <= div_sync;
   end
 
-  // blocking assignments let the divided clocks rise ahead of the clk_dsp register updates in
-  // simulation, as the balanced tree does in silicon. A dsp to lnk or egr path then takes the old value.
   always_ff @(posedge dsp_clk) begin
     if (!scan_mode) begin
-      lnk_div = sync_q | ~lnk_div;
-      egr_div = sync_q ? 2'b11 : {egr_div[0], ~egr_div[1]};
+      lnk_div <= sync_q | ~lnk_div;
+      egr_div <= sync_q ? 2'b11 : {egr_div[0], ~egr_div[1]};
+      egr_en  <= ~sync_q & (egr_div == 2'b00);
     end
   end
+
+  assign lnk_next = ~sync_q & lnk_div;
 
   // copy of lnk_div that the dsp logic may read
   always_ff @(posedge dsp_clk) begin
@@ -67,19 +71,12 @@ module clk_ctrl (
 
   assign even_next = sync_phase | ~lnk_phase;
 
-  // divided clocks
-  clk_mux u_lnk_mux (
-    .clk0    (lnk_div),
-    .clk1    (scan_clk),
-    .select  (scan_mode),
-    .clk_out (lnk_clk)
-  );
-
-  clk_mux u_egr_mux (
-    .clk0    (egr_div[1]),
-    .clk1    (scan_clk),
-    .select  (scan_mode),
-    .clk_out (egr_clk)
+  // divided clock of the egress
+  clk_gate u_egr_gate (
+    .clk         (dsp_clk),
+    .enable      (egr_en),
+    .test_enable (scan_mode),
+    .gclk        (egr_clk)
   );
 
   // reset synchronizers

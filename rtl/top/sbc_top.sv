@@ -59,7 +59,10 @@ module sbc_top
 );
 
   logic             dsp_clk;
-  logic             lnk_clk;
+  logic             lnk_next;
+  logic [7:0]       port_dsp_clk;
+  logic [7:0]       port_lnk_clk;
+  logic [7:0]       credit_clk;
   logic             egr_clk;
   logic             cfg_clk;
   logic             dsp_rst_n;
@@ -143,7 +146,7 @@ module sbc_top
     .rst_egr_n    (rst_egr_n),
     .rst_cfg_n    (rst_cfg_n),
     .dsp_clk      (dsp_clk),
-    .lnk_clk      (lnk_clk),
+    .lnk_next     (lnk_next),
     .egr_clk      (egr_clk),
     .cfg_clk      (cfg_clk),
     .dsp_rst_n    (dsp_rst_n),
@@ -153,11 +156,113 @@ module sbc_top
     .even_next    (even_next)
   );
 
+  // partition clocks
+  // clk_dsp and clk_lnk are gated from dsp_clk at each partition's clock pins
+  clk_tap u_tap0 (
+    .dsp_clk      (dsp_clk),
+    .scan_mode    (scan_mode),
+    .lnk_next     (lnk_next),
+    .port_dsp_clk (port_dsp_clk[0]),
+    .port_lnk_clk (port_lnk_clk[0]),
+    .credit_clk   (credit_clk[0])
+  );
+
+  clk_tap u_tap1 (
+    .dsp_clk      (dsp_clk),
+    .scan_mode    (scan_mode),
+    .lnk_next     (lnk_next),
+    .port_dsp_clk (port_dsp_clk[1]),
+    .port_lnk_clk (port_lnk_clk[1]),
+    .credit_clk   (credit_clk[1])
+  );
+
+  clk_tap u_tap2 (
+    .dsp_clk      (dsp_clk),
+    .scan_mode    (scan_mode),
+    .lnk_next     (lnk_next),
+    .port_dsp_clk (port_dsp_clk[2]),
+    .port_lnk_clk (port_lnk_clk[2]),
+    .credit_clk   (credit_clk[2])
+  );
+
+  clk_tap u_tap3 (
+    .dsp_clk      (dsp_clk),
+    .scan_mode    (scan_mode),
+    .lnk_next     (lnk_next),
+    .port_dsp_clk (port_dsp_clk[3]),
+    .port_lnk_clk (port_lnk_clk[3]),
+    .credit_clk   (credit_clk[3])
+  );
+
+  clk_tap u_tap4 (
+    .dsp_clk      (dsp_clk),
+    .scan_mode    (scan_mode),
+    .lnk_next     (lnk_next),
+    .port_dsp_clk (port_dsp_clk[4]),
+    .port_lnk_clk (port_lnk_clk[4]),
+    .credit_clk   (credit_clk[4])
+  );
+
+  clk_tap u_tap5 (
+    .dsp_clk      (dsp_clk),
+    .scan_mode    (scan_mode),
+    .lnk_next     (lnk_next),
+    .port_dsp_clk (port_dsp_clk[5]),
+    .port_lnk_clk (port_lnk_clk[5]),
+    .credit_clk   (credit_clk[5])
+  );
+
+  clk_tap u_tap6 (
+    .dsp_clk      (dsp_clk),
+    .scan_mode    (scan_mode),
+    .lnk_next     (lnk_next),
+    .port_dsp_clk (port_dsp_clk[6]),
+    .port_lnk_clk (port_lnk_clk[6]),
+    .credit_clk   (credit_clk[6])
+  );
+
+  clk_tap u_tap7 (
+    .dsp_clk      (dsp_clk),
+    .scan_mode    (scan_mode),
+    .lnk_next     (lnk_next),
+    .port_dsp_clk (port_dsp_clk[7]),
+    .port_lnk_clk (port_lnk_clk[7]),
+    .credit_clk   (credit_clk[7])
+  );
+
   // ingress credits
   // each credit is registered at the top's ingress edge, so that the ingress budgets count from
   // clk_lnk registers of the top's own tree and not from the ideal edge
-  always_ff @(posedge lnk_clk) begin
-    credit_q <= port_credit;
+  always_ff @(posedge credit_clk[0]) begin
+    credit_q[0] <= port_credit[0];
+  end
+
+  always_ff @(posedge credit_clk[1]) begin
+    credit_q[1] <= port_credit[1];
+  end
+
+  always_ff @(posedge credit_clk[2]) begin
+    credit_q[2] <= port_credit[2];
+  end
+
+  always_ff @(posedge credit_clk[3]) begin
+    credit_q[3] <= port_credit[3];
+  end
+
+  always_ff @(posedge credit_clk[4]) begin
+    credit_q[4] <= port_credit[4];
+  end
+
+  always_ff @(posedge credit_clk[5]) begin
+    credit_q[5] <= port_credit[5];
+  end
+
+  always_ff @(posedge credit_clk[6]) begin
+    credit_q[6] <= port_credit[6];
+  end
+
+  always_ff @(posedge credit_clk[7]) begin
+    credit_q[7] <= port_credit[7];
   end
 
   assign ing0_credit = credit_q[0];
@@ -171,8 +276,8 @@ module sbc_top
 
   // port partitions
   sbc_port u_port0 (
-    .clk_dsp    (dsp_clk),
-    .clk_lnk    (lnk_clk),
+    .clk_dsp    (port_dsp_clk[0]),
+    .clk_lnk    (port_lnk_clk[0]),
     .rst_dsp_n  (rst_dsp_n),
     .rst_lnk_n  (rst_lnk_n),
     .port_index (3'd0),
@@ -201,8 +306,8 @@ module sbc_top
   );
 
   sbc_port u_port1 (
-    .clk_dsp    (dsp_clk),
-    .clk_lnk    (lnk_clk),
+    .clk_dsp    (port_dsp_clk[1]),
+    .clk_lnk    (port_lnk_clk[1]),
     .rst_dsp_n  (rst_dsp_n),
     .rst_lnk_n  (rst_lnk_n),
     .port_index (3'd1),
@@ -231,8 +336,8 @@ module sbc_top
   );
 
   sbc_port u_port2 (
-    .clk_dsp    (dsp_clk),
-    .clk_lnk    (lnk_clk),
+    .clk_dsp    (port_dsp_clk[2]),
+    .clk_lnk    (port_lnk_clk[2]),
     .rst_dsp_n  (rst_dsp_n),
     .rst_lnk_n  (rst_lnk_n),
     .port_index (3'd2),
@@ -261,8 +366,8 @@ module sbc_top
   );
 
   sbc_port u_port3 (
-    .clk_dsp    (dsp_clk),
-    .clk_lnk    (lnk_clk),
+    .clk_dsp    (port_dsp_clk[3]),
+    .clk_lnk    (port_lnk_clk[3]),
     .rst_dsp_n  (rst_dsp_n),
     .rst_lnk_n  (rst_lnk_n),
     .port_index (3'd3),
@@ -291,8 +396,8 @@ module sbc_top
   );
 
   sbc_port u_port4 (
-    .clk_dsp    (dsp_clk),
-    .clk_lnk    (lnk_clk),
+    .clk_dsp    (port_dsp_clk[4]),
+    .clk_lnk    (port_lnk_clk[4]),
     .rst_dsp_n  (rst_dsp_n),
     .rst_lnk_n  (rst_lnk_n),
     .port_index (3'd4),
@@ -321,8 +426,8 @@ module sbc_top
   );
 
   sbc_port u_port5 (
-    .clk_dsp    (dsp_clk),
-    .clk_lnk    (lnk_clk),
+    .clk_dsp    (port_dsp_clk[5]),
+    .clk_lnk    (port_lnk_clk[5]),
     .rst_dsp_n  (rst_dsp_n),
     .rst_lnk_n  (rst_lnk_n),
     .port_index (3'd5),
@@ -351,8 +456,8 @@ module sbc_top
   );
 
   sbc_port u_port6 (
-    .clk_dsp    (dsp_clk),
-    .clk_lnk    (lnk_clk),
+    .clk_dsp    (port_dsp_clk[6]),
+    .clk_lnk    (port_lnk_clk[6]),
     .rst_dsp_n  (rst_dsp_n),
     .rst_lnk_n  (rst_lnk_n),
     .port_index (3'd6),
@@ -381,8 +486,8 @@ module sbc_top
   );
 
   sbc_port u_port7 (
-    .clk_dsp    (dsp_clk),
-    .clk_lnk    (lnk_clk),
+    .clk_dsp    (port_dsp_clk[7]),
+    .clk_lnk    (port_lnk_clk[7]),
     .rst_dsp_n  (rst_dsp_n),
     .rst_lnk_n  (rst_lnk_n),
     .port_index (3'd7),
