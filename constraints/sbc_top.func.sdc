@@ -1,10 +1,12 @@
 # clocks
 create_clock -name clk_dsp -period 740.7 [get_ports clk_dsp]
 
-# the divided clocks are defined on the clock muxes after the divider registers, because the
-# tree builder fails on a clock defined at a register's own output
-create_generated_clock -name clk_lnk -source [get_ports clk_dsp] -divide_by 2 [get_pins u_clk_ctrl.u_lnk_mux.u_ao/Y]
-create_generated_clock -name clk_egr -source [get_ports clk_dsp] -divide_by 4 [get_pins u_clk_ctrl.u_egr_mux.u_ao/Y]
+# the divided clocks are gated from clk_dsp, clk_lnk at each partition's clock pins and beside
+# each credit register, clk_egr at the egress. each rises on every second or fourth clk_dsp edge
+# and is high for clk_dsp's high phase
+create_generated_clock -name clk_lnk -source [get_ports clk_dsp] -edges {1 2 5} \
+  [get_pins {u_tap*.u_lnk_gate.u_icg/GCLK u_tap*.u_credit_gate.u_icg/GCLK}]
+create_generated_clock -name clk_egr -source [get_ports clk_dsp] -edges {1 2 9} [get_pins u_clk_ctrl.u_egr_gate.u_icg/GCLK]
 
 create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
 
