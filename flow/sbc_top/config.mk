@@ -107,12 +107,12 @@ export SBC_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export PRE_FINAL_REPORT_TCL = $(SBC_FLOW)/scripts/layer_rc_top.tcl
 
 # clock tree
-# clk_dsp and clk_lnk reach the partitions over the project's own trunks, and the tree builder
-# grows the taps' trees and those of clk_egr and clk_cfg at the west end
+# clk_dsp reaches the partitions' clock gates over the project's own trunk, and the tree builder
+# grows the taps' trees, the gated branches and clk_cfg's tree at the west end
 export PRE_CTS_TCL = $(SBC_FLOW)/scripts/cts_trunk.tcl
 export POST_CTS_TCL = $(SBC_FLOW)/scripts/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export SBC_TRUNK_CLOCKS = clk_dsp clk_lnk
+export SBC_TRUNK_CLOCKS = clk_dsp
 export SBC_LOCAL_CLOCKS = clk_egr clk_cfg
 export SBC_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export SBC_TRUNK_STEP = 70
@@ -121,14 +121,11 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
 export SBC_CTS_SKEW = 40
 export SBC_CTS_SINK_BLOCKS = sbc_port
-# the corner-turn's address loop: stride, positions, addresses and the memory address
-# registers placed at the clock mux with the dividers: the divide-by-4's low bit, and div_sync's
-# second register, whose input budget leaves little for a wire from the west edge
-export SBC_ROOT_REGISTERS = u_clk_ctrl.egr_div* u_clk_ctrl.sync_phase*
-# registers clocked at the source with the dividers
-export SBC_SOURCE_REGISTERS = u_clk_ctrl.egr_div*
-# registers clocked from the first level of a tap's tree
-export SBC_EARLY_REGISTERS = u_clk_ctrl.sync_q*
+# partition clock pins fed by a gate of their own, which stands this far outside the partition
+export SBC_GATED_PINS = clk_dsp clk_lnk
+export SBC_GATE_OFFSET = 2
+export SBC_TRUNK_NDR = trunk_double
+# the corner-turn's address loop, on the one tap nearest its middle
 export SBC_TAP_GROUP = u_ctb.stride* u_ctb.wr_pos* u_ctb.wr_addr* u_ctb.rd_pos* u_ctb.rd_addr* u_ctb.mem_addr*
 export SBC_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
 export HOLD_SLACK_MARGIN = 6

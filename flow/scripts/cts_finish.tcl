@@ -79,50 +79,6 @@ foreach entry $::sbc_memory_clocks {
 }
 global_connect
 
-# early registers
-# div_sync's register next to the dividers is clocked from the first level of the nearest tap's
-# tree, about 250 ps ahead of the other registers. its input budget counts from their mean clock
-# arrival, while its output must reach the dividers, which are clocked at the source, in the
-# same period. on a leaf of the tree that left it under 80 ps
-proc tap_tree_root {register} {
-  set taps {}
-  foreach buffer [dict get $::sbc_trunk_cells [lindex $::env(SBC_TRUNK_CLOCKS) 0]] {
-    set net [[$buffer findITerm Y] getNet]
-    set feeds 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match clkbuf_trunk_* [[$iterm getInst] getName]]} {
-        set feeds 1
-      }
-    }
-    if {!$feeds} { lappend taps $net }
-  }
-  lassign [$register getLocation] x y
-  set best ""
-  foreach tap $taps {
-    foreach iterm [$tap getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} { continue }
-      lassign [$inst getLocation] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best [[$inst findITerm Y] getNet]
-        set best_distance $distance
-      }
-    }
-  }
-  return $best
-}
-
-foreach inst [$block getInsts] {
-  if {![info exists ::env(SBC_EARLY_REGISTERS)]} { break }
-  if {![matches_any [string map {\\ {}} [$inst getName]] $::env(SBC_EARLY_REGISTERS)]} { continue }
-  set net [tap_tree_root $inst]
-  if {$net eq ""} {
-    utl::error FLW 942 "no tap tree for [$inst getName]"
-  }
-  [$inst findITerm CLK] connect $net
-  puts "clock tree: [$inst getName] on [$net getName]"
-}
 detailed_placement
 
 # constraints behind the tree

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] cts_prepare.tcl]
 # clock trunks
 # each trunked clock runs from its source at the west end along the spine's centre line to the
 # middle of the partition columns, and from there as an H-tree to one tap buffer per column. a tap
-# drives the clock pins of the column's two partitions and the spine's sinks nearest to it, and
+# drives the clock gates of the column's two partitions and the spine's sinks nearest to it, and
 # the tree builder grows the taps' own trees
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -87,40 +87,41 @@ set south_edge [tcl::mathfunc::max {*}[lmap inst [dict get $rows $south] {[$inst
 set north_edge [tcl::mathfunc::min {*}[lmap inst [dict get $rows $north] {[$inst getBBox] yMin}]]
 set spine_y [expr {($south_edge + $north_edge) / 2}]
 
-# sinks that stay at a clock's source: the registers that divide it into other clocks
-set dividers {}
-foreach clock [all_clocks] {
-  if {![$clock is_generated]} { continue }
-  foreach source [get_property $clock sources] {
-    foreach start [get_fanin -to $source -startpoints_only -flat] {
-      if {![get_property $start is_port]} {
-        lappend dividers [get_full_name [get_cells -of_objects $start]]
+# partition clock gates
+# each partition's clk_dsp and clk_lnk come from a clock gate of its own, which stands at the
+# partition's clock pins with the register that enables it, so that the two clocks share
+# everything up to the gates
+set moved_gates 0
+foreach inst $partitions {
+  foreach clock $::env(SBC_GATED_PINS) {
+    set pin [$inst findITerm $clock]
+    set gate [[driver_of [$pin getNet]] getInst]
+    lassign [centre [$pin getBBox]] x y
+    set box [$inst getBBox]
+    set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + $::env(SBC_GATE_OFFSET) * $dbu : [$box yMin] - $::env(SBC_GATE_OFFSET) * $dbu}]
+    $gate setLocation $x $y
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      set enable [driver_of [$iterm getNet]]
+      if {$enable ne "NULL" && [[[$enable getInst] getMaster] isSequential]} {
+        [$enable getInst] setLocation $x $y
       }
     }
+    incr moved_gates
   }
 }
-# the divide-by-4's low bit feeds only its high bit. on a tap it was clocked about 540 ps after
-# the high bit, and the path between them missed hold by up to 180 ps at the fast corner
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[matches_any $name $::env(SBC_SOURCE_REGISTERS)]} {
-    lappend dividers $name
-  }
-}
-puts "clock trunks: dividers kept at the source: [lsort -unique $dividers]"
+puts "clock trunks: $moved_gates partition clock gates moved to their pins"
+detailed_placement
 
-source [file join [file dirname [info script]] clock_sources.tcl]
-set root_net [[[lindex $partitions 0] findITerm [lindex $::env(SBC_TRUNK_CLOCKS) 0]] getNet]
-set root_driver [[driver_of $root_net] getInst]
-move_clock_sources $root_driver
-
+create_ndr -name $::env(SBC_TRUNK_NDR) -width *2 -spacing *2
 set ::sbc_trunk_cells {}
 set tap_nets {}
 foreach clock $::env(SBC_TRUNK_CLOCKS) {
   dict set ::sbc_trunk_cells $clock {}
 
-  # source net, as the partitions' own clock pin sees it
-  set source [[[lindex $partitions 0] findITerm $clock] getNet]
+  # source net, ahead of the partitions' clock gates
+  set gate [[driver_of [[[lindex $partitions 0] findITerm $clock] getNet]] getInst]
+  set source [[$gate findITerm CLK] getNet]
   set columns {}
   foreach inst $partitions {
     lassign [centre [[$inst findITerm $clock] getBBox]] x y
@@ -129,8 +130,7 @@ foreach clock $::env(SBC_TRUNK_CLOCKS) {
   set columns [lsort -integer -unique $columns]
 
   # repeaters from the source to the middle of the columns
-  # the first stands at the source, because the clock mux drove 70 um of trunk and slowed the
-  # edge at the dividers behind it
+  # the first stands at the source, because the clock mux drove 70 um of trunk with a slow edge
   lassign [centre [[driver_of $source] getBBox]] x y
   set middle [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
   set feed [trunk_buffer $clock $source $x $y]
@@ -160,7 +160,7 @@ foreach clock $::env(SBC_TRUNK_CLOCKS) {
     set inst [$iterm getInst]
     # the database escapes the brackets in a name that the timer gives plain
     set name [string map {\\ {}} [$inst getName]]
-    if {[lsearch -exact [dict get $::sbc_trunk_cells $clock] $inst] >= 0 || $name in $dividers} {
+    if {[lsearch -exact [dict get $::sbc_trunk_cells $clock] $inst] >= 0} {
       continue
     }
     if {[matches_any $name $::env(SBC_TAP_GROUP)]} {
@@ -178,11 +178,14 @@ foreach clock $::env(SBC_TRUNK_CLOCKS) {
     [llength [dict get $::sbc_trunk_cells $clock]] [expr {[llength $taps] / 2}] \
     [join [lmap {column tap} $taps {format %.1f [expr {double($column) / $dbu}]}] ", "] $moved]
   # the taps' own nets stay free for the tree builder
+  # the trunk's wires are twice the width and spacing, which halves their resistance; at the
+  # width of the layer the trunk took 50 ps a 70 um step, half of it in the wire
   foreach buffer [dict get $::sbc_trunk_cells $clock] {
     set_dont_touch [get_cells [$buffer getName]]
     set net [[$buffer findITerm Y] getNet]
     if {[lsearch -exact $taps $net] < 0} {
       set_dont_touch [get_nets [$net getName]]
+      assign_ndr -ndr $::env(SBC_TRUNK_NDR) -net [$net getName]
     }
   }
 }

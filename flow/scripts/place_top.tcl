@@ -38,14 +38,4 @@ foreach inst [$block getInsts] {
 }
 puts "edge strips: $moved spine cells moved back into the spine"
 
-source [file join [file dirname [info script]] clock_sources.tcl]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(SBC_PARTITION)} { continue }
-  set root_net [[$inst findITerm [lindex $::env(SBC_TRUNK_CLOCKS) 0]] getNet]
-  break
-}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isOutputSignal]} { move_clock_sources [$iterm getInst] }
-}
-
 source [file join [file dirname [info script]] scan_stitch.tcl]
