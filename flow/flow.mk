@@ -198,7 +198,7 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb $(PLACE_SCRIPTS) \
 picture = QT_QPA_PLATFORM=offscreen SBC_LEFS="$(1)" SBC_DEF=$(abspath $(2)) SBC_PNG=$(abspath $(3)) SBC_RESOLUTION=$(4) \
   openroad -exit -no_splash -no_init $(SBC_FLOW_DIR)/scripts/picture.tcl > $(3).log 2>&1
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(CTS_SCRIPTS) $(SBC_FLOW_DIR)/scripts/cts_trunk.tcl
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(CTS_SCRIPTS) $(SBC_FLOW_DIR)/scripts/cts_trunk.tcl constraints/sbc_top.merged.sdc
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-cts)
 	cp $(TOP_RESULTS)/4_cts.odb $@
 

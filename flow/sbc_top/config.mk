@@ -93,14 +93,17 @@ export PRE_DETAIL_PLACE_TCL = $(SBC_FLOW)/scripts/edge_fence.tcl
 export POST_DETAIL_PLACE_TCL = $(SBC_FLOW)/scripts/place_repair.tcl
 
 # scan
-# chains 128 to 143 are the top's own; the dividers stay out of them
+# chains 128 to 143 are the top's own. the dividers and the partitions' clock taps stay out of
+# them, and so do the credit registers, whose chain wires crossed the partitions on M7, where the
+# grid leaves few tracks. their input and output are seen at the partition pin and the port
 export SBC_SCAN_ENABLE = scan_en
 export SBC_SCAN_IN = scan_in*
 export SBC_SCAN_OUT = scan_out*
 export SBC_SCAN_MAX_LENGTH = 1000
-export SBC_SCAN_EXCLUDE = u_clk_ctrl.*
+export SBC_SCAN_EXCLUDE = u_clk_ctrl.* u_tap*.* credit_q*
 export SBC_SCAN_NO_END = *sync*
 export SBC_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export SBC_SCAN_BUFFER_AT_PORT = 1
 
 # final report
 # M8 and M9 carry no resistance in the platform, which stops the drop analysis
@@ -111,6 +114,8 @@ export PRE_FINAL_REPORT_TCL = $(SBC_FLOW)/scripts/layer_rc_top.tcl
 # grows the taps' trees, the gated branches and clk_cfg's tree at the west end
 export PRE_CTS_TCL = $(SBC_FLOW)/scripts/cts_trunk.tcl
 export POST_CTS_TCL = $(SBC_FLOW)/scripts/cts_finish.tcl
+# repair after the tree in both modes at once
+export SBC_MERGED_SDC = $(SBC_FLOW)/../constraints/sbc_top.merged.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export SBC_TRUNK_CLOCKS = clk_dsp
 export SBC_LOCAL_CLOCKS = clk_egr clk_cfg
@@ -124,6 +129,10 @@ export SBC_CTS_SINK_BLOCKS = sbc_port
 # partition clock pins fed by a gate of their own, which stands this far outside the partition
 export SBC_GATED_PINS = clk_dsp clk_lnk
 export SBC_GATE_OFFSET = 2
+export SBC_GATE_CELL = ICGx3_ASAP7_75t_SL
+# other clock gates fed straight from their tap: the egress clock's, which has two levels of
+# gating and a tree of its own behind it
+export SBC_TAP_GATES = u_clk_ctrl.u_egr_gate.u_icg
 export SBC_TRUNK_NDR = trunk_double
 # the corner-turn's address loop, on the one tap nearest its middle
 export SBC_TAP_GROUP = u_ctb.stride* u_ctb.wr_pos* u_ctb.wr_addr* u_ctb.rd_pos* u_ctb.rd_addr* u_ctb.mem_addr*

@@ -79,6 +79,13 @@ foreach entry $::sbc_memory_clocks {
 }
 global_connect
 
+# partition clock gates onto their taps
+foreach entry $::sbc_partition_gates {
+  lassign $entry gate_name tap_name
+  [[$block findInst $gate_name] findITerm CLK] connect [$block findNet $tap_name]
+}
+puts "clock tree: [llength $::sbc_partition_gates] partition clock gates on their taps"
+
 detailed_placement
 
 # constraints behind the tree

@@ -92,6 +92,7 @@ set spine_y [expr {($south_edge + $north_edge) / 2}]
 # partition's clock pins with the register that enables it, so that the two clocks share
 # everything up to the gates
 set moved_gates 0
+set partition_gates {}
 foreach inst $partitions {
   foreach clock $::env(SBC_GATED_PINS) {
     set pin [$inst findITerm $clock]
@@ -99,7 +100,9 @@ foreach inst $partitions {
     lassign [centre [$pin getBBox]] x y
     set box [$inst getBBox]
     set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + $::env(SBC_GATE_OFFSET) * $dbu : [$box yMin] - $::env(SBC_GATE_OFFSET) * $dbu}]
+    $gate swapMaster [[ord::get_db] findMaster $::env(SBC_GATE_CELL)]
     $gate setLocation $x $y
+    lappend partition_gates $gate
     foreach iterm [$gate getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
       set enable [driver_of [$iterm getNet]]
@@ -154,6 +157,24 @@ foreach clock $::env(SBC_TRUNK_CLOCKS) {
   if {[llength $group_x]} {
     set group_tap [nearest_tap $taps [expr {[tcl::mathop::+ {*}$group_x] / [llength $group_x]}]]
   }
+  # the partitions' gates and those of SBC_TAP_GATES leave the net, and join their column's tap
+  # once the tree is built. balanced as sinks, the gates stood at the leaves, so the partitions'
+  # registers came 190 ps, their own insertion, after the top's, and the egress registers, two
+  # gates and 300 ps of tree further on, 390 ps after them
+  set ::sbc_partition_gates {}
+  foreach inst [$block getInsts] {
+    if {[matches_any [string map {\\ {}} [$inst getName]] $::env(SBC_TAP_GATES)]} {
+      lappend partition_gates $inst
+    }
+  }
+  foreach gate $partition_gates {
+    set iterm [$gate findITerm CLK]
+    if {[$iterm getNet] ne $source} { continue }
+    set tap [nearest_tap $taps [lindex [centre [$iterm getBBox]] 0]]
+    lappend ::sbc_partition_gates [list [$gate getName] [$tap getName]]
+    $iterm disconnect
+  }
+
   set moved 0
   foreach iterm [$source getITerms] {
     if {[$iterm isOutputSignal]} { continue }

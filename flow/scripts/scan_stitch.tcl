@@ -197,7 +197,15 @@ dict for {domain flops} $domains {
     set out_buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$index]
     [$out_buffer findITerm A] connect $previous
     [$out_buffer findITerm Y] connect $out_net
-    $out_buffer setLocation {*}[[lindex $chain end] getLocation]
+    # at the top the buffer stands at its port on the die edge, so that the wire from the chain's
+    # end can be buffered by repair. next to the chain's end it drove that wire alone, with a slew
+    # of 660 ps at the slow corner
+    if {[info exists ::env(SBC_SCAN_BUFFER_AT_PORT)] && $::env(SBC_SCAN_BUFFER_AT_PORT)} {
+      set pin_box [[lindex [$out_term getBPins] 0] getBBox]
+      $out_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    } else {
+      $out_buffer setLocation {*}[[lindex $chain end] getLocation]
+    }
     $out_buffer setPlacementStatus PLACED
     $out_buffer setDoNotTouch 1
     lassign $domain root edge
