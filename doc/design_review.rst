@@ -224,3 +224,93 @@ Findings of the second pass
      - Insertion and skew split between the levels, and the partition's
        crossings signed off with 60 ps of extra uncertainty.
      - Partition sign-off; flat timing across the hierarchy (planned).
+
+Findings on the gated divided clocks
+------------------------------------
+
+The change that gates ``clk_lnk`` and ``clk_egr`` from the ``clk_dsp``
+distribution was reviewed before it was laid out, by simulating the previous
+and the new ``clk_ctrl`` side by side from one set of inputs (single and held
+``div_sync`` in each divider phase, a second ``div_sync`` in mid-run, 3,000
+random start states, four-state power-up, shift entry and exit, capture, each
+domain's reset alone) and by timing a small netlist of the gates in each
+mode. Crossings at the partitions and the duty cycle were worked through from
+the RTL. The cases that showed no fault are the reset of one domain, the
+crossings between ``clk_dsp`` and a divided clock, the 25% duty cycle, which
+no falling edge uses, and the functional generated clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - ``lnk_en`` kept loading from the held divider in scan mode, so after
+       a shift ``clk_lnk`` pulsed on two edges in a row (a 740 ps cycle) or
+       missed one, in every partition.
+     - serious
+     - ``lnk_en`` holds in scan mode with the dividers. ``div_sync`` is
+       pulsed again after each shift.
+     - Divided-clock four-state check, shift exit case.
+   * - G2
+     - A ``div_sync`` sampled with ``egr_div`` = 00 made the previous
+       ``clk_egr`` rise on the next edge after only three ``clk_dsp``
+       cycles. The gated ``clk_egr`` skips that edge.
+     - minor
+     - Kept, because a divided clock's cycle is now only ever lengthened.
+       The interface description (Clock dividers) gives the rule.
+     - Divided-clock four-state check, every phase of each divider.
+   * - G3
+     - With ``scan_mode`` held at 1 in the shift constraints, the timer
+       passes no edge through the new gates, and every partition, credit
+       register and the egress are left unclocked in shift.
+     - serious
+     - ``scan_mode`` is left free in the shift constraints. Only
+       ``scan_clk`` is defined there, so the muxes need no case value.
+     - Flat timing in shift mode and sign-off's slack in shift.
+   * - G4
+     - The specification had every clock gate take ``scan_en``, and the new
+       gates must pass ``scan_clk`` in capture too.
+     - minor
+     - The Scan section names the gates that take ``scan_mode``.
+     - Scan shift check on the routed top.
+   * - G5
+     - Before the first ``div_sync`` the gated clocks rise from 0 to X on
+       every edge, so a four-state run can clear registers before any
+       divided clock exists.
+     - minor
+     - Four-state tests pulse ``div_sync`` before their resets end, and the
+       divided clocks are undefined until then.
+     - Divided-clock four-state check.
+   * - G6
+     - ``lnk_next`` runs from ``clk_ctrl`` at the west end to taps up to
+       500 um away in one cycle.
+     - minor
+     - Each tap registers it beside its gates, so the long path runs
+       between two ordinary ``clk_dsp`` registers.
+     - The top's flow timing after the tree and flat timing.
+   * - G7
+     - The partition's constraints still give ``clk_lnk`` a 50% waveform.
+     - minor
+     - None. No register uses a falling edge of ``clk_lnk``, so setup and
+       hold are the same, and the high phase of 370 ps is above every
+       pulse-width limit.
+     - Listed as a known difference between the levels.
+   * - G8
+     - Changing ``scan_mode`` while ``clk_dsp`` runs shortens a ``dsp_clk``
+       cycle at the root mux, and the dividers' copies could then disagree.
+     - minor
+     - ``scan_mode`` may change only while ``clk_dsp`` and ``scan_clk`` are
+       stopped, and ``div_sync`` follows each shift.
+     - Interface description, Clock dividers.
+   * - G9
+     - During a held or out-of-phase ``div_sync``, ``even_next`` marks an
+       edge on which ``clk_lnk`` does not rise.
+     - minor
+     - An out-of-phase ``div_sync`` is allowed only while ``rst_dsp_n``,
+       ``rst_lnk_n`` and ``rst_egr_n`` are all asserted.
+     - Interface description, Clock dividers.

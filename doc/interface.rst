@@ -404,12 +404,16 @@ reset pin touches. Let n be the last ``clk_dsp`` edge that samples
 ``div_sync`` high. ``clk_lnk`` then rises on edges n+3, n+5, n+7 and on, and
 ``clk_egr`` on edges n+5, n+9 and on. A ``div_sync`` that arrives in phase
 changes nothing, and the divided clocks then also rise on edge n+1. One that
-arrives out of phase lengthens one cycle of each divided clock, so it is
-allowed only while ``rst_lnk_n`` and ``rst_egr_n`` are asserted. A
-``div_sync`` held high for several cycles stops the divided clocks after at
-most one more rising edge.
-``div_sync`` must be pulsed once after power-up and once after each shift,
-since the dividers have no other start value.
+arrives out of phase lengthens one cycle of each divided clock and never
+shortens one. It is allowed only while ``rst_dsp_n``, ``rst_lnk_n`` and
+``rst_egr_n`` are all asserted, because the sequencer's copy of the ``clk_lnk``
+phase can be wrong for that cycle. A ``div_sync`` held high for several cycles
+stops the divided clocks after at most one more rising edge.
+
+The divided clocks are undefined until the first ``div_sync``, which must be
+pulsed after power-up and again after each shift. ``scan_mode`` may change
+only while ``clk_dsp`` and ``scan_clk`` are stopped, because the root clock
+mux is not glitch-free.
 
 Resets
 ------
