@@ -25,6 +25,13 @@ set_input_delay {*}$scan_outside -min 0 -add_delay $shift_inputs
 set_output_delay {*}$scan_outside -max 3000 -add_delay $shift_outputs
 set_output_delay {*}$scan_outside -min 0 -add_delay $shift_outputs
 
+# test controls
+# the tester changes scan_en between shift and capture on scan_clk, and scan_mode only while the
+# clocks are stopped
+set test_controls [get_ports {scan_en scan_mode}]
+set_input_delay {*}$scan_outside -max 3000 $test_controls
+set_input_delay {*}$scan_outside -min 0 $test_controls
+
 # scan paths in functional mode
 # no data passes a scan input while scan_en is 0, which sign-off's functional mode holds, and
 # equivalence with scan_en at 0 shows the function never reads one. the chains are timed on the
