@@ -1,4 +1,4 @@
-# partition views for the top, one corner a session
+# timing views of a routed level, one corner a session
 # with several corners loaded every view would get the slow corner's clock to output
 foreach lib $::env(SBC_LIBS) {
   read_liberty $lib
@@ -9,9 +9,10 @@ read_sdc $::env(SBC_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SBC_SPEF)
 
-# the model carries the partition's own clock latency, not the top's source latency
+# the model carries the level's own clock latency, not the source latency of the level above
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name sbc_port_$::env(SBC_CORNER) $::env(SBC_LIB_OUT)
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$::env(SBC_CORNER) $::env(SBC_LIB_OUT)
 if {[info exists ::env(SBC_LEF_OUT)]} {
   write_abstract_lef -bloat_occupied_layers $::env(SBC_LEF_OUT)
 }
