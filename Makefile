@@ -5,6 +5,7 @@ SHELL := /bin/bash
 LEVELS := sbc_port sbc_top
 
 include flow/flow.mk
+include flow/handoff.mk
 include tools/checks.mk
 include tools/equiv.mk
 
