@@ -92,3 +92,18 @@ $(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef: $(HANDOFF_SIGNOFF_DIR)/$(level)
 $(HANDOFF_SIGNOFF_DIR)/%.spef:
 	@echo "no $@: the parasitics come from the sign-off run, make signoff"; exit 1
 
+# tables of the integration notes, from the hand-off abstract, the flat clock-tree check and the
+# sign-off reports of one run, which RUN names
+# the dividers and div_sync's first register are clocked near the tree's source, so they are
+# left out of the insertion and skew that the chip must know
+INTEGRATION_SOURCE_REGISTERS = u_clk_ctrl.lnk_div* u_clk_ctrl.egr_div* $(call config_value,$(TOP_CONFIG),SBC_EARLY_REGISTERS)
+
+.PHONY: integration-tables
+integration-tables: $(HANDOFF_DIR)/sbc_top/sbc_top.lef
+	@if [ -z "$(RUN)" ]; then echo "name the run that built the layouts: make integration-tables RUN=NAME"; exit 1; fi
+	mkdir -p doc/generated
+	python3 scripts/pin_table.py $< --macro sbc_top --run $(RUN) --open-layer M7 --out doc/generated/pins.inc
+	python3 scripts/run_figures.py --run $(RUN) --clock-tree build/checks/clock_tree \
+	  --top-report $(HANDOFF_SIGNOFF_DIR)/sbc_top/report.json --port-report $(HANDOFF_SIGNOFF_DIR)/sbc_port/report.json \
+	  --source-register $(foreach pattern,$(INTEGRATION_SOURCE_REGISTERS),'$(pattern)') \
+	  --clocks-out doc/generated/clocks.inc --power-out doc/generated/power.inc

@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import json
+import os
+import sys
+
+
+class FigureError(Exception):
+    pass
+
+
+def table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines + [""]
+
+
+def read_report(path):
+    try:
+        with open(path) as f:
+            return json.load(f)
+    except (OSError, ValueError) as error:
+        raise FigureError(f"no sign-off report {path}: {error}")
+
+
+def figure(report, name):
+    if name not in report["figures"]:
+        raise FigureError(f"the sign-off report has no figure {name}")
+    return report["figures"][name]
+
+
+def check_text(report, check, item):
+    for entry in report["checks"].get(check, {}).get("items", []):
+        if entry["name"] == item:
+            return entry["text"]
+    raise FigureError(f"the sign-off report has no item {check}/{item}")
+
+
+def clock_rows(folder, corner, insertion, skew_limit, source_registers):
+    path = os.path.join(folder, f"func_{corner}.csv")
+    try:
+        with open(path) as f:
+            rows = [line.rstrip("\n").split(",") for line in f]
+    except OSError as error:
+        raise FigureError(f"no clock-tree table {path}: {error}")
+    if not rows or rows[-1][0] != "done":
+        raise FigureError(f"{path} is not complete")
+
+    sinks = {}
+    crossings = {}
+    for row in rows:
+        if row[0] == "sink":
+            if any(fnmatch.fnmatchcase(row[1], pattern) for pattern in source_registers):
+                continue
+            for clock in row[2].split():
+                sinks.setdefault(clock, []).append((float(row[3]), float(row[4])))
+        elif row[0] == "cross":
+            key = (row[1], row[2])
+            crossings[key] = max(crossings.get(key, 0.0), abs(float(row[4]) - float(row[6])))
+
+    result = []
+    for clock in sorted(sinks, key=lambda name: (name not in insertion, name)):
+        arrivals = sinks[clock]
+        latest = max(late for late, early in arrivals)
+        earliest = min(early for late, early in arrivals)
+        mean = sum((late + early) / 2 for late, early in arrivals) / len(arrivals)
+        own = latest - earliest
+        left = skew_limit - own
+        limit = f"{insertion[clock]:.0f}" if clock in insertion else "none"
+        result.append([corner, f"``{clock}``", f"{len(arrivals):,}", f"{earliest:.1f}", f"{mean:.1f}",
+                       f"{latest:.1f}", limit, f"{own:.1f}", f"{left:.1f}" if left > 0 else "none"])
+    crossing_result = [[corner, f"``{launch}`` to ``{capture}``", f"{skew:.1f}"]
+                       for (launch, capture), skew in sorted(crossings.items())]
+    return result, crossing_result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="clock, power and drop figures of a run, as reStructuredText")
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--clock-tree", required=True, help="folder of the flat clock-tree check's tables")
+    parser.add_argument("--top-report", required=True)
+    parser.add_argument("--port-report", required=True)
+    parser.add_argument("--corner", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--insertion", nargs="+", default=["clk_dsp=650", "clk_lnk=765", "clk_egr=765"],
+                        metavar="CLOCK=PS")
+    parser.add_argument("--source-register", nargs="*", default=[],
+                        help="registers clocked at the tree's source, left out of insertion and skew")
+    parser.add_argument("--skew", type=float, default=120.0, help="ps, within a clock and at crossings")
+    parser.add_argument("--clocks-out", required=True)
+    parser.add_argument("--power-out", required=True)
+    args = parser.parse_args()
+
+    try:
+        insertion = {}
+        for item in args.insertion:
+            clock, _, value = item.partition("=")
+            insertion[clock] = float(value)
+        top = read_report(args.top_report)
+        port = read_report(args.port_report)
+
+        # clocks
+        rows = []
+        crossings = []
+        for corner in args.corner:
+            clock_result, crossing_result = clock_rows(args.clock_tree, corner, insertion, args.skew,
+                                                          args.source_register)
+            rows += clock_result
+            crossings += crossing_result
+        arrivals = []
+        for corner in ("SS", "TT", "FF"):
+            for clock in ("clk_dsp", "clk_lnk", "clk_egr", "clk_cfg"):
+                value = figure(top, f"clock_arrival_{clock}_func_{corner}_ns")
+                arrivals.append([corner, f"``{clock}``", f"{value * 1000:.1f}"])
+            value = figure(top, f"clock_arrival_scan_clk_shift_{corner}_ns")
+            arrivals.append([corner, "``scan_clk`` (shift)", f"{value * 1000:.1f}"])
+
+        clocks = [f".. generated by scripts/run_figures.py from run {args.run}; do not edit", ""]
+        clocks += [f"Insertion from the block's clock pin to every register, the partitions' included, in "
+                   f"functional mode (ps, run {args.run}, ``make check-clock-tree``). "
+                   f"The registers clocked at the tree's source ({', '.join(args.source_register) or 'none'}) are "
+                   f"left out.", ""]
+        clocks += table(["Corner", "Clock", "Registers", "Earliest", "Mean", "Latest", "Limit", "Own skew",
+                         "Left for the chip's tree"], rows)
+        clocks += [f"Worst skew between the launching and capturing registers of each crossing (ps, run "
+                   f"{args.run}):", ""]
+        clocks += table(["Corner", "Crossing", "Skew"], crossings)
+        clocks += [f"Mean clock arrival at the top's own registers, from which the port budgets count (ps, "
+                   f"sign-off of run {args.run}):", ""]
+        clocks += table(["Corner", "Clock", "Mean arrival"], arrivals)
+
+        # power and drop
+        power = [f".. generated by scripts/run_figures.py from run {args.run}; do not edit", ""]
+        power_rows = []
+        for level, report in (("sbc_port", port), ("sbc_top", top)):
+            power_rows.append([f"``{level}``", check_text(report, "power", "total"),
+                               f"{figure(report, 'macro_power_mw'):.1f}",
+                               f"{figure(report, 'clock_power_mw'):.1f}",
+                               f"{figure(report, 'leakage_power_mw'):.2f}"])
+        power += [f"Power on the testbench's workload (sign-off of run {args.run}, mW):", ""]
+        power += table(["Level", "Total", "Memories and partitions", "Clock", "Leakage"], power_rows)
+        drop_rows = []
+        for level, report in (("sbc_port", port), ("sbc_top", top)):
+            for rail in ("VDD", "VSS"):
+                drop_rows.append([f"``{level}``", rail, check_text(report, "ir", f"drop/{rail}")])
+        power += [f"Static drop inside each level (sign-off of run {args.run}):", ""]
+        power += table(["Level", "Rail", "Drop"], drop_rows)
+    except FigureError as error:
+        print(f"run figures: FAIL, {error}")
+        return 1
+
+    with open(args.clocks_out, "w") as f:
+        f.write("\n".join(clocks))
+    with open(args.power_out, "w") as f:
+        f.write("\n".join(power))
+    print(f"run figures: {len(rows)} clock rows, {len(crossings)} crossings and {len(power_rows)} levels' power "
+          f"of run {args.run} written")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
