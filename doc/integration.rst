@@ -9,77 +9,198 @@ interface description, and its behaviour in the specification.
 Views
 -----
 
+``make handoff`` writes the views of both levels into
+``build/handoff/LEVEL`` from the final databases, after ``make signoff``,
+whose extraction it takes. None of them is committed.
+
+Run that built the views (filled in when the views are released):
+**RUN NAME NOT YET FILLED IN**
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Made by
-     - Notes
+     - File
+     - Good for
+     - Leaves out
    * - GDS
-     - ``make signoff``
-     - Top cell ``sbc_top``, with the partition and memory cells merged
-   * - LEF
-     - the flow's abstract step
-     - Pins, obstructions and the M7 tracks left free for the chip
+     - ``LEVEL.gds``
+     - Tape-out merge. The top's GDS contains the partition's, merged by
+       the flow's GDS step.
+     - The memories (``fakeram_256x64``, ``fakeram_256x128``) are empty
+       cells, because the kit has no layout for them.
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - Floorplanning and routing the chip over and around the block.
+     - Every layer that the block uses is closed over the whole outline,
+       except the top's reserved M7 bands (see Floor and power).
    * - Liberty, SS, TT and FF
-     - one timing session per corner
-     - Written from constraints without a driving cell
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Chip timing with the block as one cell, one corner a session.
+     - Functional mode only. Paths through ``-through`` or ``-to``
+       exceptions are left out, so the model may be too tight there. The
+       top's model times the partitions by their own models, so its arcs are
+       estimates, and so are all arcs through the memories, whose Liberty
+       is typical only.
    * - Netlist
-     - the flow's final stage
-     - Flat at the top, with the partitions as instances
-   * - SPEF
-     - the sign-off extraction
-     - One file per corner and level
+     - ``LEVEL.v``, ``LEVEL.pg.v``
+     - Gate-level simulation and equivalence (``LEVEL.v``), supply-aware
+       checks and LVS (``LEVEL.pg.v``).
+     - ``LEVEL.v`` leaves out fill, tap and decap cells. The top's netlists
+       contain the partitions as instances of ``sbc_port``.
+   * - SPEF, SS, TT and FF
+     - ``LEVEL_ss.spef`` and so on
+     - Flat timing of the chip with this block's wires.
+     - ASAP7 has one set of extraction rules, so the three files are the
+       same extraction. The top's file has the partitions as instances.
    * - SDC
-     - ``constraints/``
-     - Modes ``func`` and ``shift`` per level
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - The block's own sign-off constraints, for reading its budgets.
+     - They source the sign-off command's ``sdc.tcl`` for the mean clock
+       arrival, so they need it at the same path.
 
-The hand-off views are rebuilt from the repository by the Makefile. None of
-them is committed.
+Each Liberty model is written from the functional SDC without its
+``set_driving_cell`` lines, because the timing model would otherwise count
+the clock port's driver into every arc. Each corner is written in a session
+of its own, because with several corners loaded the fast model gets the slow
+corner's delays and hides hold misses. The models express every check and
+arc against ``clk_dsp`` and ``clk_cfg``, the only clock pins of functional
+mode, with the divided clocks' latency inside them. The phase of
+``clk_lnk`` and ``clk_egr`` relative to ``clk_dsp`` is not in the model. It
+is set by ``div_sync`` (see below), and the chip's constraints must time the
+ingress and egress ports on the neighbours' divided clocks.
 
-Clocks and start-up
--------------------
+Pins
+----
 
-``clk_dsp`` (1.35 GHz) enters on the west edge and is the only functional
-clock source apart from ``clk_cfg``. The block makes ``clk_lnk`` and
-``clk_egr`` itself. Its dividers have no reset, so ``div_sync`` must be pulsed
-once after power-up, with ``rst_lnk_n`` and ``rst_egr_n`` asserted, before
-those domains are used. The chip should drive ``div_sync`` from the same
-source as the neighbouring blocks' dividers, so that all divided clocks rise
-on the same ``clk_dsp`` edge. A ``div_sync`` in phase may be repeated at any
-time.
+All pins are on the die edge. The ingress buses of ports 0 to 3 leave on the
+north edge and those of ports 4 to 7 on the south edge, each over its own
+partition. Everything else is on the west edge.
 
-Insertion delay from the block's clock pin is at most 650 ps for ``clk_dsp``
-and 765 ps for the divided clocks, to match the neighbours' registers. Port
-budgets count from the mean clock arrival at the block's port registers.
+.. include:: generated/pins.inc
+
+Clocks
+------
+
+``clk_dsp`` (740.7 ps) and ``clk_cfg`` (10 ns) are the functional clock
+pins, and ``scan_clk`` (10 ns) is used in shift mode only. The block makes
+``clk_lnk`` and ``clk_egr`` itself, by dividing ``clk_dsp`` by 2 and 4, and
+delivers them to every register that uses them. ``clk_cfg`` is asynchronous
+to all other clocks.
+
+The insertion delay from the block's clock pin must not exceed 650 ps for
+``clk_dsp`` and 765 ps for the divided clocks, so that the block's registers
+are clocked with the neighbours'. The skew within a domain, and between
+``clk_dsp`` and a divided clock at a crossing register, must not exceed
+120 ps. At an interface with a neighbour both blocks' registers are in one
+domain, so the skew that the chip's tree may add between the two clock pins
+is what is left of 120 ps after the block's own spread. The tables give the
+figures of one run, and "none" where nothing is left.
+
+.. include:: generated/clocks.inc
+
+div_sync and the dividers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``div_sync`` is sampled on ``clk_dsp`` and restarts both dividers. Let n be
+the last ``clk_dsp`` edge that samples ``div_sync`` high. Then ``clk_lnk``
+rises on edges n + 3, n + 5, n + 7 and so on, and ``clk_egr`` on edges n +
+5, n + 9, n + 13 and so on. Both are held high while ``div_sync`` is
+sampled high. When the dividers are already in that phase they also rise on
+edge n + 1, so a ``div_sync`` in phase changes nothing and may be repeated
+at any time.
+
+The neighbours' dividers must follow the same rule from the same edge n, so
+``div_sync`` must reach every block within the same ``clk_dsp`` cycle. Its
+budget outside the block is 400 ps after the mean ``clk_dsp`` arrival at the
+block's registers, with no hold margin asked (0 ps). Because the dividers are
+clocked near the tree's source, the block samples ``div_sync`` on a register
+clocked earlier than the mean. The sign-off of the port skew at that
+register shows how much earlier, and the chip's constraints must use the
+mean arrival of the table above. The four-state check ``make
+check-div-sync`` applies ``div_sync`` after power-up, in phase and one to
+three edges out of phase, and checks the rule above.
+
+Port budgets
+------------
+
+The budgets are the share of the period used outside the block, counted from
+the mean clock arrival at the block's own registers of that clock (table
+above). Each input is driven by ``BUFx4_ASAP7_75t_R`` and each output loaded
+with 10 fF.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - Ports
+     - Mode
      - Clock
-     - Input and output delay outside the block
-   * - Ingress ``ing<p>_*``
+     - Input, max / min (ps)
+     - Output, max / min (ps)
+   * - ``ing<p>_valid``, ``ing<p>_sop``, ``ing<p>_data``
+     - func
      - ``clk_lnk``
-     - 590 ps
-   * - Egress ``egr_*``
+     - 590 / 0
+     - n/a
+   * - ``ing<p>_credit``
+     - func
+     - ``clk_lnk``
+     - n/a
+     - 590 / 0
+   * - ``egr_tready``
+     - func
      - ``clk_egr``
-     - 1,330 ps
+     - 1,330 / 0
+     - n/a
+   * - ``egr_tvalid``, ``egr_tdata``, ``egr_tlast``, ``egr_tuser``
+     - func
+     - ``clk_egr``
+     - n/a
+     - 1,330 / 0
    * - ``div_sync``
+     - func
      - ``clk_dsp``
-     - 400 ps
-   * - Register port ``cfg_*``
+     - 400 / 0
+     - n/a
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - func
      - ``clk_cfg``
-     - 5 ns
+     - 5,000 / 0
+     - n/a
+   * - ``cfg_ack``, ``cfg_rdata``
+     - func
+     - ``clk_cfg``
+     - n/a
+     - 5,000 / 0
+   * - ``scan_in``, ``scan_out``
+     - func
+     - ``clk_dsp``
+     - 3,000 / 0
+     - 3,000 / 0
+   * - all data and scan ports
+     - shift
+     - ``scan_clk``
+     - 3,000 / 0
+     - 3,000 / 0
+
+In functional mode the scan ports carry nothing, so their paths are bounded
+to one ``scan_clk`` period (10 ns) without a hold check. ``scan_mode`` and
+``scan_en`` are held by case analysis, at 0 in functional mode and at 1 in
+shift mode.
 
 Resets
 ------
 
-The four resets are asynchronous and active low. Each must be held for at
-least 40 ns. The link senders must be reset together with ``rst_lnk_n``,
-because the receivers' credit count restarts with it. After ``rst_dsp_n``
-software must write ``REL_FIRST``, ``REL_DELAY``, the coefficients and
-``CTRL.run`` again.
+The four resets (``rst_dsp_n``, ``rst_lnk_n``, ``rst_egr_n``,
+``rst_cfg_n``) are asynchronous and active low. Each must be held for at
+least 40 ns. Release is synchronized inside the block on the domain's own
+clock, so the chip's reset network needs no timing to a clock. Inside the
+block each reset is bounded from its pin to its synchronizers: 2 ns for
+``rst_dsp_n`` and ``rst_lnk_n``, which reach all eight partitions, 2,962.8 ps
+for ``rst_egr_n`` and 10 ns for ``rst_cfg_n``. The link senders must be reset
+together with ``rst_lnk_n``, because the receivers' credit count restarts
+with it. After ``rst_dsp_n`` software must write ``REL_FIRST``,
+``REL_DELAY``, the coefficients and ``CTRL.run`` again.
 
 Start-up sequence
 -----------------
@@ -96,22 +217,50 @@ Start-up sequence
 Floor and power
 ---------------
 
-The ingress buses of ports 0 to 3 enter on the north edge and those of ports 4
-to 7 on the south edge, each over its own partition. Clocks, ``div_sync``,
-egress, the register port, resets and scan are on the west edge. The block
-routes signals on M1 to M7 and leaves one third of the M7 tracks free for the
-chip's timing and tile-link buses that cross above it. M8 and M9 carry power
-only. The block's supply pins are its M9 straps, 0.576 um wide at a 10.8 um
-pitch, and the chip's grid joins them from above. The static drop inside
-the block is held to 2% at the top and 1% inside each partition, of the 3%
-per rail, at the estimated memory power (2.5 mW per 256x64 and 4 mW per
-256x128 memory).
+The block routes signals on M1 to M7. M8 and M9 carry power only. The chip
+may place no cell inside the outline, and may route over it only in the
+reserved M7 bands. Signals reach the pins on M4 from the west and on M5 from
+the north and south.
+
+A third of the M7 tracks is left free for the chip's timing and tile-link
+buses that cross above the block. The floorplan blocks 8 tracks in every 24
+of the M7 grid (0.064 um pitch, vertical), in bands that run the whole
+height of the die from its west edge on (``flow/scripts/m7_reserve.tcl``).
+The abstract opens exactly these bands. The supply stacks of the block's
+grid that pass through M7 inside a band stay closed in the abstract, so a
+chip bus in a band must route round them. Their count is given with the pin
+table above.
+
+The block's supply pins are ``VDD`` and ``VSS``, listed in the pin table as
+the run's abstract has them, and the chip's grid joins them from above. The
+static drop is shared out per rail between the levels, because the drops
+add: at most 1% inside each partition and 2% in the top, of the 3% per rail.
+A cell inside a partition sees the top's drop at the partition's supply pins
+and the partition's own, so with both at their limit nothing of the 3% is
+left for the chip's grid. The figures measured so far are in the table under
+Power on the workload, and the chip's grid must hold its own drop to 3%
+minus their sum. For the analysis the memories draw their estimated power
+(2.5 mW per 256x64 and 4 mW per 256x128 memory).
 
 Scan
 ----
 
 ``scan_mode`` and ``scan_en`` are 1 in shift mode, where every clock is
 ``scan_clk`` and the dividers hold. There are 144 chains of at most 1,000
-flip-flops: 16 in each partition (``scan_in[16p + k]``) and 16 in the top
-(``scan_in[128 + k]``). The reset synchronizers and divider registers are not
-in the chains.
+flip-flops, each kept inside one partition or inside the top: chain 16p + k
+(``scan_in[16p + k]`` to ``scan_out[16p + k]``, k from 0 to 15) lies in
+partition p, and chains 128 to 143 in the top. Both ends of every chain are
+on the west edge, where the pin table places them. The reset synchronizers
+and divider registers are not in the chains. ``make check-scan`` shifts a
+pattern through every chain of the routed netlists.
+
+Power on the workload
+---------------------
+
+The sign-off command measures power on the testbench's sustained workload at
+TT, with the activity of that run. The top's total includes the eight
+partitions at the partition's own figure. The memories' power rests on their
+typical-only Liberty and on the estimated power per memory, so every figure
+is an estimate.
+
+.. include:: generated/power.inc
