@@ -9,7 +9,7 @@ include tools/checks.mk
 include tools/equiv.mk
 
 .PHONY: ci route-ci model-test cases bench early place check-floorplan check-flow check-flow-port check-flow-top \
-  equiv equiv-port equiv-top signoff clean
+  equiv equiv-port equiv-top signoff pictures clean
 
 # model and cases
 model-test:
@@ -93,6 +93,20 @@ signoff: port-final port-views top-final
 	signoff run signoff/sbc_top.toml --out build/signoff/sbc_top || status=1; \
 	$(MAKE) checks-rtl checks-layout || status=1; \
 	exit $$status
+
+# placement picture of the top by unit, and its table of macros and units, from a finished top
+# the layout is not a prerequisite, so that a picture of another build never remakes that build's DEF
+PYTHON_EXE ?= python3
+PICTURE_DEF ?= $(TOP_BUILD)/final.def
+PICTURE_PORT_LEF ?= $(PORT_BUILD)/sbc_port.lef
+PICTURE_TITLE ?= sbc_top by unit, $(PICTURE_DEF)
+
+pictures: flow/scripts/unit_picture.py
+	@test -f $(PICTURE_DEF) -a -f $(PICTURE_PORT_LEF) || { echo "no $(PICTURE_DEF) or $(PICTURE_PORT_LEF); run make top-final first"; exit 1; }
+	mkdir -p build/pictures
+	set -o pipefail; $(PYTHON_EXE) flow/scripts/unit_picture.py --def $(PICTURE_DEF) \
+	  --lef $(PICTURE_LEFS) $(call macro_lefs,$(SBC_TOP_MACROS)) $(PICTURE_PORT_LEF) \
+	  --resolution 0.2 --text-scale 2.5 --title "$(PICTURE_TITLE)" --png doc/images/sbc_top_units.png | tee build/pictures/sbc_top_units.rpt
 
 clean:
 	rm -rf build/*
