@@ -437,29 +437,252 @@ dividers hold.
 Floorplan
 ---------
 
-The die is a rectangle of about 1.8:1 with the partitions in two rows of four
-and the spine between the rows. The north row is placed R0 and the south row
-MX, so every partition's ingress edge faces out. The spine holds the 12
-corner-turn memories in two rows of six, turned R90 and R270 with their pins
-toward the spine's centre channel, where ``rel_seq``, ``xport_acc`` and the
-corner-turn control are placed. ``clk_ctrl``, ``cfg_port`` and ``egr_axis``
-stand at the west end of the spine.
+The die is 595.73 x 339.12 um, an aspect of 1.76:1. The eight partitions
+stand in two rows of four, and the spine between the rows holds the 12
+corner-turn memories in one row with the spine's logic at the row's east end.
+The north row (``u_port0`` to ``u_port3``, west to east) is placed R0 and the
+south row (``u_port4`` to ``u_port7``) MX, so every partition's ingress edge
+faces the die edge and its spine-side pins face the spine. Positions below are
+in um from the die's lower left corner and are read from the final DEF of run
+top-route-3 (commit 9b746d1), the layout that top-signoff-1 signed off. The
+layout of top-pdn-1 has the same die and the same macro positions.
 
-Inside a partition the ingress pins and ``lnk_rx`` are on the outer edge, the
-eight banks stand as two rows of two facing pairs (MY and R0, pins into a
-shared channel) in the middle, and the lanes and ``tile_sum`` are toward the
-spine, with the spine-side pins at the middle of the inner edge.
+.. image:: images/sbc_top_units.png
+
+The picture is drawn by ``make pictures`` (``flow/scripts/unit_picture.py``)
+from the same DEF of top-route-3, with one colour for each unit of the top. The cells of
+``u_clk_ctrl`` are drawn as 2 um squares, because its 29 cells would not show
+otherwise.
+
+Die size
+~~~~~~~~
+
+The die follows from the partition outline (144.72 x 118.80 um), the
+corner-turn memory (``fakeram_256x128``, 16.72 x 84.00 um) and the strips
+set in the top's flow settings. The spine is one memory tall with a channel
+of three row pairs (6.48 um) above and below it, and the top's own area then
+needs no wider channels between the partitions than the smallest one. The
+sums are rounded up to the 2.16 um grid of row pairs in y and to the 0.432 um
+grid of eight sites and M5 tracks in x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Height
+     - um
+     - Width
+     - um
+   * - south edge strip
+     - 2.00
+     - west edge strip
+     - 2.00
+   * - south partition row
+     - 118.80
+     - west strip
+     - 6.00
+   * - spine: 84.00 + 2 x 6.48
+     - 96.96
+     - four partitions
+     - 578.88
+   * - north partition row
+     - 118.80
+     - three channels of 2.16
+     - 6.48
+   * - north edge strip
+     - 2.00
+     - east edge strip
+     - 2.00
+   * - sum
+     - 338.56
+     - sum
+     - 595.36
+   * - die, rounded up
+     - 339.12
+     - die, rounded up
+     - 595.728
+
+The channel between partitions is the 2.0 um minimum rounded up to the
+0.432 um grid. The top's own area, the die less the eight partition
+outlines, is 64,481 um2. At synthesis the top's logic took 2,972 um2, which
+is 4,952 um2 with the scan flip-flops and a 45% margin for repair buffers,
+and its memories take 16,854 um2. At the 60% target these need 36,343 um2,
+so 34% of the own area is used, and the die is set by the partition rows
+and the memory row rather than by the top's own utilization.
+
+The partitions are placed on the 2.16 um row-pair grid, which moves the
+rounding of the height into the spine and the edge strips:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left corner (um)
+   * - ``u_port0`` to ``u_port3`` (n = 0 to 3)
+     - R0
+     - (8.208 + 146.88 n, 218.160)
+   * - ``u_port4`` to ``u_port7`` (n = 4 to 7)
+     - MX
+     - (8.208 + 146.88 (n - 4), 2.160)
+   * - ``u_ctb.g_mem[c]`` (c = 0 to 5)
+     - MY
+     - (38.016 + 53.568 c, 127.440)
+   * - ``u_ctb.g_mem[c + 6]`` (c = 0 to 5)
+     - R0
+     - (72.576 + 53.568 c, 127.440)
+
+The edge strips are therefore 2.16 um on the north, south and east sides, and
+the partitions start 8.208 um from the west edge. The spine runs from
+y = 120.96 to 218.16 um, 97.20 um tall, and the memories leave a channel of
+6.48 um below them and 6.72 um above.
+
+Corner-turn row
+~~~~~~~~~~~~~~~
+
+A memory has all 267 signal pins on M4 along one long edge, the west edge in
+R0. Column c of the corner-turn reads memories c and c + 6 into one register,
+so the two form a facing pair: memory c is placed MY on the west with its pins
+on its east edge, and memory c + 6 R0 on the east with its pins on its west
+edge. The pin channel between them is 17.84 um wide and the pairs stand
+2.288 um apart, at a pitch of 53.568 um. Each pin channel is a fence
+(``column_0`` to ``column_5``, 17.84 x 84.00 um) that holds its column's read
+registers and the multiplexers in front of them, 257 cells, and keeps the rest
+of the spine's logic out. The memories are not turned: in R90 and R270 none
+of their 3,204 pins could be reached by global routing, because the M4
+obstruction covers the whole memory and the turned M4 pins lie on no track
+(top-cts-1).
+
+The row starts east of the room that the west-end units need. ``u_egr_axis``,
+``u_cfg_port`` and ``u_clk_ctrl`` held 1,214 um2 at macro placement. With the
+45% buffer margin, at 60% and over the spine's 97.20 um height, that is
+30.2 um of spine beyond the edge and west strips (x = 8 um), so the row
+starts at x = 38.016 um. It ends at 357.136 um. Mid-spine is at 300.68 um, so the row
+passes it by 56.5 um, and the last pair (``g_mem[5]`` and ``g_mem[11]``)
+stands east of it.
+
+Spine logic as placed
+~~~~~~~~~~~~~~~~~~~~~
+
+The placer places the spine's logic freely, apart from the read registers
+fenced in the pin channels and the clock sources, which are moved to the
+clock mux. Of the layout's 36,688 cells, 16,429 belong to the units, 868 are
+glue logic of the top and 19,391 are repair, hold, port and clock buffers.
+Counted from the DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Where
+   * - ``u_xport_acc``
+     - 4,456
+     - 3,857 between x = 357 and 400 um, at the row's east end, and 280 east
+       of it
+   * - ``u_egr_axis``
+     - 3,829
+     - 1,700 at the west end (x below 38 um) and 1,825 in the channels along
+       the row
+   * - ``u_ctb``
+     - 3,802
+     - the six pin channels and the north channel along the row, and 542
+       cells at the row's east end, among them the writer's packing registers
+       and the slot flags and timestamps
+   * - ``u_late_cnt``
+     - 2,140
+     - all but one between x = 357 and 400 um
+   * - ``u_rel_seq``
+     - 1,102
+     - 897 between x = 357 and 400 um, 137 along the row and 68 east of it
+   * - ``u_cfg_port``
+     - 646
+     - 476 between x = 357 and 400 um
+   * - ``u_spine_regs``
+     - 425
+     - 423 between x = 357 and 400 um
+   * - ``u_clk_ctrl``
+     - 29
+     - dividers and clock muxes at the west edge (x below 14 um), reset
+       synchronizers along the north channel
+
+The cross-port sum therefore stands at the partial-sum pins of ``u_port2``
+and ``u_port6`` (x = 348 to 364 um), and those of ``u_port0`` and
+``u_port4`` are about 290 um west of it. The spine east of x = 400 um holds
+about 1,100 cells, most of them buffers. Note that ``u_cfg_port``, which
+the row's start counts among the west-end units, is placed mostly at the
+row's east end beside ``u_spine_regs``.
+
+Strips and channels
+~~~~~~~~~~~~~~~~~~~
+
+The ingress ports stand on the north and south die edges straight over the
+partition pins that they feed. All other ports, 520 signal pins, are on the
+west edge within the spine's height (y = 121.0 to 218.1 um). The west strip
+widens the spine's west end, where ``u_egr_axis`` and the clock sources stand
+beside those pins, and beside the partition rows it holds only 28 cells. The
+edge strips between the partitions' outer edges and the die edges are a fence
+that holds only the ingress port buffers and the credit registers, because
+repair buffers legalized there wired across the partitions on M7
+(top-route-3). The rows in the 2.16 um channels between partitions are
+removed by the row halo, because rows that short would get no taps, so
+these channels carry wires only.
+
+Partition
+~~~~~~~~~
+
+The partition outline is derived from its synthesized area. For the layout
+of port-signoff-2 the figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - um2
+   * - cells at synthesis (25,458)
+     - 3,687
+   * - swap of 4,733 flip-flops to scan flip-flops
+     - 345
+   * - 12% margin for the clock tree and repair buffers
+     - 484
+   * - eight banks (``fakeram_256x64``, 16.72 x 42.00 um)
+     - 5,618
+   * - taps
+     - 97
+   * - sum
+     - 10,231
+   * - core at 62%
+     - 16,502
+
+An aspect of 1.23 gives a core 142.47 um wide, rounded up to 142.56 um, and
+116.64 um tall on the row-pair grid, which is 61.5% used. With a 1.08 um
+margin on every side the outline is 144.72 x 118.80 um. The aspect is chosen
+so that two rows of four partitions and the spine give a die of about 1.8:1.
+
+The ingress pins (``ing_*``) stand on the outer edge, which is the north edge
+in the partition's own orientation, spread over the middle 90% of its width.
+All other pins are in the middle half of the inner edge, which faces the
+spine. The eight banks stand as two rows of two facing pairs, MY on the west
+and R0 on the east of each pair, with a 17.84 um pin channel in each pair.
+The array runs from x = 19.872 to 124.720 um and from y = 12.96 to 98.16 um,
+centred across the partition and a little below the middle, so that a
+20.64 um strip along the outer edge is left for ``lnk_rx``, the window writes
+and the hold buffers of the ingress paths. The pin channels are kept free of
+logic in global placement, so the hold and repair buffers of the bank pins
+can be legalized there. As placed, the four lanes surround the array on its
+west, south and east sides, the window reads lie along the south and east
+sides, the coefficient registers fill the outer west corner, and
+``tile_sum`` stands at the middle of the inner edge.
+
+Layers, power and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Partitions route on M1 to M6 and bring their supply pins out on M6. The top
 routes on M1 to M7 with a third of the M7 tracks left free for the chip's
-buses, and uses M8 and M9 for power only. The 3% static drop per rail is
-shared as 1% inside a partition and 2% from the top's feed points to the
-partition pins.
+buses, as bands of 8 tracks in every 24, and uses M8 and M9 for power only.
+M8 straps lie over each partition row's own M6 pin straps, and the M9 straps
+across the die (0.576 um wide at a 10.8 um pitch) are the block's supply
+pins. The 3% static drop per rail is shared as 1% inside a partition and 2%
+from the top's supply pins to the partition pins.
 
 Utilization is cells, taps and memories over the core: 62% in a partition and
-60% in the top's own area, which is the top's core less the partitions'
-outlines. The partition outline is derived from its synthesized area with
-every flip-flop counted as a scan flip-flop and a margin for the clock tree
-and repair buffers. The outline and die sizes, with their derivation from the
-synthesized cell areas, are recorded in the floorplan scripts' reports and in
-the run records.
+60% in the top's own area.
