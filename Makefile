@@ -100,13 +100,16 @@ PYTHON_EXE ?= python3
 PICTURE_DEF ?= $(TOP_BUILD)/final.def
 PICTURE_PORT_LEF ?= $(PORT_BUILD)/sbc_port.lef
 PICTURE_TITLE ?= sbc_top by unit, $(PICTURE_DEF)
+# the table counts each unit's cells in the spine west of the memory row, beside it, in the 43 um
+# east of it and beyond
+PICTURE_BANDS ?= --x-bands 38.016 357.136 400 --y-range 120.96 218.16
 
 pictures: flow/scripts/unit_picture.py
 	@test -f $(PICTURE_DEF) -a -f $(PICTURE_PORT_LEF) || { echo "no $(PICTURE_DEF) or $(PICTURE_PORT_LEF); run make top-final first"; exit 1; }
 	mkdir -p build/pictures
 	set -o pipefail; $(PYTHON_EXE) flow/scripts/unit_picture.py --def $(PICTURE_DEF) \
 	  --lef $(PICTURE_LEFS) $(call macro_lefs,$(SBC_TOP_MACROS)) $(PICTURE_PORT_LEF) \
-	  --resolution 0.2 --text-scale 2.5 --title "$(PICTURE_TITLE)" --png doc/images/sbc_top_units.png | tee build/pictures/sbc_top_units.rpt
+	  --resolution 0.2 --text-scale 2.5 $(PICTURE_BANDS) --title "$(PICTURE_TITLE)" --png doc/images/sbc_top_units.png | tee build/pictures/sbc_top_units.rpt
 
 clean:
 	rm -rf build/*

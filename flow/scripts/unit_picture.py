@@ -108,6 +108,9 @@ def main():
     parser.add_argument("--title", default="")
     parser.add_argument("--resolution", type=float, default=0.25, help="um per pixel")
     parser.add_argument("--text-scale", type=float, default=2.0, help="text and lines, times the viewer's own")
+    parser.add_argument("--x-bands", type=float, nargs="*", default=[],
+                        help="x bounds in um of bands whose cells are counted for each unit")
+    parser.add_argument("--y-range", type=float, nargs=2, help="count only cells between these y in um")
     parser.add_argument("--enlarge-below", type=int, default=200,
                         help="cells of a unit smaller than this are drawn as 2 um squares")
     args = parser.parse_args()
@@ -156,6 +159,22 @@ def main():
                   max(entry[0][2] for entry in cells), max(entry[0][3] for entry in cells)]
         print("%-16s %7d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" %
               (kind, len(cells), area, mean_x, mean_y, *bounds))
+
+    # cells by band, counted at the cell's centre
+    if args.x_bands:
+        bounds = [die[0]] + sorted(args.x_bands) + [die[2]]
+        names = ["%.0f-%.0f" % (low, high) for low, high in zip(bounds, bounds[1:])]
+        print("%-16s" % "band x (um)" + "".join(" %9s" % name for name in names))
+        for kind in order:
+            counts = [0] * len(names)
+            for (x0, y0, x1, y1), _ in classes[kind]:
+                centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+                if args.y_range and not args.y_range[0] <= centre_y < args.y_range[1]:
+                    continue
+                for index, (low, high) in enumerate(zip(bounds, bounds[1:])):
+                    if low <= centre_x < high:
+                        counts[index] += 1
+            print("%-16s" % kind + "".join(" %9d" % count for count in counts))
 
     # layout of boxes, one layer a class
     # a cell narrower than a pixel is widened to one, or the viewer leaves it out
