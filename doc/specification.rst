@@ -567,7 +567,7 @@ The placer places the spine's logic freely, apart from the read registers
 fenced in the pin channels and the clock sources, which are moved to the
 clock mux. Of the layout's 36,688 cells, 16,429 belong to the units, 868 are
 glue logic of the top and 19,391 are repair, hold, port and clock buffers.
-Counted from the DEF:
+``make pictures`` counts them from the DEF, each cell at its centre:
 
 .. list-table::
    :header-rows: 1
@@ -581,11 +581,11 @@ Counted from the DEF:
        of it
    * - ``u_egr_axis``
      - 3,829
-     - 1,700 at the west end (x below 38 um) and 1,825 in the channels along
+     - 1,698 at the west end (x below 38 um) and 1,824 in the channels along
        the row
    * - ``u_ctb``
      - 3,802
-     - the six pin channels and the north channel along the row, and 542
+     - the six pin channels and the north channel along the row, and 544
        cells at the row's east end, among them the writer's packing registers
        and the slot flags and timestamps
    * - ``u_late_cnt``
@@ -596,7 +596,7 @@ Counted from the DEF:
      - 897 between x = 357 and 400 um, 137 along the row and 68 east of it
    * - ``u_cfg_port``
      - 646
-     - 476 between x = 357 and 400 um
+     - 477 between x = 357 and 400 um
    * - ``u_spine_regs``
      - 425
      - 423 between x = 357 and 400 um
