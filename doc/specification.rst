@@ -602,8 +602,8 @@ glue logic of the top and 19,391 are repair, hold, port and clock buffers.
      - 423 between x = 357 and 400 um
    * - ``u_clk_ctrl``
      - 29
-     - dividers and clock muxes at the west edge (x below 14 um), reset
-       synchronizers along the north channel
+     - 11 at the west edge (dividers and clock muxes, x below 14 um) and 18
+       in the north channel, mostly reset synchronizers and their tie cells
 
 The cross-port sum therefore stands at the partial-sum pins of ``u_port2``
 and ``u_port6`` (x = 348 to 364 um), and those of ``u_port0`` and
