@@ -679,9 +679,10 @@ Layers, power and utilization
 Partitions route on M1 to M6 and bring their supply pins out on M6. The top
 routes on M1 to M7 with a third of the M7 tracks left free for the chip's
 buses, as bands of 8 tracks in every 24, and uses M8 and M9 for power only.
-M8 straps lie over each partition row's own M6 pin straps, and the M9 straps
-across the die (0.576 um wide at a 10.8 um pitch) are the block's supply
-pins. The 3% static drop per rail is shared as 1% inside a partition and 2%
+M8 straps lie over each partition row's own M6 pin straps. The M9 straps
+across the die, 0.576 um wide at a 10.8 um pitch, are the block's supply pins
+from top-pdn-1 on. The layout of top-route-3 drawn above still has 1.6 um M9
+straps at a 21.6 um pitch and no supply pins of its own. The 3% static drop per rail is shared as 1% inside a partition and 2%
 from the top's supply pins to the partition pins.
 
 Utilization is cells, taps and memories over the core: 62% in a partition and
