@@ -14,7 +14,8 @@ CHECK_PORT_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_port/parasitics/$(call CHECK_SPEF_NAM
 CHECK_TOP_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_top/parasitics/$(call CHECK_SPEF_NAME,$(1)).spef
 CHECK_CORNERS ?= slow fast
 
-.PHONY: checks-rtl checks-layout check-reset check-div-sync check-lanes check-scan check-clock-tree check-flat-timing
+.PHONY: checks-rtl checks-layout check-reset check-div-sync check-lanes check-scan check-clock-tree check-flat-timing \
+  clock-pairs
 
 checks-rtl: check-reset check-div-sync check-lanes
 
@@ -46,4 +47,11 @@ check-clock-tree:
 check-flat-timing:
 	python3 scripts/check_flat_timing.py --top sbc_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_PORT_NETLIST) \
 	  --corner $(CHECK_CORNERS) \
+	  $(foreach corner,$(CHECK_CORNERS),--spef $(corner)=$(call CHECK_TOP_SPEF,$(corner)) --block-spef $(corner)=$(call CHECK_PORT_SPEF,$(corner)))
+
+# worst slack of every clock pair of the flat layout, written to doc/clock_pairs.rst
+# RUN and COMMIT name the run and the commit that made the layout
+clock-pairs:
+	python3 scripts/clock_pairs.py --run "$(RUN)" --commit "$(COMMIT)" --top sbc_top \
+	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_PORT_NETLIST) --corner $(CHECK_CORNERS) \
 	  $(foreach corner,$(CHECK_CORNERS),--spef $(corner)=$(call CHECK_TOP_SPEF,$(corner)) --block-spef $(corner)=$(call CHECK_PORT_SPEF,$(corner)))
