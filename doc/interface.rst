@@ -400,12 +400,20 @@ Clock dividers
 --------------
 
 ``clk_lnk`` and ``clk_egr`` are made from ``clk_dsp`` by registers that no
-reset pin touches. A ``div_sync`` sampled high on a ``clk_dsp`` edge makes
-both divided clocks rise on the next ``clk_dsp`` edge. A ``div_sync`` that
-arrives in phase changes nothing. One that arrives out of phase shortens one
-cycle of each divided clock, so it is allowed only while ``rst_lnk_n`` and
-``rst_egr_n`` are asserted. ``div_sync`` must be pulsed once after power-up,
-since the dividers have no other start value.
+reset pin touches. With n the last ``clk_dsp`` edge that samples ``div_sync``
+high, ``clk_lnk`` rises on edges n + 3, n + 5, n + 7 and so on, and
+``clk_egr`` on edges n + 5, n + 9 and so on. This holds at every partition's
+clock pins and at the egress unit, edge for edge with ``clk_dsp`` there, and
+neither divided clock is unknown from edge n + 2 on.
+
+A ``div_sync`` that arrives in phase, where edge n + 1 is a rise of the running
+clock, changes nothing, so both clocks rise on n + 1 as well. One that arrives
+out of phase shortens one cycle of each divided clock, which may or may not
+rise on n + 1, so it is allowed only while ``rst_lnk_n`` and ``rst_egr_n`` are
+asserted. While ``div_sync`` is sampled high on successive edges, the divided
+clocks rise at most once, on the edge after the first sample, and not again
+before n + 3. ``div_sync`` must be pulsed once after power-up, since the
+dividers have no other start value.
 
 Resets
 ------
