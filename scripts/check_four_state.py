@@ -4,14 +4,21 @@ import os
 import re
 import sys
 
-from simulation import CheckError, build_dir, cell_models, model_options, reported_errors, rtl_sources, simulate
+from check_scan import kit_flavours, without_stubs
+from simulation import (MACRO_MODELS, ROOT, CheckError, build_dir, cell_models, model_options, reported_errors,
+                        rtl_sources, simulate)
 
 CHECKS = {
     "reset": {"bench": "tests/checks/reset_x_tb.sv", "top": "reset_x_tb", "pass": "RESET X CHECK PASS",
-              "shown": ("div_sync pulsed", "resets released", "control outputs watched")},
+              "shown": ("div_sync pulsed", "resets released", "control outputs watched"), "starts": ["x"]},
     "div-sync": {"bench": "tests/checks/div_sync_tb.sv", "top": "div_sync_tb", "pass": "DIV SYNC CHECK PASS",
-                 "shown": ("before div_sync", "power-up", "in phase", "out of phase", "divided clocks checked")},
+                 "shown": ("before div_sync", "power-up", "in phase", "out of phase", "held", "divided clocks checked"),
+                 "brief": ("before div_sync", "power-up", "divided clocks checked"),
+                 "starts": ["x", "random:1:0", "random:2:1", "random:3:2", "random:4:3"]},
 }
+
+# registers of the egress unit whose clock pins stand for its clk_dsp and egr_clk in a flat netlist
+EGRESS_PROBES = {"EGR_DSP_PIN": r"u_egr_axis\.fifo_write\[0\]\$", "EGR_CLK_PIN": r"u_egr_axis\.egress_valid\$"}
 
 
 def judge(check, text, code):
@@ -44,39 +51,101 @@ def judge(check, text, code):
     return failures, notes
 
 
+def start_options(start):
+    """Plusargs and environment of a start: "x" for unknown, or "random:SEED:OFFSET"."""
+    if start == "x":
+        return "four-state", [], {}
+    match = re.fullmatch(r"random:(\d+):([0-3])", start)
+    if not match:
+        raise CheckError(f"start {start} is neither x nor random:SEED:OFFSET")
+    seed, offset = match.groups()
+    return (f"random {seed}", [f"+power_up_offset={offset}"],
+            {"SIM_RANDOM_START": seed, "SIM_RANDOM_MODULE": "sbc_top"})
+
+
+def netlist_sources(netlists, folder):
+    """The netlists, the cell and macro models, and an include file of the egress unit's probes."""
+    with open(netlists[0], errors="replace") as f:
+        top_text = f.read()
+    lines = []
+    for name, pattern in EGRESS_PROBES.items():
+        match = re.search(rf"^\s*\S+\s+\\({pattern}\S*)\s*\(\s*\.CLK\b", top_text, re.MULTILINE)
+        if not match:
+            raise CheckError(f"no register {pattern} with a CLK pin in {netlists[0]}")
+        lines.append(f"`define {name} dut.\\{match.group(1)} .CLK")
+    with open(os.path.join(folder, "div_sync_probes.svh"), "w") as f:
+        f.write("\n".join(lines) + "\n")
+
+    masters = set()
+    for path in netlists:
+        with open(path, errors="replace") as f:
+            masters.update(re.findall(r"^\s*(\w+_ASAP7_75t_[A-Z]+)\s", f.read(), re.MULTILINE))
+    models = kit_flavours(masters, folder) + [os.path.join(ROOT, path) for path in MACRO_MODELS]
+    options = model_options(models) + [f"+incdir+{folder}", "+define+NETLIST_PROBES"]
+    return without_stubs(netlists, folder), options
+
+
 def main():
-    parser = argparse.ArgumentParser(description="four-state simulations of sbc_top's RTL")
+    parser = argparse.ArgumentParser(description="four-state simulations of sbc_top")
     parser.add_argument("check", choices=sorted(CHECKS))
     parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=FILE",
                         help="simulate FILE in place of the design source SOURCE")
     parser.add_argument("--plusarg", action="append", default=[], help="passed to the bench, without the +")
     parser.add_argument("--name", help="build folder under build/checks")
+    parser.add_argument("--netlist", action="append", default=[],
+                        help="simulate the top's netlist, then its blocks', in place of the RTL")
+    parser.add_argument("--start", action="append", default=[],
+                        help="x for unknown registers, or random:SEED:OFFSET for a random two-state start of "
+                             "sbc_top with div_sync first pulsed OFFSET edges off the running phase")
     args = parser.parse_args()
 
     check = CHECKS[args.check]
-    log = os.path.join(build_dir(args.name or args.check), "sim.log")
-    try:
-        sources = rtl_sources("sbc_top", args.replace) + [check["bench"]]
-        options = model_options(cell_models()) + [f"+{item}" for item in args.plusarg]
-        code, text = simulate(log, check["top"], sources, options)
-    except CheckError as error:
-        print(f"{args.check} check: FAIL, {error}")
-        return 1
+    folder = build_dir(args.name or args.check)
+    starts = args.start or check["starts"]
+    failed = 0
+    for number, start in enumerate(starts):
+        try:
+            label, plusargs, environment = start_options(start)
+            if args.netlist:
+                if args.replace:
+                    raise CheckError("--replace applies to the RTL only")
+                missing = [path for path in args.netlist if not os.path.exists(path)]
+                if missing:
+                    raise CheckError(f"no netlist {' '.join(missing)}")
+                sources, options = netlist_sources(args.netlist, folder)
+                timeout = 3600
+            else:
+                sources = rtl_sources("sbc_top", args.replace)
+                options = model_options(cell_models())
+                timeout = 600
+            log = os.path.join(folder, f"sim_{label.replace(' ', '_')}.log")
+            options += plusargs + [f"+{item}" for item in args.plusarg]
+            code, text = simulate(log, check["top"], sources + [check["bench"]], options, timeout=timeout,
+                                  environment=environment)
+        except (CheckError, OSError) as error:
+            print(f"{args.check} check: FAIL, {error}")
+            return 1
 
-    failures, notes = judge(args.check, text, code)
-    for line in text.splitlines():
-        if line.startswith(check["shown"]):
-            print(line)
-    if notes:
-        print(f"note: {len(notes)} design assertion errors while the resets were asserted, first: {notes[0]}")
-    if failures:
-        for failure in failures[:20]:
-            print(f"  {failure}")
-        print(f"{args.check} check: FAIL, {len(failures)} errors, see {os.path.relpath(log)}")
+        failures, notes = judge(args.check, text, code)
+        if len(starts) > 1:
+            print(f"{label} start:")
+        shown = check["shown"] if number == 0 else check.get("brief", check["shown"])
+        for line in text.splitlines():
+            if line.startswith(shown):
+                print(f"  {line}" if len(starts) > 1 else line)
+        if notes:
+            print(f"note: {len(notes)} design assertion errors while the resets were asserted, first: {notes[0]}")
+        if failures:
+            for failure in failures[:20 if len(starts) == 1 else 6]:
+                print(f"  {failure}")
+            print(f"  {label} start: {len(failures)} errors, see {os.path.relpath(log)}")
+            failed += 1
+
+    if failed:
+        print(f"{args.check} check: FAIL, {failed} of {len(starts)} starts")
         return 1
-    print(f"{args.check} check: PASS")
+    print(f"{args.check} check: PASS" + (f", {len(starts)} starts" if len(starts) > 1 else ""))
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -62,8 +62,8 @@ def run_tool(wrapper, arguments, log, timeout, environment=None):
         return result.returncode, f.read()
 
 
-def simulate(log, top, sources, options=(), timeout=600):
-    return run_tool("simulate", [log, top] + list(options) + list(sources), log, timeout)
+def simulate(log, top, sources, options=(), timeout=600, environment=None):
+    return run_tool("simulate", [log, top] + list(options) + list(sources), log, timeout, environment)
 
 
 def reported_errors(text):

@@ -2,7 +2,12 @@
 
 module div_sync_tb;
 
+  localparam int PORTS = 8;
+  localparam int PROBES = PORTS + 1;
+  localparam int EDGES = 4096;
+
   real period_ns = 0.7407;
+  int  power_up_offset = -1;
 
   logic clk_dsp = 1'b0;
   logic clk_cfg = 1'b0;
@@ -26,6 +31,7 @@ module div_sync_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("power_up_offset=%d", power_up_offset));
     forever #(period_ns / 2.0) clk_dsp = ~clk_dsp;
   end
 
@@ -90,139 +96,257 @@ module div_sync_tb;
     .scan_out    (scan_out)
   );
 
-  // divided clocks at the clock mux outputs
-  logic lnk_clk;
-  logic egr_clk;
-  assign lnk_clk = dut.u_clk_ctrl.u_lnk_mux.clk_out;
-  assign egr_clk = dut.u_clk_ctrl.u_egr_mux.clk_out;
+  // clock pins of the partitions and the egress unit
+  // a netlist has no egress hierarchy, so its probes name a register's clock pin
+`ifdef NETLIST_PROBES
+`include "div_sync_probes.svh"
+`else
+`define EGR_DSP_PIN dut.u_egr_axis.dsp_clk
+`define EGR_CLK_PIN dut.u_egr_axis.egr_clk
+`endif
 
-  // clk_dsp edges, counted from 1
-  int  dsp_edge = 0;
-  real dsp_rise_ns = -1.0;
-  int  phase_edge = -1;
-  int  pending_phase = -1;
-  int  error_count = 0;
-  int  checked = 0;
+  logic [PROBES-1:0] dsp_pin;
+  logic [PROBES-1:0] divided_pin;
+  string             probe_name[PROBES];
+  int                probe_period[PROBES];
+
+  assign dsp_pin[0] = dut.u_port0.clk_dsp;
+  assign dsp_pin[1] = dut.u_port1.clk_dsp;
+  assign dsp_pin[2] = dut.u_port2.clk_dsp;
+  assign dsp_pin[3] = dut.u_port3.clk_dsp;
+  assign dsp_pin[4] = dut.u_port4.clk_dsp;
+  assign dsp_pin[5] = dut.u_port5.clk_dsp;
+  assign dsp_pin[6] = dut.u_port6.clk_dsp;
+  assign dsp_pin[7] = dut.u_port7.clk_dsp;
+  assign dsp_pin[8] = `EGR_DSP_PIN;
+
+  assign divided_pin[0] = dut.u_port0.clk_lnk;
+  assign divided_pin[1] = dut.u_port1.clk_lnk;
+  assign divided_pin[2] = dut.u_port2.clk_lnk;
+  assign divided_pin[3] = dut.u_port3.clk_lnk;
+  assign divided_pin[4] = dut.u_port4.clk_lnk;
+  assign divided_pin[5] = dut.u_port5.clk_lnk;
+  assign divided_pin[6] = dut.u_port6.clk_lnk;
+  assign divided_pin[7] = dut.u_port7.clk_lnk;
+  assign divided_pin[8] = `EGR_CLK_PIN;
+
+  initial begin
+    for (int port = 0; port < PORTS; port++) begin
+      probe_name[port] = $sformatf("u_port%0d clk_lnk", port);
+      probe_period[port] = 2;
+    end
+    probe_name[PORTS] = "u_egr_axis egr_clk";
+    probe_period[PORTS] = 4;
+  end
+
+  // clk_dsp edges at the source, counted from 1, and div_sync as each samples it
+  int      dsp_edge = 0;
+  realtime dsp_rise[EDGES];
+  bit      sync_high[EDGES];
+  int      error_count = 0;
+  int      checked = 0;
+  int      rises = 0;
 
   always @(posedge clk_dsp) begin
     dsp_edge++;
-    dsp_rise_ns = $realtime;
-    if (pending_phase == dsp_edge) begin
-      phase_edge = pending_phase;
-      pending_phase = -1;
-    end
+    dsp_rise[dsp_edge] = $realtime;
+    sync_high[dsp_edge] = div_sync;
   end
 
-  function automatic logic expected_lnk(int edge_number);
-    return ((edge_number - phase_edge) % 2) == 0;
-  endfunction
-
-  function automatic logic expected_egr(int edge_number);
-    return ((edge_number - phase_edge) % 4) < 2;
-  endfunction
-
-  task automatic fail(string message);
+  function automatic void fail(string message);
     error_count++;
     if (error_count <= 20) begin
-      $error("%s at %0.3f ns, clk_dsp edge %0d", message, $realtime, dsp_edge);
+      $error("%s at %0.3f ns", message, $realtime);
     end
-  endtask
+  endfunction
 
-  // levels in the middle of each clk_dsp cycle
-  always @(negedge clk_dsp) begin
-    if (phase_edge > 0) begin
-      checked++;
-      if ($isunknown({lnk_clk, egr_clk})) begin
-        fail($sformatf("divided clock unknown: clk_lnk %b clk_egr %b", lnk_clk, egr_clk));
-      end else begin
-        if (lnk_clk !== expected_lnk(dsp_edge)) fail($sformatf("clk_lnk is %b", lnk_clk));
-        if (egr_clk !== expected_egr(dsp_edge)) fail($sformatf("clk_egr is %b", egr_clk));
+  // the last edge before edge_number that sampled div_sync high, or 0
+  function automatic int last_sync(int edge_number);
+    for (int sample = edge_number - 1; sample > 0; sample--) begin
+      if (sync_high[sample]) return sample;
+    end
+    return 0;
+  endfunction
+
+  // events at each pin, judged edge by edge once the next clk_dsp edge has passed
+  for (genvar probe = 0; probe < PROBES; probe++) begin : g_probe
+    realtime dsp_events[$];
+    realtime divided_rises[$];
+    realtime unknown_events[$];
+    bit      rose[EDGES];
+    bit      unknown[EDGES];
+
+    always @(dsp_pin[probe]) begin
+      if (dsp_pin[probe] !== 1'b0) dsp_events.push_back($realtime);
+    end
+
+    always @(divided_pin[probe]) begin
+      if (divided_pin[probe] === 1'b1) divided_rises.push_back($realtime);
+      else if (divided_pin[probe] !== 1'b0) unknown_events.push_back($realtime);
+    end
+
+    always @(negedge clk_dsp) begin
+      if ($isunknown(divided_pin[probe])) unknown_events.push_back($realtime);
+      if (dsp_edge >= 2) judge(dsp_edge - 1);
+    end
+
+    function automatic void judge(int edge_number);
+      realtime start = dsp_rise[edge_number];
+      realtime stop = dsp_rise[edge_number + 1];
+      int      sync_edge = last_sync(edge_number);
+      int      distance = edge_number - sync_edge;
+      int      period = probe_period[probe];
+      int      expected;
+      bit      stray = 0;
+      string   where;
+
+      // clk_dsp at the pin rises with the source and only then
+      while (dsp_events.size() > 0 && dsp_events[0] < stop) begin
+        if (dsp_events[0] != start && edge_number > 1) begin
+          fail($sformatf("%s: clk_dsp at the pin is unknown or apart from the source near edge %0d",
+                         probe_name[probe], edge_number));
+        end
+        void'(dsp_events.pop_front());
       end
-    end
+
+      rose[edge_number] = 0;
+      while (divided_rises.size() > 0 && divided_rises[0] < stop) begin
+        if (divided_rises[0] == start) rose[edge_number] = 1;
+        else stray = 1;
+        void'(divided_rises.pop_front());
+      end
+      unknown[edge_number] = 0;
+      while (unknown_events.size() > 0 && unknown_events[0] < stop) begin
+        unknown[edge_number] = 1;
+        void'(unknown_events.pop_front());
+      end
+      if (rose[edge_number]) rises++;
+      if (sync_edge == 0) return;
+
+      checked++;
+      where = $sformatf("%s on clk_dsp edge %0d (n+%0d, n = %0d)", probe_name[probe], edge_number, distance,
+                        sync_edge);
+      if (stray) fail($sformatf("%s: rose between clk_dsp edges", where));
+
+      // n+1 follows the running phase, n+2 never rises, and from n+3 on the divided rate holds
+      if (distance == 1) begin
+        if (sync_high[sync_edge - 1]) expected = 0;
+        else if (in_phase(sync_edge)) expected = 1;
+        else expected = -1;
+      end else if (distance == 2) begin
+        expected = 0;
+      end else begin
+        expected = (distance % period) == 1;
+      end
+      if (distance >= 2 && unknown[edge_number]) begin
+        fail($sformatf("%s: unknown", where));
+      end else if (expected == 1 && !rose[edge_number]) begin
+        fail($sformatf("%s: did not rise", where));
+      end else if (expected == 0 && rose[edge_number]) begin
+        fail($sformatf("%s: rose", where));
+      end
+    endfunction
+
+    // in phase when the running clock would rise on n+1 anyway
+    function automatic bit in_phase(int sync_edge);
+      int last = sync_edge + 1 - probe_period[probe];
+      if (last < 1) return 0;
+      for (int edge_number = last; edge_number <= sync_edge; edge_number++) begin
+        if (unknown[edge_number] || rose[edge_number] != (edge_number == last)) return 0;
+      end
+      return 1;
+    endfunction
   end
 
-  // every rise on a clk_dsp rise of the set phase
-  always @(posedge lnk_clk) begin
-    if (phase_edge > 0) begin
-      if ($realtime != dsp_rise_ns) fail("clk_lnk rose between clk_dsp edges");
-      else if (!expected_lnk(dsp_edge)) fail("clk_lnk rose on the wrong clk_dsp edge");
+  // edges that a div_sync sampled on sample_edge lies off the running clk_egr phase (0 in phase, -1 unknown)
+  function automatic int egr_offset(int sample_edge);
+    for (int edge_number = dsp_edge - 1; edge_number > 0 && edge_number > dsp_edge - 9; edge_number--) begin
+      if (g_probe[PORTS].unknown[edge_number]) return -1;
+      if (g_probe[PORTS].rose[edge_number]) return (sample_edge + 1 - edge_number) % 4;
     end
-  end
+    return -1;
+  endfunction
 
-  always @(posedge egr_clk) begin
-    if (phase_edge > 0) begin
-      if ($realtime != dsp_rise_ns) fail("clk_egr rose between clk_dsp edges");
-      else if ((dsp_edge - phase_edge) % 4 != 0) fail("clk_egr rose on the wrong clk_dsp edge");
-    end
-  end
-
-  // div_sync high for one cycle, sampled on clk_dsp edge sample_edge
-  task automatic pulse(int sample_edge, string label);
+  // div_sync high for length cycles, sampled last on clk_dsp edge sample_edge
+  task automatic pulse(int sample_edge, int length, string label);
     int offset;
-    wait (dsp_edge == sample_edge - 1);
+    wait (dsp_edge == sample_edge - length);
     @(negedge clk_dsp);
+    offset = egr_offset(sample_edge - length + 1);
     div_sync = 1'b1;
-    @(negedge clk_dsp);
+    repeat (length) @(negedge clk_dsp);
     div_sync = 1'b0;
-    if (phase_edge > 0) begin
-      offset = (sample_edge + 1 - phase_edge) % 4;
-      $display("%s: div_sync on edge %0d, %0d edges off the running phase", label, sample_edge, offset);
+    if (offset < 0) begin
+      $display("%s: div_sync on edge %0d, running phase unknown", label, sample_edge);
     end else begin
-      $display("%s: div_sync on edge %0d", label, sample_edge);
+      $display("%s: div_sync on edge %0d for %0d cycles, %0d edges off the running clk_egr phase", label,
+               sample_edge, length, offset);
     end
-    pending_phase = sample_edge + 1;
   endtask
+
+  // the sample edge, at least 8 edges ahead, that lies offset edges off the running clk_egr phase
+  function automatic int edge_at_offset(int offset);
+    int ahead = dsp_edge + 8;
+    int current = egr_offset(ahead);
+    if (current < 0) return ahead;
+    return ahead + (offset - current + 4) % 4;
+  endfunction
 
   task automatic hold_divided_resets(logic asserted);
     rst_lnk_n = !asserted;
     rst_egr_n = !asserted;
   endtask
 
+  int out_of_phase[6] = '{1, 2, 3, 2, 1, 3};
+
   initial begin
-    int sample_edge;
 
     rst_dsp_n = 1'b0;
     rst_lnk_n = 1'b0;
     rst_egr_n = 1'b0;
     rst_cfg_n = 1'b0;
 
-    // power-up, dividers unknown
-    repeat (6) @(negedge clk_dsp);
-    $display("before div_sync: clk_lnk %b clk_egr %b", lnk_clk, egr_clk);
-    if (!$isunknown({lnk_clk, egr_clk})) begin
-      $display("note: the divided clocks are known before div_sync");
-    end
+    // power-up, dividers unknown or random
+    repeat (12) @(negedge clk_dsp);
+    $display("before div_sync: clk_lnk %b clk_egr %b, %0d divided rises seen", divided_pin[0], divided_pin[PORTS],
+             rises);
 
-    // first restart, out of unknown state
-    pulse(8, "power-up");
+    // first restart, in the asked phase where the clocks already run
+    if (power_up_offset >= 0) pulse(edge_at_offset(power_up_offset), 1, "power-up");
+    else pulse(16, 1, "power-up");
     repeat (12) @(negedge clk_dsp);
 
     // in phase, resets released
     rst_dsp_n = 1'b1;
     rst_cfg_n = 1'b1;
     hold_divided_resets(1'b0);
-    repeat (40) @(negedge clk_dsp);
-    sample_edge = dsp_edge + 8 - ((dsp_edge + 8 + 1 - phase_edge) % 4);
-    pulse(sample_edge, "in phase");
-    repeat (16) @(negedge clk_dsp);
+    repeat (8) @(negedge clk_dsp);
+    pulse(edge_at_offset(0), 1, "in phase");
+    repeat (12) @(negedge clk_dsp);
 
-    // out of phase by one, two and three clk_dsp cycles, under the lnk and egr resets
-    for (int offset = 1; offset < 4; offset++) begin
+    // out of phase, each offset twice, under the lnk and egr resets
+    foreach (out_of_phase[index]) begin
       hold_divided_resets(1'b1);
       repeat (4) @(negedge clk_dsp);
-      sample_edge = dsp_edge + 8 - ((dsp_edge + 8 + 1 - phase_edge) % 4) + offset;
-      pulse(sample_edge, "out of phase");
-      repeat (16) @(negedge clk_dsp);
+      pulse(edge_at_offset(out_of_phase[index]), 1, "out of phase");
+      repeat (12) @(negedge clk_dsp);
       hold_divided_resets(1'b0);
-      repeat (40) @(negedge clk_dsp);
+      repeat (8) @(negedge clk_dsp);
+      pulse(edge_at_offset(0), 1, "in phase");
+      repeat (12) @(negedge clk_dsp);
     end
 
-    // in phase again
-    sample_edge = dsp_edge + 8 - ((dsp_edge + 8 + 1 - phase_edge) % 4);
-    pulse(sample_edge, "in phase");
-    repeat (16) @(negedge clk_dsp);
+    // div_sync held for three cycles, out of phase and in phase
+    hold_divided_resets(1'b1);
+    pulse(edge_at_offset(2), 3, "held");
+    repeat (12) @(negedge clk_dsp);
+    pulse(edge_at_offset(0), 3, "held");
+    repeat (12) @(negedge clk_dsp);
+    hold_divided_resets(1'b0);
+    repeat (4) @(negedge clk_dsp);
 
-    $display("divided clocks checked in %0d clk_dsp cycles, %0d errors", checked, error_count);
+    $display("divided clocks checked on %0d pin edges, %0d rises at %0d pins, %0d errors", checked, rises, PROBES,
+             error_count);
     if (error_count == 0 && checked > 0) begin
       $display("DIV SYNC CHECK PASS");
     end else begin
