@@ -15,11 +15,11 @@ CHECK_TOP_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_top/parasitics/$(call CHECK_SPEF_NAME,
 CHECK_CORNERS ?= slow fast
 
 .PHONY: checks-rtl checks-layout check-reset check-div-sync check-lanes check-scan check-clock-tree check-flat-timing \
-  clock-pairs
+  check-div-sync-netlist clock-pairs
 
 checks-rtl: check-reset check-div-sync check-lanes
 
-checks-layout: check-scan check-clock-tree check-flat-timing
+checks-layout: check-scan check-clock-tree check-flat-timing check-div-sync-netlist
 
 # four-state simulations of the top's RTL
 check-reset:
@@ -27,6 +27,14 @@ check-reset:
 
 check-div-sync:
 	python3 scripts/check_four_state.py div-sync
+
+# the same on the routed netlists of both levels, in about ten minutes
+DIV_SYNC_TOP_NETLIST ?= build/sbc_top/final.v
+DIV_SYNC_PORT_NETLIST ?= build/sbc_port/final.v
+
+check-div-sync-netlist:
+	python3 scripts/check_four_state.py div-sync --name div-sync-netlist \
+	  --netlist $(DIV_SYNC_TOP_NETLIST) --netlist $(DIV_SYNC_PORT_NETLIST)
 
 # lane counts at elaboration
 check-lanes:
