@@ -14,11 +14,12 @@ CHECK_PORT_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_port/parasitics/$(call CHECK_SPEF_NAM
 CHECK_TOP_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_top/parasitics/$(call CHECK_SPEF_NAME,$(1)).spef
 CHECK_CORNERS ?= slow fast
 
-.PHONY: checks-rtl checks-layout check-reset check-div-sync check-lanes check-scan check-clock-tree check-flat-timing
+.PHONY: checks-rtl checks-layout check-reset check-div-sync check-lanes check-scan check-clock-tree check-flat-timing \
+  check-div-sync-netlist clock-pairs
 
 checks-rtl: check-reset check-div-sync check-lanes
 
-checks-layout: check-scan check-clock-tree check-flat-timing
+checks-layout: check-scan check-clock-tree check-flat-timing check-div-sync-netlist
 
 # four-state simulations of the top's RTL
 check-reset:
@@ -26,6 +27,14 @@ check-reset:
 
 check-div-sync:
 	python3 scripts/check_four_state.py div-sync
+
+# the same on the routed netlists of both levels, in about ten minutes
+DIV_SYNC_TOP_NETLIST ?= build/sbc_top/final.v
+DIV_SYNC_PORT_NETLIST ?= build/sbc_port/final.v
+
+check-div-sync-netlist:
+	python3 scripts/check_four_state.py div-sync --name div-sync-netlist \
+	  --netlist $(DIV_SYNC_TOP_NETLIST) --netlist $(DIV_SYNC_PORT_NETLIST)
 
 # lane counts at elaboration
 check-lanes:
@@ -46,4 +55,11 @@ check-clock-tree:
 check-flat-timing:
 	python3 scripts/check_flat_timing.py --top sbc_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_PORT_NETLIST) \
 	  --corner $(CHECK_CORNERS) \
+	  $(foreach corner,$(CHECK_CORNERS),--spef $(corner)=$(call CHECK_TOP_SPEF,$(corner)) --block-spef $(corner)=$(call CHECK_PORT_SPEF,$(corner)))
+
+# worst slack of every clock pair of the flat layout, written to doc/clock_pairs.rst
+# RUN and COMMIT name the run and the commit that made the layout
+clock-pairs:
+	python3 scripts/clock_pairs.py --run "$(RUN)" --commit "$(COMMIT)" --top sbc_top \
+	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_PORT_NETLIST) --corner $(CHECK_CORNERS) \
 	  $(foreach corner,$(CHECK_CORNERS),--spef $(corner)=$(call CHECK_TOP_SPEF,$(corner)) --block-spef $(corner)=$(call CHECK_PORT_SPEF,$(corner)))
