@@ -402,7 +402,9 @@ Clock dividers
 ``clk_lnk`` and ``clk_egr`` are gated from ``clk_dsp`` by dividers that no
 reset pin touches. Let n be the last ``clk_dsp`` edge that samples
 ``div_sync`` high. ``clk_lnk`` then rises on edges n+3, n+5, n+7 and on, and
-``clk_egr`` on edges n+5, n+9 and on. A ``div_sync`` that arrives in phase
+``clk_egr`` on edges n+5, n+9 and on. This holds at every partition's clock
+pins and at the egress unit, edge for edge with ``clk_dsp`` there, and neither
+divided clock is unknown from edge n+2 on. A ``div_sync`` that arrives in phase
 changes nothing, and the divided clocks then also rise on edge n+1. One that
 arrives out of phase lengthens one cycle of each divided clock and never
 shortens one. It is allowed only while ``rst_dsp_n``, ``rst_lnk_n`` and
