@@ -14,10 +14,8 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # shift mode
-# the tester holds scan_mode and scan_en high for the whole shift. scan_mode is left free here,
-# because it drives the test enables of the divided clocks' gates, and the timer passes no edge
-# through a clock gate whose test enable is held at 1. only scan_clk is defined, so the clock
-# muxes need no case value to pass it
+# the tester holds scan_mode and scan_en high for the whole shift
+set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads

@@ -265,12 +265,14 @@ no falling edge uses, and the functional generated clocks.
        The interface description (Clock dividers) gives the rule.
      - Divided-clock four-state check, every phase of each divider.
    * - G3
-     - With ``scan_mode`` held at 1 in the shift constraints, the timer
-       passes no edge through the new gates, and every partition, credit
-       register and the egress are left unclocked in shift.
-     - serious
-     - ``scan_mode`` is left free in the shift constraints. Only
-       ``scan_clk`` is defined there, so the muxes need no case value.
+     - With ``scan_mode`` held at 1 in the shift constraints, one static
+       timer passes no edge through the new gates, which would leave every
+       partition, credit register and the egress unclocked in shift.
+     - none
+     - Kept as it is. The timer that the flow and the project's checks use
+       passes ``scan_clk`` through a gate whose test enable is held at 1
+       (``u_port0`` pins clocked by ``scan_clk`` on the layout at global
+       route), and sign-off times registers behind such gates in shift.
      - Flat timing in shift mode and sign-off's slack in shift.
    * - G4
      - The specification had every clock gate take ``scan_en``, and the new
