@@ -28,7 +28,7 @@ set_output_delay {*}$scan_outside -min 0 -add_delay $shift_outputs
 # test controls
 # the tester changes scan_en between shift and capture on scan_clk, and scan_mode only while the
 # clocks are stopped, so the root clock muxes, which scan_mode selects, get no clock gating check
-set_disable_clock_gating_check [get_cells {u_clk_ctrl.u_dsp_mux.u_ao u_clk_ctrl.u_cfg_mux.u_ao}]
+set_disable_inferred_clock_gating [get_cells {u_clk_ctrl.u_dsp_mux.u_ao u_clk_ctrl.u_cfg_mux.u_ao}]
 set test_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$scan_outside -max 3000 $test_controls
 set_input_delay {*}$scan_outside -min 0 $test_controls

@@ -479,11 +479,13 @@ Scan
 Chains hold at most 1,000 flip-flops and stay inside one partition or inside
 the top, 16 chains in each partition and 16 in the top. All chain ends are on
 the west edge. Clock gates take ``scan_en`` on their test enable, except the
-clock gates of the divided clocks and of the partitions' ``clk_dsp``, which
-take ``scan_mode``. The reset
-synchronizers and divider registers are left out of the chains. In shift mode
-(``scan_mode`` = 1, ``scan_en`` = 1) every clock is ``scan_clk`` and the
-dividers hold.
+gates of the divided clocks and of the partitions' ``clk_dsp``, which take
+``scan_mode`` so that every clock also runs in capture. The reset
+synchronizers, the divider registers, the taps' enables and the eight credit
+registers are left out of the chains. A credit register's input is a partition
+output and its output is a block port, so the tester sees both without it. In
+shift mode (``scan_mode`` = 1, ``scan_en`` = 1) every clock is ``scan_clk``
+and the dividers hold.
 
 Floorplan
 ---------

@@ -133,6 +133,11 @@ export SBC_GATE_CELL = ICGx3_ASAP7_75t_SL
 # other clock gates fed straight from their tap: the egress clock's, which has two levels of
 # gating and a tree of its own behind it
 export SBC_TAP_GATES = u_clk_ctrl.u_egr_gate.u_icg
+# div_sync's registers, clocked near the mean arrival of clk_dsp from a net of the trunk's trees
+export SBC_MEAN_REGISTERS = u_clk_ctrl.sync_q* u_clk_ctrl.sync_phase*
+export SBC_MEAN_CLOCK = clk_dsp
+export SBC_MEAN_NETS = *clknet_trunk_clk_dsp*
+export SBC_MEAN_RADIUS = 60
 export SBC_TRUNK_NDR = trunk_double
 # the corner-turn's address loop, on the one tap nearest its middle
 export SBC_TAP_GROUP = u_ctb.stride* u_ctb.wr_pos* u_ctb.wr_addr* u_ctb.rd_pos* u_ctb.rd_addr* u_ctb.mem_addr*

@@ -95,6 +95,46 @@ source [file join [file dirname [info script]] read_constraints.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# port registers at the mean arrival
+# sign-off holds the registers at a clock's ports within 5% of its period of the mean arrival of
+# its registers. those of SBC_MEAN_REGISTERS take their clock from the trunk tree's net nearby
+# whose arrival is nearest that mean
+if {[info exists ::env(SBC_MEAN_REGISTERS)]} {
+  set clock [get_clocks $::env(SBC_MEAN_CLOCK)]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  set radius [expr {$::env(SBC_MEAN_RADIUS) * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![matches_any [string map {\\ {}} [$inst getName]] $::env(SBC_MEAN_REGISTERS)]} { continue }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach buffer [$block getInsts] {
+      set output [$buffer findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+      set net [$output getNet]
+      if {[$net getSigType] ne "CLOCK" || ![string match $::env(SBC_MEAN_NETS) [$net getName]]} { continue }
+      lassign [$buffer getLocation] bx by
+      if {abs($bx - $x) + abs($by - $y) > $radius} { continue }
+      set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+      if {$best eq "" || abs($arrival - $mean) < $best_gap} {
+        set best $net
+        set best_gap [expr {abs($arrival - $mean)}]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 943 "no clock net near [$inst getName]"
+    }
+    [$inst findITerm CLK] connect $best
+    puts [format "clock tree: %s on %s, %.1f ps from the mean arrival %.1f ps" [$inst getName] [$best getName] $best_gap $mean]
+  }
+  estimate_parasitics -placement
+}
+
 # hold cells
 # the platform bars the HB delay cells with all other xp cells, but hold repair needs them at the
 # memory pins
