@@ -55,16 +55,23 @@ proc matches_any {name patterns} {
   return 0
 }
 
-# one node of the H-tree at the middle of its columns; returns {column_x tap_net ...}
-proc trunk_node {clock source columns y} {
+# one node of the H-tree at the middle of its columns, with repeaters every step on the branch
+# from its parent; returns {column_x tap_net ...}. without them the first node drove two branches
+# of 147 um, whose far ends had 205 ps of slew at the fast corner
+proc trunk_node {clock source columns y from_x} {
   set x [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
+  set step [expr {round($::env(SBC_TRUNK_STEP) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set direction [expr {$x > $from_x ? 1 : -1}]
+  for {set at [expr {$from_x + $direction * $step}]} {$direction * ($x - $at) > $step / 2} {incr at [expr {$direction * $step}]} {
+    set source [trunk_buffer $clock $source $at $y]
+  }
   set net [trunk_buffer $clock $source $x $y]
   if {[llength $columns] == 1} {
     return [list [lindex $columns 0] $net]
   }
   set half [expr {[llength $columns] / 2}]
-  return [concat [trunk_node $clock $net [lrange $columns 0 [expr {$half - 1}]] $y] \
-    [trunk_node $clock $net [lrange $columns $half end] $y]]
+  return [concat [trunk_node $clock $net [lrange $columns 0 [expr {$half - 1}]] $y $x] \
+    [trunk_node $clock $net [lrange $columns $half end] $y $x]]
 }
 
 # partitions and the spine's centre line
@@ -140,7 +147,7 @@ foreach clock $::env(SBC_TRUNK_CLOCKS) {
   for {set x [expr {$x + $step}]} {$x < $middle - $step / 2} {incr x $step} {
     set feed [trunk_buffer $clock $feed $x $spine_y]
   }
-  set taps [trunk_node $clock $feed $columns $spine_y]
+  set taps [trunk_node $clock $feed $columns $spine_y [expr {$x - $step}]]
 
   # sinks onto the taps: partition pins by column, all others to the nearest tap, except the
   # registers of one group in SBC_TAP_GROUP, which share the tap nearest their middle. the
