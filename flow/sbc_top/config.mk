@@ -138,6 +138,11 @@ export SBC_MEAN_REGISTERS = u_clk_ctrl.sync_q* u_clk_ctrl.sync_phase*
 export SBC_MEAN_CLOCK = clk_dsp
 export SBC_MEAN_NETS = *clknet_trunk_clk_dsp*
 export SBC_MEAN_RADIUS = 60
+# clk_cfg's tree starts late enough for its registers to meet clk_dsp's in shift
+export SBC_REFERENCE_ROOT = u_clk_ctrl.u_dsp_mux.u_ao/Y clk_dsp
+export SBC_DELAYED_ROOTS = u_clk_ctrl.u_cfg_mux.u_ao/Y clk_cfg
+export SBC_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+export SBC_DELAY_STEP = 15
 export SBC_TRUNK_NDR = trunk_double
 # the corner-turn's address loop, on the one tap nearest its middle
 export SBC_TAP_GROUP = u_ctb.stride* u_ctb.wr_pos* u_ctb.wr_addr* u_ctb.rd_pos* u_ctb.rd_addr* u_ctb.mem_addr*

@@ -135,6 +135,50 @@ if {[info exists ::env(SBC_MEAN_REGISTERS)]} {
   estimate_parasitics -placement
 }
 
+# delayed roots
+# in shift every clock is scan_clk, and the short tree of a clock at the west end, such as
+# clk_cfg's, reached its registers 240 ps before clk_dsp's, which hold repair could not cover
+# between the register port's request and its synchronizer. such a root gets buffers ahead of its
+# tree until its registers' mean arrival, counted from its mux, is that of clk_dsp's from theirs
+proc mean_below {root_pin clock} {
+  set origin [get_property [get_pins $root_pin] arrival_max_rise]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise] - $origin}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+if {[info exists ::env(SBC_DELAYED_ROOTS)]} {
+  lassign $::env(SBC_REFERENCE_ROOT) reference_pin reference_clock
+  set target [mean_below $reference_pin $reference_clock]
+  foreach {root_pin clock} $::env(SBC_DELAYED_ROOTS) {
+    set driver [$block findInst [lindex [split $root_pin /] 0]]
+    set output [$driver findITerm [lindex [split $root_pin /] 1]]
+    set index 0
+    while {[mean_below $root_pin $clock] < $target - $::env(SBC_DELAY_STEP)} {
+      set net [$output getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SBC_DELAY_BUFFER)] clkbuf_delay_${clock}_$index]
+      set feed [odb::dbNet_create $block clknet_delay_${clock}_$index]
+      $feed setSigType CLOCK
+      $output disconnect
+      $output connect $feed
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      global_connect
+      estimate_parasitics -placement
+      incr index
+      if {$index > 40} { utl::error FLW 944 "no balance for $clock after 40 buffers" }
+    }
+    puts [format "clock tree: %d buffers ahead of %s's tree, its registers at %.1f ps from the root against %.1f" \
+      $index $clock [mean_below $root_pin $clock] $target]
+  }
+}
+
 # hold cells
 # the platform bars the HB delay cells with all other xp cells, but hold repair needs them at the
 # memory pins
