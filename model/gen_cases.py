@@ -86,11 +86,12 @@ class Packet:
 
 
 class Traffic:
-    def __init__(self, first, count, period, leads):
+    def __init__(self, first, count, period, leads, start_lead=None):
         self.first = first
         self.count = count
         self.period = period
         self.leads = leads
+        self.start_lead = max(leads) if start_lead is None else start_lead
         self.offset = max(leads) + 2
         self.skips = set()
         self.extras = []
@@ -99,7 +100,7 @@ class Traffic:
         return self.offset + (slot - self.first) * self.period
 
     def rel_delay(self):
-        return max(self.leads) - 19
+        return self.start_lead - 19
 
     def packets(self):
         out = [[] for _ in range(8)]
@@ -139,6 +140,8 @@ class Case:
         self.stalls = []
         self.overruns = []
         self.arms = []
+        self.firsts = []
+        self.armed_at_start = True
         self.end_time = 0
         self.check_until = 2 ** 62
 
@@ -198,13 +201,16 @@ class Case:
         self.write(m.REL_PERIOD, period)
         self.write(m.APPLY, 1)
 
-    def start(self, first, count, period, leads):
-        self.traffic = Traffic(first, count, period, leads)
+    def start(self, first, count, period, leads, armed=True, start_lead=None):
+        """Traffic from the first slot on, with the sequencer armed before it or left idle."""
+        self.traffic = Traffic(first, count, period, leads, start_lead)
+        self.armed_at_start = armed
         self.write(m.REL_FIRST, first)
         self.write(m.REL_DELAY, self.traffic.rel_delay())
-        self.write(m.CTRL, 1)
-        self.setup.append(("arm",))
-        self.read(m.STATUS, 1)
+        if armed:
+            self.write(m.CTRL, 1)
+            self.setup.append(("arm",))
+        self.read(m.STATUS, int(armed))
         self.read(m.REL_SLOT, first)
         self.traffic_op = len(self.ops)
         self.op(OP_TRAFFIC, period, first, count, self.traffic.offset)
@@ -212,13 +218,19 @@ class Case:
         self.cursor_max = 1
         return self.traffic
 
-    def rearm(self, first):
-        """Arm the sequencer again after rst_dsp_n, on the stream that is still running."""
-        self.write(m.REL_FIRST, first)
-        self.write(m.REL_DELAY, self.traffic.rel_delay())
+    def arm(self):
+        """Arm the idle sequencer on the stream that is already running."""
         low, high = self.cursor, self.cursor_max + ACCESS_MAX
         self.write(m.CTRL, 1)
-        self.arms.append((low, high, first))
+        self.arms.append((low, high))
+
+    def rearm(self, first):
+        """Arm the sequencer again after rst_dsp_n, on the stream that is still running."""
+        low, high = self.cursor, self.cursor_max + ACCESS_MAX
+        self.write(m.REL_FIRST, first)
+        self.firsts.append((low, high, first))
+        self.write(m.REL_DELAY, self.traffic.rel_delay())
+        self.arm()
 
     def skip(self, tile, slot):
         self.traffic.skips.add((tile, slot))
@@ -302,13 +314,15 @@ class Case:
                 events.append((low, 0, "rst_lnk", None))
             if mask & DSP:
                 events.append((low, 0, "rst_dsp", None))
-        for low, high, first in self.arms:
-            events.append(((low + high) // 2, 0, "arm", first))
+        for low, high, first in self.firsts:
+            events.append(((low + high) // 2, 0, "first", first))
+        for low, high in self.arms:
+            events.append(((low + high) // 2, 0, "arm", None))
         events.sort(key=lambda e: (e[0], e[1]))
 
         fates = []
         positions = {}
-        state = {"armed": True, "running": False, "rel_slot": traffic.first, "first": traffic.first}
+        state = {"armed": self.armed_at_start, "running": False, "rel_slot": traffic.first, "first": traffic.first}
         releases = []
         frees = []
         in_progress = {}
@@ -365,11 +379,18 @@ class Case:
                 frees.clear()
                 fates.append((time, "rst_dsp", None))
                 continue
+            # a new first slot flushes every claim and commit, and a packet whose claim goes ends without a count
+            if what == "first":
+                if item != state["rel_slot"]:
+                    positions.clear()
+                    live.clear()
+                state["rel_slot"] = item
+                fates.append((time, "first", item))
+                continue
             if what == "arm":
                 state["armed"] = True
-                state["rel_slot"] = item
-                state["first"] = item
-                fates.append((time, "arm", item))
+                state["first"] = state["rel_slot"]
+                fates.append((time, "arm", state["rel_slot"]))
                 continue
             packet = item
             if what == "header":
@@ -385,11 +406,12 @@ class Case:
                 slot = packet.slot
                 tile = packet.header_tile
                 position = (tile, slot % 8)
-                window = state["armed"] or state["running"]
                 if tile // 4 != packet.port or packet.flags & WRONG_BEAM:
                     fates.append((time, "drop_header", packet))
                     continue
-                if not window or (slot - state["rel_slot"]) & m.MASK32 >= 8 or position in positions:
+                # the window follows rel_slot whatever the sequencer's state, so an idle or armed
+                # sequencer takes the eight slots from REL_FIRST
+                if (slot - state["rel_slot"]) & m.MASK32 >= 8 or position in positions:
                     fates.append((time, "drop", packet))
                     continue
                 positions[position] = (slot, "claimed")
@@ -408,7 +430,7 @@ class Case:
                     del positions[position]
                     fates.append((time, "bad_crc", packet))
                     continue
-                if (packet.slot - state["rel_slot"]) & m.MASK32 >= 2 ** 31 or not (state["armed"] or state["running"]):
+                if (packet.slot - state["rel_slot"]) & m.MASK32 >= 2 ** 31:
                     del positions[position]
                     fates.append((time, "late_commit", packet))
                     continue
@@ -537,7 +559,7 @@ class Case:
                 model.reset_egr()
             elif kind == "rst_both":
                 model.reset_link_registers()
-            elif kind == "arm":
+            elif kind in ("arm", "first"):
                 pass
             elif kind == "overrun":
                 model.overrun()

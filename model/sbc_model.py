@@ -302,6 +302,8 @@ class Combiner:
         elif address == REL_FIRST:
             self.rel_first = data
             if self.state in (0, 1):
+                if data != self.rel_slot:
+                    self.commits = [dict() for _ in range(TILES)]
                 self.rel_slot = data
         elif address == REL_DELAY:
             self.rel_delay = data & 0xFFFF
