@@ -79,7 +79,8 @@
       "+test=coef",
       "+test=link",
       "+test=resets",
-      "+test=clocks"
+      "+test=clocks",
+      "+test=idle"
     ],
     "instance": "dut.u_port0",
     "timescale": "1ns/1ps"

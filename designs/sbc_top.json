@@ -90,7 +90,8 @@
       "+test=coef",
       "+test=link",
       "+test=resets",
-      "+test=clocks"
+      "+test=clocks",
+      "+test=idle"
     ],
     "timescale": "1ns/1ps"
   },

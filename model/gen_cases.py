@@ -1062,7 +1062,35 @@ def case_clocks(lanes):
     return case, finish(case, traffic, 1, first + 96 * 2)
 
 
-CASES = [case_workload, case_late, case_errors, case_spread, case_egress, case_coef, case_link, case_resets, case_clocks]
+def case_idle(lanes):
+    scale = 4 // lanes
+    period = 68 * scale
+    rows = coefficient_set(97, offsets={2: 5, 13: -3, 22: 9})
+    first = 96 * 60606
+    early = 6 * period
+    late = 2 * period + 20
+    leads = [early, early] + [late] * 6
+    case = Case("idle", lanes, 0x1D1E0097, 2)
+    case.read(m.ID, 0x5BC00000 | lanes)
+    case.program(rows, period)
+    traffic = case.start(first, 0, period, leads, armed=False, start_lead=late)
+    case.initial_offsets = offsets_of(rows)
+
+    # ports 0 and 1 send their first slots while the sequencer is idle, one header on port 5 lies
+    # outside the window, and the first commit of the first slot on ports 2 to 7 starts the count
+    case.packet(21, first + 8, 100 - traffic.release_estimate(first + 8), flags=BOGUS)
+    case.read(m.STATUS, 0)
+    case.at(first, -3 * period - 22)
+    case.arm()
+    case.read(m.STATUS, 1)
+    case.at(first + 40)
+    read_port_counters(case, (0, 1, 5))
+    read_late_counts(case, range(16))
+    return case, finish(case, traffic, 1, first + 96 + 92)
+
+
+CASES = [case_workload, case_late, case_errors, case_spread, case_egress, case_coef, case_link, case_resets, case_clocks,
+         case_idle]
 
 
 def generate(case_function, lanes, root):

@@ -10,7 +10,7 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RUNS = ["workload", "late", "errors", "spread", "egress", "coef", "link", "resets", "clocks"]
+RUNS = ["workload", "late", "errors", "spread", "egress", "coef", "link", "resets", "clocks", "idle"]
 CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
                "asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
                "asap7sc7p5t_OA_RVT_TT_201020.v"]
