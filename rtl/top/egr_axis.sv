@@ -176,8 +176,13 @@ module egr_axis (
 `ifndef SYNTHESIS
   // checks
   // they start with the first reset, because from a random start state the synchronized reset
-  // may read released while the phase and the write count are still arbitrary
+  // may read released while the phase and the write count are still arbitrary. they are off in
+  // scan mode, where scan_clk drives dsp_clk and egr_clk alike, and scan_mode is read from
+  // sbc_top by an upward reference because it is no port of this module
   logic reset_seen = 1'b0;
+  logic checks_off;
+
+  assign checks_off = !egress_rst_n || !reset_seen || sbc_top.scan_mode;
 
   always_ff @(posedge dsp_clk) begin
     if (!egress_rst_n) begin
@@ -185,7 +190,7 @@ module egr_axis (
     end
   end
 
-  assert property (@(posedge dsp_clk) disable iff (!egress_rst_n || !reset_seen) egr_phase == 2'd0 |-> $stable(fifo_written))
+  assert property (@(posedge dsp_clk) disable iff (checks_off) egr_phase == 2'd0 |-> $stable(fifo_written))
     else $error("write count changed at an egr_clk edge");
 
   // egr_phase is 0 in exactly the dsp_clk cycles that start with an egr_clk edge
@@ -195,7 +200,7 @@ module egr_axis (
     egr_toggle <= !egr_toggle;
   end
 
-  assert property (@(posedge dsp_clk) disable iff (!egress_rst_n || !reset_seen) $changed(egr_toggle) == (egr_phase == 2'd0))
+  assert property (@(posedge dsp_clk) disable iff (checks_off) $changed(egr_toggle) == (egr_phase == 2'd0))
     else $error("egr_phase off the egr_clk edges");
 `endif
 
