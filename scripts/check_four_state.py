@@ -11,6 +11,8 @@ CHECKS = {
               "shown": ("div_sync pulsed", "resets released", "control outputs watched")},
     "div-sync": {"bench": "tests/checks/div_sync_tb.sv", "top": "div_sync_tb", "pass": "DIV SYNC CHECK PASS",
                  "shown": ("before div_sync", "power-up", "in phase", "out of phase", "divided clocks checked")},
+    "scan-mode": {"bench": "tests/checks/scan_mode_tb.sv", "top": "scan_mode_tb", "pass": "SCAN MODE CHECK PASS",
+                  "shown": ("resets released", "functional mode", "scan mode")},
 }
 
 
@@ -18,11 +20,11 @@ def judge(check, text, code):
     failures = []
     notes = []
 
-    # the design's own assertions count from the end of the reset in the reset check, and not at all
-    # in the divider check, which holds the resets for most of its run
+    # the design's own assertions count from the end of the reset in the reset and scan mode checks,
+    # and not at all in the divider check, which holds the resets for most of its run
     release_ps = None
     release = re.search(r"resets released at ([0-9.]+) ns", text)
-    if check == "reset":
+    if check in ("reset", "scan-mode"):
         if release:
             release_ps = float(release.group(1)) * 1000.0
         else:
