@@ -14,9 +14,9 @@ CHECK_PORT_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_port/parasitics/$(call CHECK_SPEF_NAM
 CHECK_TOP_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_top/parasitics/$(call CHECK_SPEF_NAME,$(1)).spef
 CHECK_CORNERS ?= slow fast
 
-.PHONY: checks-rtl checks-layout check-reset check-div-sync check-lanes check-scan check-clock-tree check-flat-timing
+.PHONY: checks-rtl checks-layout check-reset check-div-sync check-scan-mode check-lanes check-scan check-clock-tree check-flat-timing
 
-checks-rtl: check-reset check-div-sync check-lanes
+checks-rtl: check-reset check-div-sync check-scan-mode check-lanes
 
 checks-layout: check-scan check-clock-tree check-flat-timing
 
@@ -26,6 +26,9 @@ check-reset:
 
 check-div-sync:
 	python3 scripts/check_four_state.py div-sync
+
+check-scan-mode:
+	python3 scripts/check_four_state.py scan-mode
 
 # lane counts at elaboration
 check-lanes:
