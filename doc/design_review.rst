@@ -224,3 +224,38 @@ Findings of the second pass
      - Insertion and skew split between the levels, and the partition's
        crossings signed off with 60 ps of extra uncertainty.
      - Partition sign-off; flat timing across the hierarchy (planned).
+
+Findings on the model and the assertions
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Ports 0 and 1 commit their first slots from ``REL_FIRST`` while
+       the sequencer is idle, and the other ports' first commit then starts
+       it. The ports keep those slots, as the specification requires, but
+       the case generator dropped every header while the sequencer was idle
+       and expected drop counts, late counts and sums without those tiles.
+       The bench failed the correct RTL with 266 errors.
+     - serious
+     - The generator's window follows ``REL_SLOT`` in every state of the
+       sequencer, a ``REL_FIRST`` write sets and flushes it, and arming is a
+       separate event.
+     - Bench idle run at both levels and lane counts, and the model's unit
+       test of the emulation.
+   * - M2
+     - In scan mode ``scan_clk`` drives ``dsp_clk`` and ``egr_clk`` alike,
+       and the egress phase assertion in ``egr_axis`` fires on every
+       ``scan_clk`` cycle with the resets released.
+     - minor
+     - Both egress phase assertions are disabled while ``scan_mode`` is 1,
+       which they read from ``sbc_top``. The logic is unchanged.
+     - Scan mode check (``make check-scan-mode``), which also fails on a
+       copy of ``egr_axis`` whose ``egr_phase`` is one step off.
