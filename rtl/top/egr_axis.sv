@@ -190,16 +190,18 @@ module egr_axis (
     end
   end
 
-  assert property (@(posedge dsp_clk) disable iff (checks_off) egr_phase == 2'd0 |-> $stable(fifo_written))
-    else $error("write count changed at an egr_clk edge");
-
-  // egr_phase is 0 in exactly the dsp_clk cycles that start with an egr_clk edge
+  // egr_toggle changes in exactly the dsp_clk cycles that start with an egr_clk edge. the write
+  // count is checked against it and not against egr_phase, so that a wrong phase shows in both
   logic egr_toggle = 1'b0;
 
   always_ff @(posedge egr_clk) begin
     egr_toggle <= !egr_toggle;
   end
 
+  assert property (@(posedge dsp_clk) disable iff (checks_off) $changed(egr_toggle) |-> $stable(fifo_written))
+    else $error("write count changed at an egr_clk edge");
+
+  // egr_phase is 0 in exactly those cycles
   assert property (@(posedge dsp_clk) disable iff (checks_off) $changed(egr_toggle) == (egr_phase == 2'd0))
     else $error("egr_phase off the egr_clk edges");
 `endif
