@@ -256,6 +256,9 @@ Findings on the model and the assertions
        ``scan_clk`` cycle with the resets released.
      - minor
      - Both egress phase assertions are disabled while ``scan_mode`` is 1,
-       which they read from ``sbc_top``. The logic is unchanged.
-     - Scan mode check (``make check-scan-mode``), which also fails on a
-       copy of ``egr_axis`` whose ``egr_phase`` is one step off.
+       which they read from ``sbc_top``. The write count is checked at the
+       ``egr_clk`` edges themselves, because checked against ``egr_phase``
+       it could not fail. The logic is unchanged.
+     - Scan mode check (``make check-scan-mode``). A copy of ``egr_axis``
+       whose ``egr_phase`` is one step off fails it, and fires both
+       assertions in the bench's workload run.
