@@ -91,7 +91,8 @@
       "+test=coef",
       "+test=link",
       "+test=resets",
-      "+test=clocks"
+      "+test=clocks",
+      "+test=idle"
     ],
     "timescale": "1ns/1ps"
   },

@@ -15,6 +15,8 @@ CHECKS = {
                  "shown": ("before div_sync", "power-up", "in phase", "out of phase", "held", "divided clocks checked"),
                  "brief": ("before div_sync", "power-up", "divided clocks checked"),
                  "starts": ["x", "random:1:0", "random:2:1", "random:3:2", "random:4:3"]},
+    "scan-mode": {"bench": "tests/checks/scan_mode_tb.sv", "top": "scan_mode_tb", "pass": "SCAN MODE CHECK PASS",
+                  "shown": ("resets released", "functional mode", "scan mode"), "starts": ["x"]},
 }
 
 # registers of the egress unit whose clock pins stand for its clk_dsp and egr_clk in a flat netlist
@@ -25,11 +27,11 @@ def judge(check, text, code):
     failures = []
     notes = []
 
-    # the design's own assertions count from the end of the reset in the reset check, and not at all
-    # in the divider check, which holds the resets for most of its run
+    # the design's own assertions count from the end of the reset in the reset and scan mode checks,
+    # and not at all in the divider check, which holds the resets for most of its run
     release_ps = None
     release = re.search(r"resets released at ([0-9.]+) ns", text)
-    if check == "reset":
+    if check in ("reset", "scan-mode"):
         if release:
             release_ps = float(release.group(1)) * 1000.0
         else:

@@ -14,10 +14,10 @@ CHECK_PORT_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_port/parasitics/$(call CHECK_SPEF_NAM
 CHECK_TOP_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_top/parasitics/$(call CHECK_SPEF_NAME,$(1)).spef
 CHECK_CORNERS ?= slow fast
 
-.PHONY: checks-rtl checks-layout check-reset check-div-sync check-lanes check-scan check-clock-tree check-flat-timing \
-  check-div-sync-netlist clock-pairs
+.PHONY: checks-rtl checks-layout check-reset check-div-sync check-scan-mode check-lanes check-scan check-clock-tree \
+  check-flat-timing check-div-sync-netlist clock-pairs
 
-checks-rtl: check-reset check-div-sync check-lanes
+checks-rtl: check-reset check-div-sync check-scan-mode check-lanes
 
 checks-layout: check-scan check-clock-tree check-flat-timing check-div-sync-netlist
 
@@ -35,6 +35,9 @@ DIV_SYNC_PORT_NETLIST ?= build/sbc_port/final.v
 check-div-sync-netlist:
 	python3 scripts/check_four_state.py div-sync --name div-sync-netlist \
 	  --netlist $(DIV_SYNC_TOP_NETLIST) --netlist $(DIV_SYNC_PORT_NETLIST)
+
+check-scan-mode:
+	python3 scripts/check_four_state.py scan-mode
 
 # lane counts at elaboration
 check-lanes:
