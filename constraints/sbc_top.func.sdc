@@ -95,16 +95,18 @@ set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_lnk_n] -to [get_pi
 # equivalence with scan_en held low shows that the chains carry nothing in functional mode,
 # where scan_in is static and scan_out has no receiver. their ports keep the shift budgets, and
 # a bound of one scan_clk period without a hold check replaces the clk_dsp cycle. the ports are
-# tied off until the chains are stitched at layout, and these exceptions wait for that
+# tied off until the chains are stitched at layout, and these exceptions wait for that. they name
+# the functional clocks, so that the layout's repair in both modes still sees the shift checks
 set chain_starts [get_ports {scan_in[*]}]
 set chain_ends [get_ports {scan_out[*]}]
 set_input_delay {*}$dsp_outside -max 3000 $chain_starts
 set_input_delay {*}$dsp_outside -min 0 $chain_starts
 set_output_delay {*}$dsp_outside -max 3000 $chain_ends
 set_output_delay {*}$dsp_outside -min 0 $chain_ends
+set functional_clocks [get_clocks {clk_dsp clk_lnk clk_egr clk_cfg}]
 if {[llength [get_fanout -from $chain_starts -endpoints_only -flat]]} {
-  set_max_delay 10000 -ignore_clock_latency -from $chain_starts
-  set_false_path -hold -from $chain_starts
-  set_max_delay 10000 -ignore_clock_latency -to $chain_ends
-  set_false_path -hold -to $chain_ends
+  set_max_delay 10000 -ignore_clock_latency -from $chain_starts -to $functional_clocks
+  set_false_path -hold -from $chain_starts -to $functional_clocks
+  set_max_delay 10000 -ignore_clock_latency -from $functional_clocks -to $chain_ends
+  set_false_path -hold -from $functional_clocks -to $chain_ends
 }

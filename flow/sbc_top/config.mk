@@ -138,6 +138,11 @@ export SBC_MEAN_REGISTERS = u_clk_ctrl.sync_q* u_clk_ctrl.sync_phase*
 export SBC_MEAN_CLOCK = clk_dsp
 export SBC_MEAN_NETS = *clknet_trunk_clk_dsp*
 export SBC_MEAN_RADIUS = 60
+# their input budget counts from the mean, so they are clocked this much after it
+export SBC_MEAN_OFFSET = 12
+# clock gates of the trunk's trees, clocked so that their registers meet the mean arrival
+export SBC_MEAN_GATES = 1
+export SBC_MEAN_GATE_RADIUS = 100
 # clk_cfg's tree starts late enough for its registers to meet clk_dsp's in shift
 export SBC_REFERENCE_ROOT = u_clk_ctrl.u_dsp_mux.u_ao/Y clk_dsp
 export SBC_DELAYED_ROOTS = u_clk_ctrl.u_cfg_mux.u_ao/Y clk_cfg
@@ -147,7 +152,8 @@ export SBC_TRUNK_NDR = trunk_double
 # the corner-turn's address loop, on the one tap nearest its middle
 export SBC_TAP_GROUP = u_ctb.stride* u_ctb.wr_pos* u_ctb.wr_addr* u_ctb.rd_pos* u_ctb.rd_addr* u_ctb.mem_addr*
 export SBC_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
-export HOLD_SLACK_MARGIN = 6
+# the memories' inputs lost up to 11 ps of hold between global and detailed routing
+export HOLD_SLACK_MARGIN = 12
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(SBC_FLOW)/scripts/global_route_layers.tcl

@@ -120,7 +120,7 @@ if {[info exists ::env(SBC_MEAN_REGISTERS)]} {
       if {[$net getSigType] ne "CLOCK" || ![string match $::env(SBC_MEAN_NETS) [$net getName]]} { continue }
       lassign [$buffer getLocation] bx by
       if {abs($bx - $x) + abs($by - $y) > $radius} { continue }
-      set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+      set arrival [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] - $::env(SBC_MEAN_OFFSET)}]
       if {$best eq "" || abs($arrival - $mean) < $best_gap} {
         set best $net
         set best_gap [expr {abs($arrival - $mean)}]
@@ -132,6 +132,83 @@ if {[info exists ::env(SBC_MEAN_REGISTERS)]} {
     [$inst findITerm CLK] connect $best
     puts [format "clock tree: %s on %s, %.1f ps from the mean arrival %.1f ps" [$inst getName] [$best getName] $best_gap $mean]
   }
+  estimate_parasitics -placement
+}
+
+# gated branches at the mean arrival
+# the tree builder balances a clock gate of the trunk's trees as a leaf, so the registers behind
+# it came a gate and a tree later than the free ones, up to 100 ps, and hold repair filled the
+# paths between them with buffers that setup then missed. each such gate takes its clock from the
+# net nearby whose arrival puts its registers' mean nearest the mean of all
+proc registers_behind {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+if {[info exists ::env(SBC_MEAN_GATES)]} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $::env(SBC_MEAN_CLOCK)] -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  set radius [expr {$::env(SBC_MEAN_GATE_RADIUS) * [$block getDbUnitsPerMicron]}]
+  set candidates {}
+  foreach buffer [$block getInsts] {
+    set output [$buffer findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK" || ![string match $::env(SBC_MEAN_NETS) [$net getName]]} { continue }
+    lappend candidates [list $net [$buffer getLocation] [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]]
+  }
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} { continue }
+    if {[matches_any [string map {\\ {}} [$gate getName]] $::env(SBC_TAP_GATES)] || [lsearch -exact -index 0 $::sbc_partition_gates [$gate getName]] >= 0} { continue }
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] eq "NULL" || ![string match $::env(SBC_MEAN_NETS) [[$clock_pin getNet] getName]]} { continue }
+    set behind [registers_behind [[$gate findITerm GCLK] getNet]]
+    if {![llength $behind]} { continue }
+    set now [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+    set sum 0.0
+    foreach pin $behind { set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}] }
+    set target [expr {$now - ($sum / [llength $behind] - $mean)}]
+    lassign [$gate getLocation] x y
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net location arrival
+      lassign $location bx by
+      if {abs($bx - $x) + abs($by - $y) > $radius} { continue }
+      if {$best eq "" || abs($arrival - $target) < $best_gap} {
+        set best $net
+        set best_gap [expr {abs($arrival - $target)}]
+      }
+    }
+    if {$best eq "" || abs($now - $target) - $best_gap < $::env(SBC_DELAY_STEP)} { continue }
+    $clock_pin connect $best
+    incr moved
+    puts [format "clock tree: %s on %s, %d registers from %.1f to about %.1f ps off the mean" [$gate getName] \
+      [$best getName] [llength $behind] [expr {$sum / [llength $behind] - $mean}] $best_gap]
+  }
+  puts "clock tree: $moved gates moved toward the mean arrival [format %.1f $mean]"
   estimate_parasitics -placement
 }
 
