@@ -117,7 +117,7 @@ if {[info exists ::env(SBC_MEAN_REGISTERS)]} {
       set output [$buffer findITerm Y]
       if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
       set net [$output getNet]
-      if {[$net getSigType] ne "CLOCK" || ![string match $::env(SBC_MEAN_NETS) [$net getName]]} { continue }
+      if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch] || ![string match $::env(SBC_MEAN_NETS) [$net getName]]} { continue }
       lassign [$buffer getLocation] bx by
       if {abs($bx - $x) + abs($by - $y) > $radius} { continue }
       set arrival [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] - $::env(SBC_MEAN_OFFSET)}]
@@ -176,7 +176,7 @@ if {[info exists ::env(SBC_MEAN_GATES)]} {
     set output [$buffer findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
     set net [$output getNet]
-    if {[$net getSigType] ne "CLOCK" || ![string match $::env(SBC_MEAN_NETS) [$net getName]]} { continue }
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch] || ![string match $::env(SBC_MEAN_NETS) [$net getName]]} { continue }
     lappend candidates [list $net [$buffer getLocation] [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]]
   }
   set moved 0
