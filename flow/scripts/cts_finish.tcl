@@ -88,10 +88,8 @@ puts "clock tree: [llength $::sbc_partition_gates] partition clock gates on thei
 
 detailed_placement
 
-# constraints behind the tree
-# port delays now count from the mean clock arrival at the registers
-set ::clock_tree_built 1
-source [file join [file dirname [info script]] read_constraints.tcl]
+# balance after the tree
+# arrivals are read on the functional clocks alone, before the merged constraints add scan_clk
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -176,13 +174,16 @@ if {[info exists ::env(SBC_MEAN_GATES)]} {
     set output [$buffer findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
     set net [$output getNet]
-    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch] || ![string match $::env(SBC_MEAN_NETS) [$net getName]]} { continue }
+    if {[$net getSigType] ne "CLOCK" || ![string match $::env(SBC_MEAN_NETS) [$net getName]]} { continue }
     lappend candidates [list $net [$buffer getLocation] [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]]
   }
   set moved 0
   foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} { continue }
-    if {[matches_any [string map {\\ {}} [$gate getName]] $::env(SBC_TAP_GATES)] || [lsearch -exact -index 0 $::sbc_partition_gates [$gate getName]] >= 0} { continue }
+    # the egress gate of SBC_TAP_GATES may also take a net of the trunk itself, since the two gates
+    # and the tree behind it put its registers 100 ps after the mean even when fed from its tap
+    set on_trunk [matches_any [string map {\\ {}} [$gate getName]] $::env(SBC_TAP_GATES)]
+    if {[lsearch -exact -index 0 $::sbc_partition_gates [$gate getName]] >= 0 && !$on_trunk} { continue }
     set clock_pin [$gate findITerm CLK]
     if {[$clock_pin getNet] eq "NULL" || ![string match $::env(SBC_MEAN_NETS) [[$clock_pin getNet] getName]]} { continue }
     set behind [registers_behind [[$gate findITerm GCLK] getNet]]
@@ -196,14 +197,17 @@ if {[info exists ::env(SBC_MEAN_GATES)]} {
     foreach candidate $candidates {
       lassign $candidate net location arrival
       lassign $location bx by
-      if {abs($bx - $x) + abs($by - $y) > $radius} { continue }
+      if {abs($bx - $x) + abs($by - $y) > $radius || ([$net isDoNotTouch] && !$on_trunk)} { continue }
       if {$best eq "" || abs($arrival - $target) < $best_gap} {
         set best $net
         set best_gap [expr {abs($arrival - $target)}]
       }
     }
     if {$best eq "" || abs($now - $target) - $best_gap < $::env(SBC_DELAY_STEP)} { continue }
+    set held [$best isDoNotTouch]
+    $best setDoNotTouch 0
     $clock_pin connect $best
+    $best setDoNotTouch $held
     incr moved
     puts [format "clock tree: %s on %s, %d registers from %.1f to about %.1f ps off the mean" [$gate getName] \
       [$best getName] [llength $behind] [expr {$sum / [llength $behind] - $mean}] $best_gap]
@@ -255,6 +259,13 @@ if {[info exists ::env(SBC_DELAYED_ROOTS)]} {
       $index $clock [mean_below $root_pin $clock] $target]
   }
 }
+
+# constraints behind the tree
+# port delays now count from the mean clock arrival at the registers
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] read_constraints.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # hold cells
 # the platform bars the HB delay cells with all other xp cells, but hold repair needs them at the
