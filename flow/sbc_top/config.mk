@@ -140,9 +140,13 @@ export SBC_MEAN_NETS = *clknet_trunk_clk_dsp*
 export SBC_MEAN_RADIUS = 60
 # their input budget counts from the mean, so they are clocked this much after it
 export SBC_MEAN_OFFSET = 12
-# clock gates of the trunk's trees, clocked so that their registers meet the mean arrival
-export SBC_MEAN_GATES = 1
-export SBC_MEAN_GATE_RADIUS = 100
+# clock gates of the trunk's trees whose registers are this far off the mean arrival take a
+# clock net nearby that brings them closer. from nets up to 100 um away the routed clock came up
+# to 85 ps off the estimate, and hold repair failed at global route
+export SBC_MEAN_GATES = all
+export SBC_MEAN_GATE_RADIUS = 25
+export SBC_MEAN_GATE_GAP = 30
+export SBC_TRUNK_GATE_RADIUS = 100
 # clk_cfg's tree starts late enough for its registers to meet clk_dsp's in shift
 export SBC_REFERENCE_ROOT = u_clk_ctrl.u_dsp_mux.u_ao/Y clk_dsp
 export SBC_DELAYED_ROOTS = u_clk_ctrl.u_cfg_mux.u_ao/Y clk_cfg

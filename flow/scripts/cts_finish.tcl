@@ -168,7 +168,6 @@ if {[info exists ::env(SBC_MEAN_GATES)]} {
     incr count
   }
   set mean [expr {$total / $count}]
-  set radius [expr {$::env(SBC_MEAN_GATE_RADIUS) * [$block getDbUnitsPerMicron]}]
   set candidates {}
   foreach buffer [$block getInsts] {
     set output [$buffer findITerm Y]
@@ -184,6 +183,8 @@ if {[info exists ::env(SBC_MEAN_GATES)]} {
     # and the tree behind it put its registers 100 ps after the mean even when fed from its tap
     set on_trunk [matches_any [string map {\\ {}} [$gate getName]] $::env(SBC_TAP_GATES)]
     if {[lsearch -exact -index 0 $::sbc_partition_gates [$gate getName]] >= 0 && !$on_trunk} { continue }
+    if {!$on_trunk && $::env(SBC_MEAN_GATES) ne "all"} { continue }
+    set reach [expr {($on_trunk ? $::env(SBC_TRUNK_GATE_RADIUS) : $::env(SBC_MEAN_GATE_RADIUS)) * [$block getDbUnitsPerMicron]}]
     set clock_pin [$gate findITerm CLK]
     if {[$clock_pin getNet] eq "NULL" || ![string match $::env(SBC_MEAN_NETS) [[$clock_pin getNet] getName]]} { continue }
     set behind [registers_behind [[$gate findITerm GCLK] getNet]]
@@ -197,13 +198,13 @@ if {[info exists ::env(SBC_MEAN_GATES)]} {
     foreach candidate $candidates {
       lassign $candidate net location arrival
       lassign $location bx by
-      if {abs($bx - $x) + abs($by - $y) > $radius || ([$net isDoNotTouch] && !$on_trunk)} { continue }
+      if {abs($bx - $x) + abs($by - $y) > $reach || ([$net isDoNotTouch] && !$on_trunk)} { continue }
       if {$best eq "" || abs($arrival - $target) < $best_gap} {
         set best $net
         set best_gap [expr {abs($arrival - $target)}]
       }
     }
-    if {$best eq "" || abs($now - $target) - $best_gap < $::env(SBC_DELAY_STEP)} { continue }
+    if {$best eq "" || abs($now - $target) < $::env(SBC_MEAN_GATE_GAP) || abs($now - $target) - $best_gap < $::env(SBC_DELAY_STEP)} { continue }
     set held [$best isDoNotTouch]
     $best setDoNotTouch 0
     $clock_pin connect $best
