@@ -66,11 +66,10 @@ export SBC_WEST_UNITS = u_egr_axis u_cfg_port u_clk_ctrl
 export SBC_CORNER_TURN_COLUMN = u_ctb.g_column
 
 # power grid
-# M8 straps over each row's own M6 pin straps, M9 across the die
+# M9 across the die, joined to the own area's M6 straps and the partitions' M6 pins by stacked vias
 export PDN_TCL = $(SBC_FLOW)/scripts/pdn_top.tcl
 export SBC_M6_PITCH = 10.8
 export SBC_M6_OFFSET = 2.7
-export SBC_M8_WIDTH = 1.6
 # the own area's M6 straps reach M9 by stacked vias, whose M7 landing is as wide as the M9 strap
 # and may be 0.64 um at most (M7.W.2); at 1.6 um every crossing broke it
 export SBC_M9_WIDTH = 0.576

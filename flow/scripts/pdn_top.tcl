@@ -1,7 +1,6 @@
 # top grid
-# the own area has the partition's lower grid and M9 straps across the die; each row of
-# partitions gets M8 straps laid over that row's own M6 pin straps, because the south row is
-# mirrored and its straps fall elsewhere, and the M8 straps meet the M9 straps above
+# the own area has the partition's lower grid and M9 straps across the die, and the M9 straps
+# join the own area's M6 straps and the partitions' M6 pin straps by stacked vias
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,7 +15,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M6 crosses M9, so the own area's straps reach the mesh by stacked vias
 set m6_pitch $::env(SBC_M6_PITCH)
 set m6_width 0.288
-set m8_width $::env(SBC_M8_WIDTH)
 set m9_width $::env(SBC_M9_WIDTH)
 set m9_pitch $::env(SBC_M9_PITCH)
 # the M9 straps are the block's supply pins, as the chip's bumps feed them from above. fed only
@@ -33,51 +31,18 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # the stack's V6 cuts stood 34 nm apart at a pitch of 0.078 um, against 45 nm
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08}
+set stack_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_pitch
 
-# partition rows
-# the first VDD strap of the partition's M6 pins, seen from the bottom of each placed copy
-proc first_supply_strap {inst net_name} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set master [$inst getMaster]
-  set height [$master getHeight]
-  set mirrored [expr {[$inst getOrient] in {MX R180}}]
-  set lowest ""
-  foreach mpin [[$master findMTerm $net_name] getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] ne "M6"} { continue }
-      set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
-      if {$mirrored} { set centre [expr {$height - $centre}] }
-      if {$lowest eq "" || $centre < $lowest} { set lowest $centre }
-    }
-  }
-  return [expr {$lowest / $dbu}]
-}
-
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(SBC_PARTITION)} {
-    dict lappend rows [$inst getOrient] $inst
-  }
-}
-dict for {orient insts} $rows {
-  set names [lmap inst $insts {$inst getName}]
-  set pattern "^([join $names |])\$"
-  set vdd [first_supply_strap [lindex $insts 0] VDD]
-  set vss [first_supply_strap [lindex $insts 0] VSS]
-  set first [expr {min($vdd, $vss)}]
-  set starts [expr {$vdd < $vss ? "POWER" : "GROUND"}]
-  puts [format "partition row %s: %s, M8 from %.3f um above each copy's edge, %s first" $orient $names $first $starts]
-  # the halo spans half of each channel, which has no rows. it stops at the partition's outer
-  # edge, because the rows along the die edge hold the ingress credit registers and need rails
-  set side [expr {$::env(SBC_CHANNEL) / 2}]
-  set halo [list $side 0 $side 0]
-  define_pdn_grid -macro -name row_$orient -instances $pattern -voltage_domains CORE -halo $halo
-  add_pdn_stripe -grid row_$orient -layer M8 -width $m8_width -pitch $m6_pitch -starts_with $starts \
-    -spacing [expr {$m6_pitch / 2 - $m8_width}] -offset $first
-  add_pdn_connect -grid row_$orient -layers {M6 M8} -cut_pitch 0.078
-  add_pdn_connect -grid row_$orient -layers {M8 M9} -cut_pitch 0.114
-}
+# partitions
+# their M6 pin straps run parallel to M8, and a via joining the two needed an M7 landing as long as
+# the partition (M7.W.2). they reach the M9 straps by the own area's stacked vias where M9 crosses
+# them instead. the halo spans half of each channel, which has no rows, and stops at the outer
+# edge, because the rows along the die edge hold the ingress credit registers and need rails
+set side [expr {$::env(SBC_CHANNEL) / 2}]
+define_pdn_grid -macro -name partitions -cells $::env(SBC_PARTITION) -voltage_domains CORE \
+  -halo [list $side 0 $side 0]
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $stack_pitch
 
 # corner-turn macros
 # their M4 rails run across the M5 straps in R0 and MY, as the banks' do in the partition
