@@ -19,7 +19,7 @@ set m9_width $::env(SBC_M9_WIDTH)
 set m9_pitch $::env(SBC_M9_PITCH)
 # the M9 straps are the block's supply pins, as the chip's bumps feed them from above. fed only
 # at the partitions' M6 pin shapes, the static drop read 459%
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
@@ -57,3 +57,49 @@ foreach inst [$block getInsts] {
 define_pdn_grid -macro -name corner_turn -cells $memories -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_connect -grid corner_turn -layers {M4 M5}
+
+# spine edge strips
+# the strips between the corner-turn macros and the partition rows hold the spine's busiest rows.
+# at the M6 pitch the north strip held a VDD strap only, and its VSS current ran down the thin M5
+# straps to the next VSS strap over the macros, which dropped 2.15%. a strip gets a strap of each
+# net that it lacks, in the middle of its widest free span
+set spine {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $memories [[$inst getMaster] getName]] >= 0} {
+    set box [$inst getBBox]
+    lappend spine [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+  }
+}
+set spine_low [tcl::mathfunc::min {*}$spine]
+set spine_high [tcl::mathfunc::max {*}$spine]
+set south_edge 0
+set north_edge [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SBC_PARTITION)} { continue }
+  set box [$inst getBBox]
+  set low [expr {double([$box yMin]) / $dbu}]
+  set high [expr {double([$box yMax]) / $dbu}]
+  if {$high <= $spine_low} { set south_edge [expr {max($south_edge, $high)}] }
+  if {$low >= $spine_high} { set north_edge [expr {min($north_edge, $low)}] }
+}
+
+set m6_offsets [dict create VSS $::env(SBC_M6_OFFSET) VDD [expr {$::env(SBC_M6_OFFSET) + $m6_pitch / 2}]]
+foreach {low high} [list $south_edge $spine_low $spine_high $north_edge] {
+  set taken [list $low $high]
+  set missing {}
+  dict for {net offset} $m6_offsets {
+    set centre [expr {$offset + ceil(($low + $m6_width / 2 - $offset) / $m6_pitch) * $m6_pitch}]
+    if {$centre + $m6_width / 2 <= $high} { lappend taken $centre } else { lappend missing $net }
+  }
+  foreach net $missing {
+    set taken [lsort -real $taken]
+    set widest 0
+    foreach a [lrange $taken 0 end-1] b [lrange $taken 1 end] {
+      if {$b - $a > $widest} { set widest [expr {$b - $a}]; set centre [expr {($a + $b) / 2}] }
+    }
+    puts [format "spine edge strip %.2f to %.2f um: %s M6 strap at %.3f um" $low $high $net $centre]
+    add_pdn_stripe -grid core -layer M6 -nets $net -width $m6_width -pitch $m6_pitch \
+      -offset $centre -number_of_straps 1 -snap_to_grid
+    lappend taken $centre
+  }
+}
