@@ -80,6 +80,9 @@ foreach entry $::sbc_memory_clocks {
 global_connect
 
 # partition clock gates onto their taps
+if {![info exists ::sbc_partition_gates]} {
+  set ::sbc_partition_gates {}
+}
 foreach entry $::sbc_partition_gates {
   lassign $entry gate_name tap_name
   [[$block findInst $gate_name] findITerm CLK] connect [$block findNet $tap_name]
@@ -90,8 +93,10 @@ detailed_placement
 
 # balance after the tree
 # arrivals are read on the functional clocks alone, before the merged constraints add scan_clk
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(SBC_MEAN_REGISTERS)]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 
 # port registers at the mean arrival
 # sign-off holds the registers at a clock's ports within 5% of its period of the mean arrival of
