@@ -464,6 +464,34 @@ module sbc_top_tb;
   endtask
 
   // resets and divider restart
+  function automatic string reset_names(input int mask);
+    string names;
+    names = "";
+    if ((mask & DSP) != 0) names = {names, " rst_dsp_n"};
+    if ((mask & LNK) != 0) names = {names, " rst_lnk_n"};
+    if ((mask & EGR) != 0) names = {names, " rst_egr_n"};
+    if ((mask & CFG) != 0) names = {names, " rst_cfg_n"};
+    return names.substr(1, names.len() - 1);
+  endfunction
+
+  // packets being sent and the egress position, as a reset starts
+  function automatic string traffic_state();
+    int sending;
+    string state;
+    sending = 0;
+    for (int p = 0; p < eight; p++) if (active[p]) sending++;
+    state = "";
+    if (sending > 0) state = $sformatf(", %0d packets in flight", sending);
+    if (beat_index > 0) state = {state, $sformatf(", egress beat %0d of block %0d next", beat_index, block_index)};
+    return state;
+  endfunction
+
+  // one line for each reset. clk_dsp cycle 0 of clk_egr starts with a clk_egr rising edge
+  function automatic void report_reset(input int mask, input realtime start, input string detail);
+    $display("reset %s for %0.1f ns from %0.1f ns, released in clk_dsp cycle %0d of clk_egr%s", reset_names(mask),
+             $realtime - start, start, edge_phase, detail);
+  endfunction
+
   task automatic drive_resets(input int mask, input logic level);
     if ((mask & DSP) != 0) rst_dsp_n = level;
     if ((mask & LNK) != 0) rst_lnk_n = level;
@@ -526,10 +554,15 @@ module sbc_top_tb;
   endtask
 
   task automatic apply_reset(input int mask, input int length_ns, input int flags, input int resume);
+    realtime start;
+    string state;
     if ((flags & ALIGN) != 0) begin
       do @(posedge clk_dsp); while (next_phase != 2'((flags >> 8) & 3));
       #(period_ns / 4.0);
     end
+    start = $realtime;
+    state = traffic_state();
+    if ((flags & KEEP_SENDERS) != 0) state = {state, ", link senders running"};
     drive_resets(mask, 1'b0);
     keep_senders = (flags & KEEP_SENDERS) != 0;
 
@@ -544,6 +577,7 @@ module sbc_top_tb;
       #(length_ns);
     end
     drive_resets(mask, 1'b1);
+    report_reset(mask, start, state);
     if ((mask & LNK) != 0 && !keep_senders) begin
       purge_queues(lnk_cycle + resume);
       senders_kept = 1'b0;
@@ -561,6 +595,7 @@ module sbc_top_tb;
         drive_resets(mask, 1'b0);
         #40.0;
         drive_resets(mask, 1'b1);
+        report_reset(mask, $realtime - 40.0, $sformatf(", asserted in clk_cfg cycle %0d of a register write", cycles));
       end
     join
   endtask
@@ -678,6 +713,7 @@ module sbc_top_tb;
     #100.0;
     powered = 1'b1;
     drive_resets(DSP | LNK | EGR | CFG, 1'b1);
+    report_reset(DSP | LNK | EGR | CFG, 0.0, ", power-up");
     cfg_read(16'h0000, id);
     lanes = int'(id[3:0]);
     if (id[31:4] != 28'h5BC0000 || (lanes != 2 && lanes != 4)) fail($sformatf("ID reads %08h", id));
