@@ -90,7 +90,7 @@
       "+test=egress",
       "+test=coef",
       "+test=link",
-      "+test=resets",
+      "+test=resets +reset_ns=40 +start=random +verilator+rand+reset+2",
       "+test=clocks",
       "+test=idle"
     ],

@@ -199,6 +199,7 @@ module sbc_top_tb;
       active[p] = 1'b0;
       rogue_delay[p] = 0;
       rogue_count[p] = 0;
+      rogue_used[p] = 1'b0;
       leads[p] = 272;
     end
   end
@@ -298,6 +299,10 @@ module sbc_top_tb;
   bit held_valid = 1'b0;
   logic [136:0] held_beat;
   int egr_reset_cycles = 0;
+
+  initial begin
+    for (int b = 0; b < MAX_BLOCKS; b++) abandon_allowed[b] = 1'b0;
+  end
 
   function automatic void check_beat(input logic [136:0] beat);
     logic [136:0] want;
@@ -701,16 +706,44 @@ module sbc_top_tb;
     $finish(0);
   end
 
+  // start state
+  // +start=random asks for random register values at time 0, which the simulator gives with its own
+  // option in the same run. egr_tdata has no reset and holds its start value until the first beat, so
+  // a zero there means that the start was not random
+  initial begin
+    string start;
+    if ($value$plusargs("start=%s", start)) begin
+      #0.1;
+      $display("start state %s: egr_tdata %032h", start, egr_tdata);
+      if (start != "random") fail($sformatf("unknown start %s", start));
+      else if (egr_tdata === '0 || $isunknown(egr_tdata)) fail("start state is not random");
+    end
+  end
+
   // power-up, then the case that matches LANES
+  // +reset_ns=N holds all four resets for exactly N ns, with div_sync in the middle
+  real reset_ns = 0.0;
+
   initial begin
     string path;
     int file;
     logic [31:0] id;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("reset_ns=%f", reset_ns));
     fill_crc_table();
-    #20.0;
-    pulse_div_sync(1);
-    #100.0;
+    if (reset_ns > 0.0) begin
+      fork
+        #(reset_ns);
+        begin
+          #(reset_ns / 2.0 - 4.0 * period_ns);
+          pulse_div_sync(1);
+        end
+      join
+    end else begin
+      #20.0;
+      pulse_div_sync(1);
+      #100.0;
+    end
     powered = 1'b1;
     drive_resets(DSP | LNK | EGR | CFG, 1'b1);
     report_reset(DSP | LNK | EGR | CFG, 0.0, ", power-up");
