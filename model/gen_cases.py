@@ -1048,6 +1048,10 @@ def case_clocks(lanes):
         case.reset(EGR, 40, ALIGN, align=phase, access=(m.REL_FIRST, 0x10 + phase))
     for phase in range(2):
         case.reset(LNK, 40, ALIGN, align=phase, access=(m.REL_FIRST, 0x20 + phase))
+
+    # rst_dsp_n also ends the egress and credit resets, so it is released in each clk_dsp cycle of clk_egr too
+    for phase in range(4):
+        case.reset(DSP, 40, ALIGN, align=phase, access=(m.REL_FIRST, 0x40 + phase))
     for mask in (CFG, DSP, LNK, EGR, DSP | LNK | EGR | CFG):
         case.reset(mask, 40, access=(m.REL_FIRST, 0x30 + mask))
         case.read(m.port_reg(3, m.LINK_STATUS), 0 if mask & DSP and mask & LNK else 1, 1)
