@@ -10,10 +10,21 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RUNS = ["workload", "late", "errors", "spread", "egress", "coef", "link", "resets", "clocks", "idle"]
 CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
                "asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
                "asap7sc7p5t_OA_RVT_TT_201020.v"]
+
+
+def bench_runs():
+    """The runs that design.json lists, by test name, each with its plusargs."""
+    with open(os.path.join(ROOT, "designs", "sbc_top.json")) as f:
+        entries = json.load(f)["bench"]["plusargs"]
+    runs = {}
+    for entry in entries:
+        plusargs = entry.split()
+        name = next(arg[len("+test="):] for arg in plusargs if arg.startswith("+test="))
+        runs[name] = plusargs
+    return runs
 
 
 def design_files():
@@ -35,6 +46,7 @@ def build(lanes, threads):
     cells = [os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell", name)
              for name in CELL_MODELS]
     out = os.path.join(ROOT, "build", "bench", f"obj_lanes{lanes}")
+    os.makedirs(out, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "sbc_top_tb",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-SPECIFYIGN",
                "--timescale", "1ns/1ps", "--Mdir", out, "-o", "sbc_top_tb"]
@@ -53,9 +65,10 @@ def build(lanes, threads):
     return os.path.join(out, "sbc_top_tb")
 
 
-def run(binary, name, extra):
+def run(binary, plusargs):
     started = time.time()
-    result = subprocess.run([binary, f"+test={name}"] + extra + ["+period_ns=0.7407"], cwd=ROOT,
+    # the seed that the sign-off run gives, so that a random start is the same in both
+    result = subprocess.run([binary, "+verilator+seed+1"] + plusargs + ["+period_ns=0.7407"], cwd=ROOT,
                             capture_output=True, text=True)
     seconds = time.time() - started
     # the simulator's own closing report follows the bench's last line
@@ -69,23 +82,32 @@ def run(binary, name, extra):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, nargs="*", default=[4, 2])
-    parser.add_argument("--runs", nargs="*", default=RUNS)
+    parser.add_argument("--runs", nargs="*")
     parser.add_argument("--no-generate", action="store_true")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--show", nargs="*", default=[], metavar="PREFIX",
+                        help="print the bench's lines that start with PREFIX, such as reset or start")
     args = parser.parse_args()
     if not args.no_generate:
         subprocess.run([sys.executable, "model/gen_cases.py"], cwd=ROOT, check=True)
+    runs = bench_runs()
+    unknown = [name for name in args.runs or [] if name not in runs]
+    if unknown:
+        raise SystemExit(f"no bench run {' '.join(unknown)} in designs/sbc_top.json")
     failed = []
     for lanes in args.lanes:
         binary = build(lanes, args.threads)
         total = 0.0
-        for name in args.runs:
-            passed, seconds, lines, figures = run(binary, name, [])
+        for name in args.runs or runs:
+            passed, seconds, lines, figures = run(binary, runs[name])
             total += seconds
             print(f"LANES = {lanes} {name:10s} {'pass' if passed else 'FAIL'} {seconds:6.1f} s {' '.join(figures)}")
             if not passed:
                 failed.append(f"lanes{lanes}:{name}")
+            for line in lines:
+                if args.show and line.startswith(tuple(args.show)):
+                    print("    " + line)
             if not passed or args.verbose:
                 print("\n".join("    " + line for line in lines[-25:]))
         print(f"LANES = {lanes}: all runs {total:.1f} s")
