@@ -12,6 +12,7 @@ module div_sync_tb;
   logic clk_dsp = 1'b0;
   logic clk_cfg = 1'b0;
   logic scan_clk = 1'b0;
+  logic scan_mode = 1'b0;
   logic div_sync = 1'b0;
   logic rst_dsp_n;
   logic rst_lnk_n;
@@ -29,14 +30,25 @@ module div_sync_tb;
 
   logic [255:0] idle_data = '0;
 
+  // clk_dsp and scan_clk stop low when their enables fall
+  bit dsp_running = 1'b1;
+  bit scan_running = 1'b1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("power_up_offset=%d", power_up_offset));
-    forever #(period_ns / 2.0) clk_dsp = ~clk_dsp;
+    forever begin
+      #(period_ns / 2.0);
+      if (dsp_running || clk_dsp) clk_dsp = ~clk_dsp;
+    end
   end
 
   always #5.0 clk_cfg = ~clk_cfg;
-  always #5.0 scan_clk = ~scan_clk;
+
+  always begin
+    #5.0;
+    if (scan_running || scan_clk) scan_clk = ~scan_clk;
+  end
 
   sbc_top dut (
     .clk_dsp     (clk_dsp),
@@ -90,7 +102,7 @@ module div_sync_tb;
     .cfg_wdata   (32'h0000_0000),
     .cfg_ack     (cfg_ack),
     .cfg_rdata   (cfg_rdata),
-    .scan_mode   (1'b0),
+    .scan_mode   (scan_mode),
     .scan_en     (1'b0),
     .scan_in     (144'h0),
     .scan_out    (scan_out)
@@ -169,6 +181,7 @@ module div_sync_tb;
   endfunction
 
   // events at each pin, judged edge by edge once the next clk_dsp edge has passed
+  // pin events in scan mode come from scan_clk and are not judged
   for (genvar probe = 0; probe < PROBES; probe++) begin : g_probe
     realtime dsp_events[$];
     realtime divided_rises[$];
@@ -177,12 +190,16 @@ module div_sync_tb;
     bit      unknown[EDGES];
 
     always @(dsp_pin[probe]) begin
-      if (dsp_pin[probe] !== 1'b0) dsp_events.push_back($realtime);
+      if (dsp_pin[probe] !== 1'b0 && scan_mode !== 1'b1) dsp_events.push_back($realtime);
     end
 
     always @(divided_pin[probe]) begin
-      if (divided_pin[probe] === 1'b1) divided_rises.push_back($realtime);
-      else if (divided_pin[probe] !== 1'b0) unknown_events.push_back($realtime);
+      if (scan_mode === 1'b1) begin
+      end else if (divided_pin[probe] === 1'b1) begin
+        divided_rises.push_back($realtime);
+      end else if (divided_pin[probe] !== 1'b0) begin
+        unknown_events.push_back($realtime);
+      end
     end
 
     always @(negedge clk_dsp) begin
@@ -292,6 +309,32 @@ module div_sync_tb;
     return ahead + (offset - current + 4) % 4;
   endfunction
 
+  // clk_dsp stopped low after its rising edge in clk_dsp cycle cycle of clk_egr, scan_clk stopped
+  // around each change of scan_mode, then clk_dsp started again with no div_sync. cycle 0 starts
+  // with a clk_egr rising edge
+  task automatic shift_exit(int cycle, int scan_cycles);
+    int last;
+    last = edge_at_offset((cycle + 1) % 4);
+    wait (dsp_edge == last);
+    @(negedge clk_dsp);
+    dsp_running = 1'b0;
+    scan_running = 1'b0;
+    #(10.0);
+    scan_mode = 1'b1;
+    #(5.0);
+    scan_running = 1'b1;
+    repeat (scan_cycles) @(posedge scan_clk);
+    @(negedge scan_clk);
+    scan_running = 1'b0;
+    #(5.0);
+    scan_mode = 1'b0;
+    #(5.0);
+    scan_running = 1'b1;
+    dsp_running = 1'b1;
+    $display("shift exit: clk_dsp stopped after edge %0d in clk_dsp cycle %0d of clk_egr, %0d scan_clk cycles in scan mode",
+             last, cycle, scan_cycles);
+  endtask
+
   task automatic hold_divided_resets(logic asserted);
     rst_lnk_n = !asserted;
     rst_egr_n = !asserted;
@@ -342,6 +385,16 @@ module div_sync_tb;
     repeat (12) @(negedge clk_dsp);
     pulse(edge_at_offset(0), 3, "held");
     repeat (12) @(negedge clk_dsp);
+    hold_divided_resets(1'b0);
+    repeat (4) @(negedge clk_dsp);
+
+    // shift mode entered and left in each clk_dsp cycle of clk_egr, and the running phase kept
+    // rst_lnk_n and rst_egr_n are held, because the egress's own phase count runs on scan_clk
+    hold_divided_resets(1'b1);
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      shift_exit(cycle, 3 + cycle);
+      repeat (12) @(negedge clk_dsp);
+    end
     hold_divided_resets(1'b0);
     repeat (4) @(negedge clk_dsp);
 
