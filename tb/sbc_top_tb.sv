@@ -199,6 +199,7 @@ module sbc_top_tb;
       active[p] = 1'b0;
       rogue_delay[p] = 0;
       rogue_count[p] = 0;
+      rogue_used[p] = 1'b0;
       leads[p] = 272;
     end
   end
@@ -298,6 +299,10 @@ module sbc_top_tb;
   bit held_valid = 1'b0;
   logic [136:0] held_beat;
   int egr_reset_cycles = 0;
+
+  initial begin
+    for (int b = 0; b < MAX_BLOCKS; b++) abandon_allowed[b] = 1'b0;
+  end
 
   function automatic void check_beat(input logic [136:0] beat);
     logic [136:0] want;
@@ -464,6 +469,34 @@ module sbc_top_tb;
   endtask
 
   // resets and divider restart
+  function automatic string reset_names(input int mask);
+    string names;
+    names = "";
+    if ((mask & DSP) != 0) names = {names, " rst_dsp_n"};
+    if ((mask & LNK) != 0) names = {names, " rst_lnk_n"};
+    if ((mask & EGR) != 0) names = {names, " rst_egr_n"};
+    if ((mask & CFG) != 0) names = {names, " rst_cfg_n"};
+    return names.substr(1, names.len() - 1);
+  endfunction
+
+  // packets being sent and the egress position, as a reset starts
+  function automatic string traffic_state();
+    int sending;
+    string state;
+    sending = 0;
+    for (int p = 0; p < eight; p++) if (active[p]) sending++;
+    state = "";
+    if (sending > 0) state = $sformatf(", %0d packets in flight", sending);
+    if (beat_index > 0) state = {state, $sformatf(", egress beat %0d of block %0d next", beat_index, block_index)};
+    return state;
+  endfunction
+
+  // one line for each reset. clk_dsp cycle 0 of clk_egr starts with a clk_egr rising edge
+  function automatic void report_reset(input int mask, input realtime start, input string detail);
+    $display("reset %s for %0.1f ns from %0.1f ns, released in clk_dsp cycle %0d of clk_egr%s", reset_names(mask),
+             $realtime - start, start, edge_phase, detail);
+  endfunction
+
   task automatic drive_resets(input int mask, input logic level);
     if ((mask & DSP) != 0) rst_dsp_n = level;
     if ((mask & LNK) != 0) rst_lnk_n = level;
@@ -526,10 +559,15 @@ module sbc_top_tb;
   endtask
 
   task automatic apply_reset(input int mask, input int length_ns, input int flags, input int resume);
+    realtime start;
+    string state;
     if ((flags & ALIGN) != 0) begin
       do @(posedge clk_dsp); while (next_phase != 2'((flags >> 8) & 3));
       #(period_ns / 4.0);
     end
+    start = $realtime;
+    state = traffic_state();
+    if ((flags & KEEP_SENDERS) != 0) state = {state, ", link senders running"};
     drive_resets(mask, 1'b0);
     keep_senders = (flags & KEEP_SENDERS) != 0;
 
@@ -544,6 +582,7 @@ module sbc_top_tb;
       #(length_ns);
     end
     drive_resets(mask, 1'b1);
+    report_reset(mask, start, state);
     if ((mask & LNK) != 0 && !keep_senders) begin
       purge_queues(lnk_cycle + resume);
       senders_kept = 1'b0;
@@ -561,6 +600,7 @@ module sbc_top_tb;
         drive_resets(mask, 1'b0);
         #40.0;
         drive_resets(mask, 1'b1);
+        report_reset(mask, $realtime - 40.0, $sformatf(", asserted in clk_cfg cycle %0d of a register write", cycles));
       end
     join
   endtask
@@ -666,18 +706,47 @@ module sbc_top_tb;
     $finish(0);
   end
 
+  // start state
+  // +start=random asks for random register values at time 0, which the simulator gives with its own
+  // option in the same run. egr_tdata has no reset and holds its start value until the first beat, so
+  // a zero there means that the start was not random
+  initial begin
+    string start;
+    if ($value$plusargs("start=%s", start)) begin
+      #0.1;
+      $display("start state %s: egr_tdata %032h", start, egr_tdata);
+      if (start != "random") fail($sformatf("unknown start %s", start));
+      else if (egr_tdata === '0 || $isunknown(egr_tdata)) fail("start state is not random");
+    end
+  end
+
   // power-up, then the case that matches LANES
+  // +reset_ns=N holds all four resets for exactly N ns, with div_sync in the middle
+  real reset_ns = 0.0;
+
   initial begin
     string path;
     int file;
     logic [31:0] id;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("reset_ns=%f", reset_ns));
     fill_crc_table();
-    #20.0;
-    pulse_div_sync(1);
-    #100.0;
+    if (reset_ns > 0.0) begin
+      fork
+        #(reset_ns);
+        begin
+          #(reset_ns / 2.0 - 4.0 * period_ns);
+          pulse_div_sync(1);
+        end
+      join
+    end else begin
+      #20.0;
+      pulse_div_sync(1);
+      #100.0;
+    end
     powered = 1'b1;
     drive_resets(DSP | LNK | EGR | CFG, 1'b1);
+    report_reset(DSP | LNK | EGR | CFG, 0.0, ", power-up");
     cfg_read(16'h0000, id);
     lanes = int'(id[3:0]);
     if (id[31:4] != 28'h5BC0000 || (lanes != 2 && lanes != 4)) fail($sformatf("ID reads %08h", id));
