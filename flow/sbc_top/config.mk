@@ -155,10 +155,8 @@ export SBC_TRUNK_NDR = trunk_double
 # the corner-turn's address loop, on the one tap nearest its middle
 export SBC_TAP_GROUP = u_ctb.stride* u_ctb.wr_pos* u_ctb.wr_addr* u_ctb.rd_pos* u_ctb.rd_addr* u_ctb.mem_addr*
 export SBC_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
-# setup and hold moved by up to 40 ps and 25 ps between global and detailed routing, most at
-# the cross-port sum and at the memories' data inputs
-export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 20
+# with 20 ps of setup margin as well, hold repair at global route gave up at -65 ps
+export HOLD_SLACK_MARGIN = 12
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(SBC_FLOW)/scripts/global_route_layers.tcl
