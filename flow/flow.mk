@@ -206,7 +206,7 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(GRT_SCRIPTS)
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-5_1_grt)
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 
-$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grt.odb
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grt.odb $(SBC_FLOW_DIR)/scripts/route_eco.tcl
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(TOP_RESULTS)/5_route.odb $@
 

@@ -162,6 +162,9 @@ export HOLD_SLACK_MARGIN = 12
 export PRE_GLOBAL_ROUTE_TCL = $(SBC_FLOW)/scripts/global_route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+# hold and setup repaired once more on the extracted routed wires
+export POST_DETAIL_ROUTE_TCL = $(SBC_FLOW)/scripts/route_eco.tcl
+export SBC_ECO_HOLD_MARGIN = 8
 export POST_FINAL_REPORT_TCL = $(SBC_FLOW)/scripts/final_timing.tcl
 
 include $(SBC_FLOW)/../tools/layout.mk
