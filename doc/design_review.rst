@@ -132,8 +132,12 @@ Findings on the plan
        south row's straps miss an M8 pattern laid for the north row by
        1.6 um.
      - minor
-     - M8 straps laid per row over that row's own M6 pins.
-     - Sign-off grid and IR checks at the top (planned).
+     - First M8 straps laid per row over that row's own M6 pins. Their
+       parallel overlap left M7 landings 142.5 um long (M7.W.2) and V6 cuts
+       34 nm apart, so the M6 pins now reach the M9 straps by stacked vias
+       where they cross.
+     - Sign-off grid, IR and DRC checks at the top (top-grid-1 and the
+       release run).
    * - R16
      - A partition outline at exactly 62% before the scan swap lands at
        about 64% before any buffer.

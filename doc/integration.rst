@@ -217,7 +217,7 @@ Start-up sequence
 Floor and power
 ---------------
 
-The block routes signals on M1 to M7. M8 and M9 carry power only. The chip
+The block routes signals on M1 to M7, and M9 carries power only. The chip
 may place no cell inside the outline, and may route over it only in the
 reserved M7 bands. Signals reach the pins on M4 from the west and on M5 from
 the north and south.

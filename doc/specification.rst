@@ -731,12 +731,14 @@ Layers, power and utilization
 
 Partitions route on M1 to M6 and bring their supply pins out on M6. The top
 routes on M1 to M7 with a third of the M7 tracks left free for the chip's
-buses, as bands of 8 tracks in every 24, and uses M8 and M9 for power only.
-M8 straps lie over each partition row's own M6 pin straps. The M9 straps
-across the die, 0.576 um wide at a 10.8 um pitch, are the block's supply pins
-from top-pdn-1 on. The layout of top-route-3 drawn above still has 1.6 um M9
-straps at a 21.6 um pitch and no supply pins of its own. The 3% static drop per rail is shared as 1% inside a partition and 2%
-from the top's supply pins to the partition pins.
+buses, as bands of 8 tracks in every 24, and uses M9 for power. The M9 straps across the die, 0.576 um wide at a
+10.8 um pitch, are the block's supply pins. Each partition's M6 pin straps
+reach them by stacked vias where they cross, and so do the own area's M6
+straps, whose stacks have a cut pitch of 0.34 by 0.08 um. The layout of
+top-route-3 drawn above still has M8 straps over the rows and 1.6 um M9
+straps at a 21.6 um pitch. The 3% static drop per rail is shared as 1% inside
+a partition and 2% from the top's supply pins to the partition pins, which
+leaves the chip's grid no share when both levels reach their limits.
 
 Utilization is cells, taps and memories over the core: 62% in a partition and
 60% in the top's own area.

@@ -164,7 +164,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 # hold and setup repaired once more on the extracted routed wires
 export POST_DETAIL_ROUTE_TCL = $(SBC_FLOW)/scripts/route_eco.tcl
-export SBC_ECO_HOLD_MARGIN = 8
+export SBC_ECO_HOLD_MARGIN = 12
 export POST_FINAL_REPORT_TCL = $(SBC_FLOW)/scripts/final_timing.tcl
 
 include $(SBC_FLOW)/../tools/layout.mk
