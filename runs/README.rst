@@ -22,6 +22,15 @@ the partition rows and the 97 um spine leave (34.0% used, top-signoff-1), so
 the die is set by the partitions and the memory row, not by the top's own
 target.
 
+Two changes went into the RTL after the freeze, each with its report. The
+divided clocks are gated from the clk_dsp distribution at each partition's
+clock pins (``clk_tap``), because flat timing on top-signoff-1 had clk_lnk
+reach the partitions up to 279 ps after clk_dsp and missed lnk to dsp setup
+by 238 ps (top-clock-1, and the review in the design review's Findings on the
+gated divided clocks). The egress unit's phase assertions are off in scan
+mode, where they fired on every scan_clk cycle (design review, M2). The
+partition's RTL is unchanged.
+
 Run table
 ---------
 
