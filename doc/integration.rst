@@ -84,9 +84,11 @@ Clocks
 
 ``clk_dsp`` (740.7 ps) and ``clk_cfg`` (10 ns) are the functional clock
 pins, and ``scan_clk`` (10 ns) is used in shift mode only. The block makes
-``clk_lnk`` and ``clk_egr`` itself, by dividing ``clk_dsp`` by 2 and 4, and
-delivers them to every register that uses them. ``clk_cfg`` is asynchronous
-to all other clocks.
+``clk_lnk`` and ``clk_egr`` itself, by gating ``clk_dsp`` on every second and
+every fourth edge at each partition's clock pins and at the egress, and
+delivers them to every register that uses them. Each gated clock is high for
+the high phase of ``clk_dsp``. ``clk_cfg`` is asynchronous to all other
+clocks.
 
 The insertion delay from the block's clock pin must not exceed 650 ps for
 ``clk_dsp`` and 765 ps for the divided clocks, so that the block's registers
@@ -105,21 +107,25 @@ div_sync and the dividers
 ``div_sync`` is sampled on ``clk_dsp`` and restarts both dividers. Let n be
 the last ``clk_dsp`` edge that samples ``div_sync`` high. Then ``clk_lnk``
 rises on edges n + 3, n + 5, n + 7 and so on, and ``clk_egr`` on edges n +
-5, n + 9, n + 13 and so on. Both are held high while ``div_sync`` is
-sampled high. When the dividers are already in that phase they also rise on
-edge n + 1, so a ``div_sync`` in phase changes nothing and may be repeated
-at any time.
+5, n + 9, n + 13 and so on. While ``div_sync`` stays high the divided clocks
+stop after at most one more rising edge. When the dividers are already in
+that phase they also rise on edge n + 1, so a ``div_sync`` in phase changes
+nothing and may be repeated at any time. One out of phase only ever
+lengthens a divided clock's cycle, and is allowed only while ``rst_dsp_n``,
+``rst_lnk_n`` and ``rst_egr_n`` are asserted. The divided clocks are
+undefined until the first ``div_sync``, which must follow power-up and every
+shift.
 
 The neighbours' dividers must follow the same rule from the same edge n, so
 ``div_sync`` must reach every block within the same ``clk_dsp`` cycle. Its
 budget outside the block is 400 ps after the mean ``clk_dsp`` arrival at the
-block's registers, with no hold margin asked (0 ps). Because the dividers are
-clocked near the tree's source, the block samples ``div_sync`` on a register
-clocked earlier than the mean. The sign-off of the port skew at that
-register shows how much earlier, and the chip's constraints must use the
-mean arrival of the table above. The four-state check ``make
-check-div-sync`` applies ``div_sync`` after power-up, in phase and one to
-three edges out of phase, and checks the rule above.
+block's registers, with no hold margin asked (0 ps). The block samples it on
+two ordinary ``clk_dsp`` registers that the layout clocks from the tree net
+nearest the mean arrival, and the sign-off of the port skew at them shows how
+far from the mean they are. The four-state check ``make check-div-sync``
+applies ``div_sync`` after power-up, in phase and one to three edges out of
+phase, held high, and again after leaving shift mode, and checks the rule
+above at every partition's clock pins and at the egress.
 
 Port budgets
 ------------
@@ -250,8 +256,11 @@ Scan
 flip-flops, each kept inside one partition or inside the top: chain 16p + k
 (``scan_in[16p + k]`` to ``scan_out[16p + k]``, k from 0 to 15) lies in
 partition p, and chains 128 to 143 in the top. Both ends of every chain are
-on the west edge, where the pin table places them. The reset synchronizers
-and divider registers are not in the chains. ``make check-scan`` shifts a
+on the west edge, where the pin table places them. The reset synchronizers,
+the divider registers, the clock taps' enables and the eight ingress credit
+registers are not in the chains. ``scan_mode`` may change only while
+``clk_dsp`` and ``scan_clk`` are stopped, and ``div_sync`` must follow each
+shift. ``make check-scan`` shifts a
 pattern through every chain of the routed netlists.
 
 Power on the workload
