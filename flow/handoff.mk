@@ -94,9 +94,9 @@ $(HANDOFF_SIGNOFF_DIR)/%.spef:
 
 # tables of the integration notes, from the hand-off abstract, the flat clock-tree check and the
 # sign-off reports of one run, which RUN names
-# the dividers and div_sync's first register are clocked near the tree's source, so they are
-# left out of the insertion and skew that the chip must know
-INTEGRATION_SOURCE_REGISTERS = u_clk_ctrl.lnk_div* u_clk_ctrl.egr_div* $(call config_value,$(TOP_CONFIG),SBC_EARLY_REGISTERS)
+# registers clocked at the tree's source are left out of the insertion and skew that the chip
+# must know. with the divided clocks gated at the partitions there are none
+INTEGRATION_SOURCE_REGISTERS =
 
 .PHONY: integration-tables
 integration-tables: $(HANDOFF_DIR)/sbc_top/sbc_top.lef
