@@ -33,9 +33,3 @@ set test_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$scan_outside -max 3000 $test_controls
 set_input_delay {*}$scan_outside -min 0 $test_controls
 
-# scan paths in functional mode
-# no data passes a scan input while scan_en is 0, which sign-off's functional mode holds, and
-# equivalence with scan_en at 0 shows the function never reads one. the chains are timed on the
-# scan clocks only, or a chain that crosses from egress to dsp registers is held to one clk_dsp cycle
-set_false_path -from [get_clocks {clk_dsp clk_lnk clk_egr clk_cfg}] -through [get_pins -hierarchical */SI]
-set_false_path -from [get_clocks {clk_dsp clk_lnk clk_egr clk_cfg}] -through [get_pins {u_port*/scan_in[*]}]

@@ -1,7 +1,8 @@
 # repair on the routed wires
 # repair after global route works on estimated wires, and at the top detailed routing then moved
-# hold by up to 80 ps at the fast corner. the routed wires are extracted, hold and setup are
-# repaired on them, and the nets whose pins changed or moved are routed again
+# hold by up to 80 ps at the fast corner. the routed wires are extracted, slew, hold and setup
+# are repaired on them, and the nets whose pins changed or moved are routed again. slew comes
+# first, because hold buffers from global route drove long wires at up to 420 ps
 set block [ord::get_db_block]
 
 proc routed_slack {label} {
@@ -30,6 +31,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin $::env(SBC_ECO_HOLD_MARGIN) -allow_setup_violations
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 detailed_placement
