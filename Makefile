@@ -92,7 +92,7 @@ signoff: port-final port-views top-final
 	status=0; \
 	signoff run signoff/sbc_port.toml --out build/signoff/sbc_port || status=1; \
 	signoff run signoff/sbc_top.toml --out build/signoff/sbc_top || status=1; \
-	$(MAKE) checks-rtl checks-layout || status=1; \
+	$(MAKE) -k checks-rtl checks-layout || status=1; \
 	exit $$status
 
 # placement picture of the top by unit, and its table of macros and units, from a finished top

@@ -265,3 +265,63 @@ Run table
      - 0 / 0
      - n/a
      - 59.7%, 32.9% (placed)
+   * - top-grid-1
+     - 5fd0062
+     - sbc_top
+     - routed, GDS; ir and grid, drc on 59 of 408 windows
+     - n/a
+     - -74.6 (routed)
+     - -1,170.0
+     - -3.1 (fast, routed)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - top-clock-1
+     - 98a9de8 to e10014c
+     - sbc_top
+     - routed, seven layouts; slack, clocks and electrical on dc0742e
+     - n/a
+     - +6.4 to -91.9 (routed)
+     - 0 to -2,307
+     - -2.0 to -71.6 (fast, routed)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - ci-flow-4
+     - 8fc5d04
+     - both
+     - the whole CI, routed at both levels
+     - n/a
+     - -23.8 (top, routed)
+     - -238.0
+     - met (routed)
+     - n/a
+     - 0 / 0
+     - n/a
+     - 59.7%, 32.9% (placed)
+   * - release-1
+     - abff863
+     - both
+     - make signoff and make handoff from a clean checkout
+     - 25,458 / @TOPCELLS@ synthesized
+     - +21.1 / -42.3
+     - 0 / -218.5
+     - met / met
+     - n/a
+     - 0 / 0
+     - 4,564 / @TOPAREA@
+     - 61.8% / @TOPUTIL@
+   * - fix-q1
+     - b673d80
+     - sbc_top
+     - routed; sign-off's slack and electrical (``--only``)
+     - n/a
+     - -21.5
+     - -189.0
+     - met
+     - n/a
+     - 0
+     - n/a
+     - n/a
