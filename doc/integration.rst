@@ -13,8 +13,8 @@ Views
 ``build/handoff/LEVEL`` from the final databases, after ``make signoff``,
 whose extraction it takes. None of them is committed.
 
-Run that built the views (filled in when the views are released):
-**RUN NAME NOT YET FILLED IN**
+Run that built the views:
+release-1 (commit abff863, ``runs/release-1.rst``).
 
 .. list-table::
    :header-rows: 1

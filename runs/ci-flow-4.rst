@@ -1,5 +1,5 @@
 ci-flow-4: the whole CI from a clean clone, with the gated divided clocks
-========================================================================
+=========================================================================
 
 ``.ci/run`` was run in a fresh clone of commit 8fc5d04, whose design and flow
 are those of the release commit abff863 (the commits between them change
