@@ -325,3 +325,15 @@ Run table
      - 0
      - n/a
      - n/a
+   * - ci-flow-5
+     - 1f59fcd
+     - both
+     - the whole CI, routed at both levels
+     - n/a
+     - -17.0 (top, routed)
+     - -149.5
+     - met (routed)
+     - n/a
+     - 0 / 0
+     - n/a
+     - n/a
