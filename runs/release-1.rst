@@ -51,8 +51,12 @@ Three causes stand behind the top's failures:
 * The drop of 5.9% comes from the partitions' current, which the top's grid
   feeds only through its 0.576 um M9 straps and the M6-to-M9 stacks where
   they cross the partitions' pins. The runs of top-pdn-1 and top-grid-1 read
-  1.5% to 2.2% because they ran the drop check without the power check, so
-  the partitions drew no current there.
+  1.5% to 2.2% because their drop checks ran without the partition's
+  sign-off in the same folder, so the partitions drew no current: an
+  ``--only bench,gatesim,power,ir`` run of that kind reads 110 mW for the
+  whole top, against 662 mW here. Such a run with the M9 straps at half the
+  pitch read 1.34%, which says nothing for the same reason, so that change
+  was not taken.
 * The setup miss lies on scan inputs in functional mode, which sign-off times
   and which the merged constraints of the layout's repair had left untimed.
   Commit b673d80 times them again (run fix-q1: -21.5 ps on 30 ends).
