@@ -1093,8 +1093,109 @@ def case_idle(lanes):
     return case, finish(case, traffic, 1, first + 96 + 92)
 
 
+def case_alone(lanes):
+    """Traffic after the testbench has applied each reset alone to a random start state."""
+    scale = 4 // lanes
+    period = 68 * scale
+    rows = coefficient_set(101, offsets={5: 9, 18: -4})
+    first = 96 * 20406
+    case = Case("alone", lanes, 0xA10E0101, 2)
+    case.read(m.ID, 0x5BC00000 | lanes)
+
+    # the counters and LINK_STATUS are kept by every reset alone, so they still hold the start state
+    for port in range(8):
+        for offset in (m.DROP_COUNT, m.CRC_COUNT, m.LATE_COMMIT_COUNT):
+            case.write(m.port_reg(port, offset), 0)
+        case.write(m.port_reg(port, m.LINK_STATUS), 3)
+    case.read(m.STATUS, 0)
+    case.read(m.OVERRUN_COUNT, 0)
+    case.program(rows, period)
+    traffic = case.start(first, 0, period, [4 * period] * 8)
+    case.initial_offsets = offsets_of(rows)
+
+    # a bad CRC on port 0 and a stray word on port 5 must count from the cleared values
+    case.skip(1, first + 20)
+    case.packet(1, first + 20, -4 * period + PACKET_WORDS, flags=BAD_CRC)
+    case.packet(22, first + 27, -150, flags=STRAY)
+    case.at(first + 60)
+    read_port_counters(case, (0, 3, 5))
+    read_late_counts(case, (1, 5, 18))
+    return case, finish(case, traffic, 1, first + 96 * 2)
+
+
+def case_egr_phases(lanes):
+    scale = 4 // lanes
+    period = 68 * scale
+    rows = coefficient_set(103, offsets={7: 11, 26: -6})
+    first = 96 * 70707
+    case, traffic = base_case("egr_phases", lanes, 0xE6A50103, 2, period, first, rows)
+    case.initial_offsets = offsets_of(rows)
+
+    # rst_egr_n in the middle of every block sent from block 0 to 3, released in clk_dsp cycle
+    # align + 2 of clk_egr. Each block is abandoned, and the next starts with the gap bit
+    for align in range(4):
+        case.at(first + 96 * (align + 1) + 40)
+        case.reset(EGR, 40, ALIGN, align=align)
+    return case, finish(case, traffic, 5, first + 96 * 6)
+
+
+def case_dsp_phases(lanes):
+    scale = 4 // lanes
+    period = 68 * scale
+    rows = coefficient_set(107, offsets={2: -9, 29: 14})
+    first = 96 * 80808
+    case, traffic = base_case("dsp_phases", lanes, 0xD5B0107, 2, period, first, rows)
+    case.initial_offsets = offsets_of(rows)
+    changes = [(0, offsets_of(rows))]
+
+    # rst_dsp_n in the middle of every block sent, released in clk_dsp cycle align + 2 of clk_egr,
+    # with packets on ports 0, 2, 5 and 6 spanning it. The block is then programmed and armed again
+    # from the next block boundary, and its first block is sent one period later
+    boundary = first + 96
+    for align in range(4):
+        reset_slot = boundary + 40
+        case.at(reset_slot)
+        reset_time = traffic.release_estimate(reset_slot)
+        quiet(case, traffic, reset_time, reset_time + 900)
+        span = reset_slot + 3
+        for tile, flags in ((1, 0), (9, 0), (21, BAD_CRC), (25, BAD_CRC)):
+            case.skip(tile, span)
+            case.packet(tile, span, reset_time - traffic.release_estimate(span) - 8, flags=flags)
+        case.reset(DSP, 40, ALIGN, align=align)
+        restart = boundary + 96
+        case.read(m.STATUS, 0)
+        for tile in range(m.TILES):
+            case.write(m.tile_reg(tile, m.ENABLE), 1)
+        case.write(m.APPLY, 1)
+        case.rearm(restart)
+        changes.append((restart, [0] * m.TILES))
+        boundary = restart + 96
+    return case, finish(case, traffic, 5, boundary + 96, changes)
+
+
+def case_lnk_phases(lanes):
+    scale = 4 // lanes
+    period = 68 * scale
+    rows = coefficient_set(109, offsets={0: 4, 23: -21})
+    first = 96 * 90909
+    case, traffic = base_case("lnk_phases", lanes, 0x11F40109, 2, period, first, rows)
+    case.initial_offsets = offsets_of(rows)
+
+    # rst_lnk_n in the middle of a packet on every link, released in clk_dsp cycle align of clk_lnk,
+    # with the senders reset with it. The first reset delays every later packet, so the second one
+    # is placed by the packet boundaries that follow it
+    second = 34 if lanes == 4 else 26
+    for align, slot, offset in ((0, first + 30, 26), (1, first + 96 + 30, second)):
+        case.at(slot, offset)
+        case.reset(LNK, 40, ALIGN, align=align)
+    case.at(first + 96 * 2 + 10)
+    read_late_counts(case)
+    read_port_counters(case, (0, 7))
+    return case, finish(case, traffic, 2, first + 96 * 3)
+
+
 CASES = [case_workload, case_late, case_errors, case_spread, case_egress, case_coef, case_link, case_resets, case_clocks,
-         case_idle]
+         case_idle, case_alone, case_egr_phases, case_dsp_phases, case_lnk_phases]
 
 
 def generate(case_function, lanes, root):
