@@ -48,10 +48,12 @@ module sbc_top_tb;
   bit cfg_clock_on = 1'b1;
   real cfg_half_ns = 5.0;
   logic div_sync = 1'b0;
-  logic rst_dsp_n = 1'b0;
-  logic rst_lnk_n = 1'b0;
-  logic rst_egr_n = 1'b0;
-  logic rst_cfg_n = 1'b0;
+
+  // +resets_alone=ORDER starts with every reset released, so that no register is reset at time 0
+  logic rst_dsp_n = $test$plusargs("resets_alone");
+  logic rst_lnk_n = $test$plusargs("resets_alone");
+  logic rst_egr_n = $test$plusargs("resets_alone");
+  logic rst_cfg_n = $test$plusargs("resets_alone");
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -149,6 +151,9 @@ module sbc_top_tb;
   // run state
   string test_name = "workload";
   bit powered = 1'b0;
+  bit link_known = 1'b0;
+  bit egress_known = 1'b0;
+  bit register_known = 1'b0;
   int link_reset_cycles = 0;
   int errors = 0;
   int lanes = 4;
@@ -376,7 +381,9 @@ module sbc_top_tb;
     end else begin
       link_reset_cycles = rst_lnk_n && rst_dsp_n ? 0 : link_reset_cycles + 1;
       for (int p = 0; p < eight; p++) begin
-        if (powered && link_reset_cycles > 2 && ing_credit[p]) fail($sformatf("port %0d grants a credit in reset", p));
+        if (powered && link_reset_cycles > 2 && ing_credit[p] !== 1'b0)
+          fail($sformatf("port %0d credit %b in reset", p, ing_credit[p]));
+        if (!link_known) continue;
         if ((rst_lnk_n || keep_senders) && ing_credit[p]) credits[p]++;
         if (credits[p] > 8 && !senders_kept && !rogue_used[p]) fail($sformatf("port %0d granted more than 8 credits", p));
       end
@@ -408,7 +415,10 @@ module sbc_top_tb;
         held_valid = 1'b0;
       end else if (!rst_egr_n || !rst_dsp_n) begin
         egr_reset_cycles++;
-        if (egr_reset_cycles > 2 && egr_tvalid) fail("egr_tvalid high in egress or dsp reset");
+        if (egr_reset_cycles > 2 && egr_tvalid !== 1'b0) fail($sformatf("egr_tvalid %b in egress or dsp reset", egr_tvalid));
+        held_valid = 1'b0;
+      end else if (!egress_known) begin
+        egr_reset_cycles = 0;
         held_valid = 1'b0;
       end else begin
         egr_reset_cycles = 0;
@@ -425,12 +435,12 @@ module sbc_top_tb;
   int cfg_reset_cycles = 0;
 
   always @(negedge clk_cfg) begin
-    if (powered && !cfg_ack && cfg_rdata != 0) fail("cfg_rdata not 0 while cfg_ack is 0");
+    if (register_known && cfg_ack !== 1'b1 && cfg_rdata !== '0) fail($sformatf("cfg_rdata %h while cfg_ack is %b", cfg_rdata, cfg_ack));
     if (!powered) begin
       cfg_reset_cycles = 0;
     end else if (!rst_cfg_n || !rst_dsp_n) begin
       cfg_reset_cycles++;
-      if (cfg_reset_cycles > 3 && cfg_ack) fail("cfg_ack high in reset");
+      if (cfg_reset_cycles > 3 && cfg_ack !== 1'b0) fail($sformatf("cfg_ack %b in reset", cfg_ack));
     end else begin
       cfg_reset_cycles = 0;
     end
@@ -720,18 +730,63 @@ module sbc_top_tb;
     end
   end
 
+  // each reset alone from the start state, in the order of +resets_alone (d, l, e and c), at the
+  // shortest length. div_sync comes first, because the divided clocks are undefined until it. The
+  // credits are counted once rst_lnk_n has been applied, the egress beats compared once rst_dsp_n has
+  // and cfg_rdata checked once rst_cfg_n or rst_dsp_n has, because until then their domains hold the
+  // start state, for which no outcome is given
+  task automatic resets_alone(input string order);
+    int mask;
+    int done;
+    #20.0;
+    pulse_div_sync(1);
+    #20.0;
+    powered = 1'b1;
+    done = 0;
+    for (int i = 0; i < order.len(); i++) begin
+      case (order[i])
+        "d": mask = DSP;
+        "l": mask = LNK;
+        "e": mask = EGR;
+        "c": mask = CFG;
+        default: mask = 0;
+      endcase
+      if (mask == 0 || (done & mask) != 0) begin
+        fail($sformatf("resets_alone=%s names a reset twice or an unknown one", order));
+        continue;
+      end
+      apply_reset(mask, 40, 0, 0);
+      done |= mask;
+      if (mask == DSP) egress_known = 1'b1;
+      if (mask == LNK) link_known = 1'b1;
+      if (mask == DSP || mask == CFG) register_known = 1'b1;
+      #100.0;
+    end
+    if (done != (DSP | LNK | EGR | CFG)) fail($sformatf("resets_alone=%s leaves a reset out", order));
+  endtask
+
+  // control outputs are known once rst_dsp_n and rst_lnk_n have each been applied
+  always @(negedge clk_dsp) begin
+    if (link_known && egress_known && $isunknown({ing_credit, egr_tvalid, egr_tlast, egr_tuser, cfg_ack}))
+      fail($sformatf("control output unknown: credits %b egr_tvalid %b egr_tlast %b egr_tuser %b cfg_ack %b",
+                     ing_credit, egr_tvalid, egr_tlast, egr_tuser, cfg_ack));
+  end
+
   // power-up, then the case that matches LANES
   // +reset_ns=N holds all four resets for exactly N ns, with div_sync in the middle
   real reset_ns = 0.0;
 
   initial begin
     string path;
+    string order;
     int file;
     logic [31:0] id;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("reset_ns=%f", reset_ns));
     fill_crc_table();
-    if (reset_ns > 0.0) begin
+    if ($value$plusargs("resets_alone=%s", order)) begin
+      resets_alone(order);
+    end else if (reset_ns > 0.0) begin
       fork
         #(reset_ns);
         begin
@@ -744,9 +799,15 @@ module sbc_top_tb;
       pulse_div_sync(1);
       #100.0;
     end
-    powered = 1'b1;
-    drive_resets(DSP | LNK | EGR | CFG, 1'b1);
-    report_reset(DSP | LNK | EGR | CFG, 0.0, ", power-up");
+    if (!powered) begin
+      powered = 1'b1;
+      link_known = 1'b1;
+      egress_known = 1'b1;
+      register_known = 1'b1;
+      drive_resets(DSP | LNK | EGR | CFG, 1'b1);
+      report_reset(DSP | LNK | EGR | CFG, 0.0, ", power-up");
+    end
+    $display("resets released at %0.3f ns", $realtime);
     cfg_read(16'h0000, id);
     lanes = int'(id[3:0]);
     if (id[31:4] != 28'h5BC0000 || (lanes != 2 && lanes != 4)) fail($sformatf("ID reads %08h", id));
