@@ -3,10 +3,15 @@ import argparse
 import os
 import re
 import sys
+import time
 
 from check_scan import kit_flavours, without_stubs
 from simulation import (MACRO_MODELS, ROOT, CheckError, build_dir, cell_models, model_options, reported_errors,
                         rtl_sources, simulate)
+
+TOP_BENCH = ["tb/sbc_tb_pkg.sv", "tb/sbc_top_tb.sv"]
+TOP_SHOWN = ("start state", "reset ", "run ", "block ", "resets released")
+ALONE_ORDERS = ["dlec", "lecd", "ecdl", "cdle"]
 
 CHECKS = {
     "reset": {"bench": "tests/checks/reset_x_tb.sv", "top": "reset_x_tb", "pass": "RESET X CHECK PASS",
@@ -18,6 +23,22 @@ CHECKS = {
                  "starts": ["x", "random:1:0", "random:2:1", "random:3:2", "random:4:3"]},
     "scan-mode": {"bench": "tests/checks/scan_mode_tb.sv", "top": "scan_mode_tb", "pass": "SCAN MODE CHECK PASS",
                   "shown": ("resets released", "functional mode", "scan mode"), "starts": ["x"]},
+
+    # the top-level testbench, each reset alone from an unknown and from random start states, every
+    # reset first in one of the orders
+    "reset-alone": {"bench": TOP_BENCH, "top": "sbc_top_tb", "pass": "BENCH PASS", "shown": TOP_SHOWN, "fast": True,
+                    "runs": [("x", ["+test=alone", f"+resets_alone={order}"]) for order in ALONE_ORDERS]
+                          + [(f"random:{seed}", ["+test=alone", f"+resets_alone={order}", "+start=random"])
+                             for seed, order in enumerate(ALONE_ORDERS, 1)]},
+
+    # the same testbench, with rst_egr_n, rst_dsp_n and rst_lnk_n released in each clk_dsp cycle of
+    # the slower clock while blocks and packets move
+    "reset-traffic": {"bench": TOP_BENCH, "top": "sbc_top_tb", "pass": "BENCH PASS", "shown": TOP_SHOWN,
+                      "runs": [("x", ["+test=egr_phases"]), ("x", ["+test=dsp_phases"]),
+                               ("x", ["+test=lnk_phases"])],
+                      "cover": {"egr_phases": [("rst_egr_n", 4, "egress beat")],
+                                "dsp_phases": [("rst_dsp_n", 4, "packets in flight"), ("rst_dsp_n", 4, "egress beat")],
+                                "lnk_phases": [("rst_lnk_n", 2, "packets in flight")]}},
 }
 
 # registers of the egress unit whose clock pins stand for its clk_dsp and egr_clk in a flat netlist
@@ -28,19 +49,19 @@ def judge(check, text, code):
     failures = []
     notes = []
 
-    # the design's own assertions count from the end of the reset in the reset and scan mode checks,
-    # and not at all in the divider check, which holds the resets for most of its run
+    # the design's own assertions count from the end of the reset, or of the last reset alone, and not
+    # at all in the divider check, which holds the resets for most of its run
     release_ps = None
     release = re.search(r"resets released at ([0-9.]+) ns", text)
-    if check in ("reset", "scan-mode"):
+    if check != "div-sync":
         if release:
             release_ps = float(release.group(1)) * 1000.0
         else:
             failures.append("the bench never released the resets")
 
-    bench = os.path.basename(CHECKS[check]["bench"])
+    benches = [os.path.basename(path) for path in bench_files(check)]
     for message, time_ps in reported_errors(text):
-        if time_ps is None or bench in message:
+        if time_ps is None or any(bench in message for bench in benches):
             failures.append(message)
         elif release_ps is not None and time_ps >= release_ps:
             failures.append(f"{message} at {time_ps} ps")
@@ -49,21 +70,41 @@ def judge(check, text, code):
 
     if CHECKS[check]["pass"] not in text.splitlines():
         failures.append("no pass line from the bench")
+    failures += uncovered(check, text)
     if code != 0 and not notes and not failures:
         failures.append(f"the simulator ended with {code}")
     return failures, notes
 
 
+def bench_files(check):
+    bench = CHECKS[check]["bench"]
+    return bench if isinstance(bench, list) else [bench]
+
+
+def uncovered(check, text):
+    """Reset releases that a run was written for and did not make, from the testbench's reset lines."""
+    test = re.search(r"^run (\w+) with LANES", text, re.MULTILINE)
+    wanted = CHECKS[check].get("cover", {}).get(test.group(1) if test else "", [])
+    released = re.findall(r"^reset (\w+) for [0-9.]+ ns from [0-9.]+ ns, released in clk_dsp cycle (\d) of clk_egr(.*)$",
+                          text, re.MULTILINE)
+    missing = []
+    for name, cycles, state in wanted:
+        seen = {int(cycle) % cycles for reset, cycle, rest in released if reset == name and state in rest}
+        for cycle in sorted(set(range(cycles)) - seen):
+            missing.append(f"no {name} released in clk_dsp cycle {cycle} of its {cycles} with {state}")
+    return missing
+
+
 def start_options(start):
-    """Plusargs and environment of a start: "x" for unknown, or "random:SEED:OFFSET"."""
+    """Plusargs and environment of a start: "x" for unknown, or "random:SEED" with an optional ":OFFSET"."""
     if start == "x":
         return "four-state", [], {}
-    match = re.fullmatch(r"random:(\d+):([0-3])", start)
+    match = re.fullmatch(r"random:(\d+)(?::([0-3]))?", start)
     if not match:
-        raise CheckError(f"start {start} is neither x nor random:SEED:OFFSET")
+        raise CheckError(f"start {start} is neither x nor random:SEED[:OFFSET]")
     seed, offset = match.groups()
-    return (f"random {seed}", [f"+power_up_offset={offset}"],
-            {"SIM_RANDOM_START": seed, "SIM_RANDOM_MODULE": "sbc_top"})
+    environment = {"SIM_RANDOM_START": seed, "SIM_RANDOM_MODULE": "sbc_top"}
+    return f"random {seed}", [f"+power_up_offset={offset}"] if offset else [], environment
 
 
 def netlist_sources(netlists, folder):
@@ -104,11 +145,21 @@ def main():
 
     check = CHECKS[args.check]
     folder = build_dir(args.name or args.check)
-    starts = args.start or check["starts"]
+    if args.start or "runs" not in check:
+        runs = [(start, []) for start in args.start or check["starts"]]
+    else:
+        runs = check["runs"]
+    starts = [start for start, _ in runs]
     failed = 0
-    for number, start in enumerate(starts):
+    for number, (start, run_plusargs) in enumerate(runs):
         try:
             label, plusargs, environment = start_options(start)
+            if environment and check.get("fast"):
+                environment["SIM_TWO_STATE_FAST"] = "1"
+            test = next((item[len("+test="):] for item in run_plusargs if item.startswith("+test=")), None)
+            order = next((item.split("=")[1] for item in run_plusargs if item.startswith("+resets_alone=")), None)
+            if test:
+                label = f"{test} {label}" + (f" {order}" if order else "")
             if args.netlist:
                 if args.replace:
                     raise CheckError("--replace applies to the RTL only")
@@ -122,22 +173,26 @@ def main():
                 options = model_options(cell_models())
                 timeout = 600
             log = os.path.join(folder, f"sim_{label.replace(' ', '_')}.log")
-            options += plusargs + [f"+{item}" for item in args.plusarg]
-            code, text = simulate(log, check["top"], sources + [check["bench"]], options, timeout=timeout,
+            options += plusargs + run_plusargs + [f"+{item}" for item in args.plusarg]
+            if check["top"] == "sbc_top_tb":
+                options.append("+period_ns=0.7407")
+            started = time.time()
+            code, text = simulate(log, check["top"], sources + bench_files(args.check), options, timeout=timeout,
                                   environment=environment)
+            seconds = time.time() - started
         except (CheckError, OSError) as error:
             print(f"{args.check} check: FAIL, {error}")
             return 1
 
         failures, notes = judge(args.check, text, code)
         if len(starts) > 1:
-            print(f"{label} start:")
+            print(f"{label} start ({seconds:.1f} s):")
         shown = check["shown"] if number == 0 else check.get("brief", check["shown"])
         for line in text.splitlines():
             if line.startswith(shown):
                 print(f"  {line}" if len(starts) > 1 else line)
         if notes:
-            print(f"note: {len(notes)} design assertion errors while the resets were asserted, first: {notes[0]}")
+            print(f"note: {len(notes)} design assertion errors before the resets were released, first: {notes[0]}")
         if failures:
             for failure in failures[:20 if len(starts) == 1 else 6]:
                 print(f"  {failure}")
