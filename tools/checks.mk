@@ -15,9 +15,9 @@ CHECK_TOP_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_top/parasitics/$(call CHECK_SPEF_NAME,
 CHECK_CORNERS ?= slow fast
 
 .PHONY: checks-rtl checks-layout check-reset check-div-sync check-scan-mode check-lanes check-scan check-clock-tree \
-  check-flat-timing check-div-sync-netlist clock-pairs
+  check-flat-timing check-div-sync-netlist clock-pairs check-reset-alone check-reset-traffic
 
-checks-rtl: check-reset check-div-sync check-scan-mode check-lanes
+checks-rtl: check-reset check-div-sync check-scan-mode check-lanes check-reset-alone check-reset-traffic
 
 checks-layout: check-scan check-clock-tree check-flat-timing check-div-sync-netlist
 
@@ -27,6 +27,14 @@ check-reset:
 
 check-div-sync:
 	python3 scripts/check_four_state.py div-sync
+
+# the top-level testbench: each reset alone from unknown and random start states, and the resets
+# released in each clk_dsp cycle of the slower clock in mid-traffic, in about three minutes
+check-reset-alone:
+	python3 scripts/check_four_state.py reset-alone
+
+check-reset-traffic:
+	python3 scripts/check_four_state.py reset-traffic
 
 # the same on the routed netlists of both levels, in about ten minutes
 DIV_SYNC_TOP_NETLIST ?= build/sbc_top/final.v
