@@ -337,3 +337,15 @@ Run table
      - 0 / 0
      - n/a
      - n/a
+   * - reset-cases-1
+     - c2c14fd
+     - sbc_top
+     - testbench reset runs and changed copies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
