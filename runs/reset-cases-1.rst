@@ -41,7 +41,8 @@ Results
      - FAIL, ``lnk_phases``
    * - reset-traffic
      - ``clk_ctrl`` whose dsp-side egress reset is synchronized from the raw reset
-     - FAIL, all three runs
+     - FAIL, all three runs, from power-up on (run before 3b593de was final,
+       whose last change touches only the alone start)
 
 Some lines of the failing runs::
 
