@@ -238,7 +238,11 @@ chip bus in a band must route round them. Their count is given with the pin
 table above.
 
 The block's supply pins are ``VDD`` and ``VSS``, listed in the pin table as
-the run's abstract has them, and the chip's grid joins them from above. The
+the run's abstract has them, and the chip's grid joins them from above. In
+the partition's abstract each M6 pin strap is written as overlapping pieces,
+one for each M5 strap of its net, because a drop analysis that takes the
+partition as a block draws its current at the middle of each pin shape. The
+metal is one strap, and a tool that merges the pieces sees it so. The
 static drop is shared out per rail between the levels, because the drops
 add: at most 1% inside each partition and 2% in the top, of the 3% per rail.
 A cell inside a partition sees the top's drop at the partition's supply pins

@@ -736,7 +736,11 @@ routes on M1 to M7 with a third of the M7 tracks left free for the chip's
 buses, as bands of 8 tracks in every 24, and uses M9 for power. The M9 straps across the die, 0.576 um wide at a
 10.8 um pitch, are the block's supply pins. Each partition's M6 pin straps
 reach them by stacked vias where they cross, and so do the own area's M6
-straps, whose stacks have a cut pitch of 0.34 by 0.08 um. The layout of
+straps, whose stacks have a cut pitch of 0.34 by 0.08 um. The partition's
+abstract gives each M6 pin strap as pieces, one for each M5 strap of its net
+and overlapping by 0.9 um at either end, so that a drop analysis of the top,
+which draws a block's current at the middle of each pin shape, draws it along
+the strap as the partition's cells do. The layout of
 top-route-3 drawn above still has M8 straps over the rows and 1.6 um M9
 straps at a 21.6 um pitch. The 3% static drop per rail is shared as 1% inside
 a partition and 2% from the top's supply pins to the partition pins, which

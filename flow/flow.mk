@@ -143,7 +143,8 @@ $(PORT_BUILD)/sbc_port.lef: $(PORT_BUILD)/final.odb $(SBC_FLOW_DIR)/scripts/abst
 	$(call pnr_script,$(SBC_FLOW_DIR)/scripts/abstract.tcl,$(PORT_BUILD)/abstract_slow.log, \
 	  SBC_DB=$(abspath $<) SBC_SDC=$(abspath $(PORT_BUILD)/abstract.sdc) SBC_CORNER=slow \
 	  SBC_SPEF=$(abspath $(PORT_RESULTS)/6_final.spef) \
-	  SBC_LIBS="$(WC_LIBS_PORT)" SBC_LIB_OUT=$(abspath $(PORT_BUILD)/sbc_port_slow.lib) SBC_LEF_OUT=$(abspath $@))
+	  SBC_LIBS="$(WC_LIBS_PORT)" SBC_LIB_OUT=$(abspath $(PORT_BUILD)/sbc_port_slow.lib) SBC_LEF_OUT=$(abspath $@) \
+	  SBC_SEGMENT_FEED_LAYER=M5 SBC_SEGMENT_OVERLAP=0.9)
 	$(call pnr_script,$(SBC_FLOW_DIR)/scripts/abstract.tcl,$(PORT_BUILD)/abstract_fast.log, \
 	  SBC_DB=$(abspath $<) SBC_SDC=$(abspath $(PORT_BUILD)/abstract.sdc) SBC_CORNER=fast \
 	  SBC_SPEF=$(abspath $(PORT_RESULTS)/6_final.spef) \
