@@ -150,6 +150,8 @@ export SBC_TRUNK_GATE_RADIUS = 100
 export SBC_REFERENCE_ROOT = u_clk_ctrl.u_dsp_mux.u_ao/Y clk_dsp
 export SBC_DELAYED_ROOTS = u_clk_ctrl.u_cfg_mux.u_ao/Y clk_cfg
 export SBC_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+# the credit registers, the only registers at clk_lnk's ports, are balanced among themselves
+export SBC_BALANCED_REGISTERS = credit_q*
 export SBC_DELAY_STEP = 15
 export SBC_TRUNK_NDR = trunk_double
 # the corner-turn's address loop, on the one tap nearest its middle

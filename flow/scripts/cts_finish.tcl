@@ -222,6 +222,62 @@ if {[info exists ::env(SBC_MEAN_GATES)]} {
   estimate_parasitics -placement
 }
 
+# port registers balanced among themselves
+# sign-off holds the registers at a clock's ports within 5% of its period of their mean arrival.
+# each credit register takes clk_lnk from its own partition's gate, and in release-1 they spread
+# over 160 ps, against 74 allowed either side of the mean. each register of SBC_BALANCED_REGISTERS
+# that comes more than a delay step before the latest of them gets buffers ahead of its clock pin
+# until it is within a step of the latest. the latest is not moved, so the clock's insertion does
+# not grow
+if {[info exists ::env(SBC_BALANCED_REGISTERS)]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[matches_any [string map {\\ {}} [$inst getName]] $::env(SBC_BALANCED_REGISTERS)]} {
+      lappend pins [$inst findITerm CLK]
+    }
+  }
+  if {[llength $pins] < 2} {
+    utl::error FLW 945 "SBC_BALANCED_REGISTERS names [llength $pins] registers"
+  }
+  proc clock_arrival {iterm} {
+    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+  }
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival $pin }]]
+  set group [$block findGroup edge_strips]
+  set added 0
+  foreach pin $pins {
+    set inst [$pin getInst]
+    set start [clock_arrival $pin]
+    set index 0
+    while {[clock_arrival $pin] < $latest - $::env(SBC_DELAY_STEP)} {
+      set net [$pin getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SBC_DELAY_BUFFER)] \
+        clkbuf_balance_${added}]
+      set feed [odb::dbNet_create $block clknet_balance_${added}]
+      $feed setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $feed
+      $pin disconnect
+      $pin connect $feed
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      # a register in the die edge strips keeps its buffers beside it
+      if {$group ne "NULL" && [$inst getGroup] eq $group} { $group addInst $buffer }
+      global_connect
+      estimate_parasitics -placement
+      incr index
+      incr added
+      if {$index > 40} { utl::error FLW 946 "no balance for [$inst getName] after 40 buffers" }
+    }
+    puts [format "clock tree: %s from %.1f to %.1f ps with %d buffers, the latest at %.1f ps" \
+      [$inst getName] $start [clock_arrival $pin] $index $latest]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # delayed roots
 # in shift every clock is scan_clk, and the short tree of a clock at the west end, such as
 # clk_cfg's, reached its registers 240 ps before clk_dsp's, which hold repair could not cover
