@@ -167,6 +167,11 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 # hold and setup repaired once more on the extracted routed wires
 export POST_DETAIL_ROUTE_TCL = $(SBC_FLOW)/scripts/route_eco.tcl
 export SBC_ECO_HOLD_MARGIN = 12
+export SBC_ECO_SLEW_MARGIN = 10
+export SBC_ECO_SETUP_MARGIN = 5
+export SBC_ECO_SETUP_GUARD = 10
+export SBC_ECO_HOLD_ALLOWANCE = 10
+export SBC_ECO_ROUNDS = 3
 export POST_FINAL_REPORT_TCL = $(SBC_FLOW)/scripts/final_timing.tcl
 
 include $(SBC_FLOW)/../tools/layout.mk
