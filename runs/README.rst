@@ -305,14 +305,14 @@ Run table
      - abff863
      - both
      - make signoff and make handoff from a clean checkout
-     - 25,458 / @TOPCELLS@ synthesized
+     - 25,458 / 17,797 synthesized
      - +21.1 / -42.3
      - 0 / -218.5
      - met / met
      - n/a
      - 0 / 0
-     - 4,564 / @TOPAREA@
-     - 61.8% / @TOPUTIL@
+     - 4,564 / 5,249
+     - 61.8% / 79.2% of the core, partitions and memories included
    * - fix-q1
      - b673d80
      - sbc_top
