@@ -138,19 +138,22 @@ $(PORT_BUILD)/final.png: $(PORT_BUILD)/final.def $(SBC_FLOW_DIR)/scripts/picture
 	$(call picture,$(PICTURE_LEFS) $(call macro_lefs,$(SBC_PORT_MACROS)),$<,$@,0.1)
 
 # views of the routed partition, one corner a session
+# they are written with the shift paths timed, as the partition's layout flow times them. with
+# scan_en held low and no hold check from scan_in, the views had no hold arc at the chain inputs,
+# and only flat timing saw shift hold from the top's scan_in ports miss by 29.3 ps (top-d)
 $(PORT_BUILD)/sbc_port.lef: $(PORT_BUILD)/final.odb $(SBC_FLOW_DIR)/scripts/abstract.tcl
 	grep -v '^set_driving_cell' $(firstword $(SBC_PORT_SDCS)) > $(PORT_BUILD)/abstract.sdc
 	$(call pnr_script,$(SBC_FLOW_DIR)/scripts/abstract.tcl,$(PORT_BUILD)/abstract_slow.log, \
-	  SBC_DB=$(abspath $<) SBC_SDC=$(abspath $(PORT_BUILD)/abstract.sdc) SBC_CORNER=slow \
+	  SBC_DB=$(abspath $<) SBC_SDC=$(abspath $(PORT_BUILD)/abstract.sdc) SBC_SHIFT_PATHS=1 SBC_CORNER=slow \
 	  SBC_SPEF=$(abspath $(PORT_RESULTS)/6_final.spef) \
 	  SBC_LIBS="$(WC_LIBS_PORT)" SBC_LIB_OUT=$(abspath $(PORT_BUILD)/sbc_port_slow.lib) SBC_LEF_OUT=$(abspath $@) \
 	  SBC_SEGMENT_FEED_LAYER=M5 SBC_SEGMENT_OVERLAP=0.9)
 	$(call pnr_script,$(SBC_FLOW_DIR)/scripts/abstract.tcl,$(PORT_BUILD)/abstract_fast.log, \
-	  SBC_DB=$(abspath $<) SBC_SDC=$(abspath $(PORT_BUILD)/abstract.sdc) SBC_CORNER=fast \
+	  SBC_DB=$(abspath $<) SBC_SDC=$(abspath $(PORT_BUILD)/abstract.sdc) SBC_SHIFT_PATHS=1 SBC_CORNER=fast \
 	  SBC_SPEF=$(abspath $(PORT_RESULTS)/6_final.spef) \
 	  SBC_LIBS="$(BC_LIBS_PORT)" SBC_LIB_OUT=$(abspath $(PORT_BUILD)/sbc_port_fast.lib))
 	$(call pnr_script,$(SBC_FLOW_DIR)/scripts/abstract.tcl,$(PORT_BUILD)/abstract_typical.log, \
-	  SBC_DB=$(abspath $<) SBC_SDC=$(abspath $(PORT_BUILD)/abstract.sdc) SBC_CORNER=typical \
+	  SBC_DB=$(abspath $<) SBC_SDC=$(abspath $(PORT_BUILD)/abstract.sdc) SBC_SHIFT_PATHS=1 SBC_CORNER=typical \
 	  SBC_SPEF=$(abspath $(PORT_RESULTS)/6_final.spef) \
 	  SBC_LIBS="$(TC_LIBS_PORT)" SBC_LIB_OUT=$(abspath $(PORT_BUILD)/sbc_port_typical.lib))
 
