@@ -87,11 +87,13 @@ route-ci: port-route
 ci: model-test checks-rtl bench route-ci early check-floorplan
 
 # whole sign-off of both levels, the partition first, then the project's own checks
-# every part runs, and the target fails at the end if any part failed
+# every part runs, and the target fails at the end if any part failed. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 signoff: port-final port-views top-final
 	status=0; \
-	signoff run signoff/sbc_port.toml --out build/signoff/sbc_port || status=1; \
-	signoff run signoff/sbc_top.toml --out build/signoff/sbc_top || status=1; \
+	signoff run signoff/sbc_port.toml --out build/signoff/sbc_port $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/sbc_top.toml --out build/signoff/sbc_top $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks-rtl checks-layout || status=1; \
 	exit $$status
 
