@@ -349,3 +349,15 @@ Run table
      - n/a
      - n/a
      - n/a
+   * - top-close-1
+     - beaadbf to c7551ef
+     - sbc_top
+     - routed, seven layouts; sign-off's slack, electrical, clocks and drop on four (``--only``)
+     - n/a
+     - +2.9 to -42.2 (routed)
+     - 0 to -249.4
+     - +9.0 to +13.2 (fast, routed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
