@@ -8,22 +8,22 @@ sbc_port,exceptions,10
 sbc_port,hold_slack_ns,0.008935
 sbc_port,max_delays_ns,10.25
 sbc_port,period_ns,0.7407
-sbc_port,power_mw,68.9757
+sbc_port,power_mw,68.9915
 sbc_port,setup_slack_ns,0.021125
 sbc_port,synth_cells,25458
 sbc_port,timed_endpoints,20404
 sbc_port,wire_length_um,244987
 sbc_top,bench_station_msps,1272
-sbc_top,cell_area_um2,5215.4
+sbc_top,cell_area_um2,5345.52
 sbc_top,core_area_um2,202023
 sbc_top,die_area_um2,202023
 sbc_top,excepted_endpoints,874
 sbc_top,exceptions,26
-sbc_top,hold_slack_ns,0.011699
+sbc_top,hold_slack_ns,0.008102
 sbc_top,max_delays_ns,15.7035
 sbc_top,period_ns,0.7407
-sbc_top,power_mw,661.574
-sbc_top,setup_slack_ns,-0.021535
-sbc_top,synth_cells,17488
-sbc_top,timed_endpoints,33888
-sbc_top,wire_length_um,785290
+sbc_top,power_mw,662.229
+sbc_top,setup_slack_ns,-0.021563
+sbc_top,synth_cells,17797
+sbc_top,timed_endpoints,33940
+sbc_top,wire_length_um,768343
