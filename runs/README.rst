@@ -361,3 +361,15 @@ Run table
      - n/a
      - n/a
      - n/a
+   * - release-2
+     - b7e3589
+     - both
+     - make signoff (with ``--record``) and make handoff from a clean checkout
+     - 25,458 / 17,797 synthesized
+     - +21.1 / -21.6
+     - 0 / -232.2
+     - met / met
+     - n/a
+     - 0 / 0
+     - 4,564 / 5,346
+     - 61.8% / 79.2% of the core, partitions and memories included
