@@ -14,7 +14,7 @@ Views
 whose extraction it takes. None of them is committed.
 
 Run that built the views:
-release-1 (commit abff863, ``runs/release-1.rst``).
+release-2 (commit b7e3589, ``runs/release-2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,8 @@ release-1 (commit abff863, ``runs/release-1.rst``).
    * - Liberty, SS, TT and FF
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - Chip timing with the block as one cell, one corner a session.
-     - Functional mode only. Paths through ``-through`` or ``-to``
+     - Functional mode, with the partition's shift paths timed as well,
+       so that its scan inputs carry hold arcs. Paths through ``-through`` or ``-to``
        exceptions are left out, so the model may be too tight there. The
        top's model times the partitions by their own models, so its arcs are
        estimates, and so are all arcs through the memories, whose Liberty

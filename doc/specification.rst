@@ -503,7 +503,7 @@ layout of top-pdn-1 has the same die and the same macro positions.
 .. image:: images/sbc_top_units.png
 
 The picture is drawn by ``make pictures`` (``flow/scripts/unit_picture.py``)
-from the final DEF of the release run (release-1, commit abff863), whose die
+from the final DEF of release-1 (commit abff863), whose die
 and macro positions are those of top-route-3, with one colour for each unit of
 the top. The cells of ``u_clk_ctrl`` and of the partitions' clock taps
 (``u_tap0`` to ``u_tap7``) are drawn as 2 um squares, because they would not
