@@ -1,5 +1,5 @@
 release-2: make signoff and make handoff from a clean checkout of b7e3589
-========================================================================
+=========================================================================
 
 A fresh clone of commit b7e3589 with an empty build folder ran ``make
 signoff SIGNOFF_ARGS=--record`` and then ``make handoff`` once, at the

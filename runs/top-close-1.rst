@@ -1,5 +1,5 @@
 top-close-1: drop at the partitions, credit register skew, repair on the routed wires and shift hold into the partitions
-=====================================================================================================================
+========================================================================================================================
 
 Release-1 left the top with four sign-off checks open besides the die area:
 the static drop (5.87% on VDD against 2%), the credit registers' port skew,
