@@ -373,3 +373,15 @@ Run table
      - 0 / 0
      - 4,564 / 5,346
      - 61.8% / 79.2% of the core, partitions and memories included
+   * - ci-flow-6
+     - 47da0fe
+     - both
+     - the whole CI, routed at both levels
+     - n/a
+     - -20.4 (top, routed)
+     - -249.4
+     - met (routed)
+     - n/a
+     - 0 / 0
+     - n/a
+     - n/a
