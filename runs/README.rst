@@ -379,7 +379,7 @@ Run table
      - the whole CI, routed at both levels
      - n/a
      - -20.4 (top, routed)
-     - -249.4
+     - n/a
      - met (routed)
      - n/a
      - 0 / 0
