@@ -10,7 +10,9 @@ from simulation import (MACRO_MODELS, ROOT, CheckError, build_dir, cell_models, 
                         rtl_sources, simulate)
 
 TOP_BENCH = ["tb/sbc_tb_pkg.sv", "tb/sbc_top_tb.sv"]
-TOP_SHOWN = ("start state", "reset ", "run ", "block ", "resets released")
+# bound into every sbc_port of an RTL run, so it has no place in a netlist run
+PORT_CHECKS = ["tests/checks/lnk_reset_check.sv"]
+TOP_SHOWN = ("start state", "reset ", "run ", "block ", "resets released", "port 0 receiver")
 ALONE_ORDERS = ["dlec", "lecd", "ecdl", "cdle"]
 
 CHECKS = {
@@ -26,14 +28,16 @@ CHECKS = {
 
     # the top-level testbench, each reset alone from an unknown and from random start states, every
     # reset first in one of the orders
-    "reset-alone": {"bench": TOP_BENCH, "top": "sbc_top_tb", "pass": "BENCH PASS", "shown": TOP_SHOWN, "fast": True,
+    "reset-alone": {"bench": TOP_BENCH, "bound": PORT_CHECKS, "top": "sbc_top_tb", "pass": "BENCH PASS",
+                    "shown": TOP_SHOWN, "fast": True,
                     "runs": [("x", ["+test=alone", f"+resets_alone={order}"]) for order in ALONE_ORDERS]
                           + [(f"random:{seed}", ["+test=alone", f"+resets_alone={order}", "+start=random"])
                              for seed, order in enumerate(ALONE_ORDERS, 1)]},
 
     # the same testbench, with rst_egr_n, rst_dsp_n and rst_lnk_n released in each clk_dsp cycle of
     # the slower clock while blocks and packets move
-    "reset-traffic": {"bench": TOP_BENCH, "top": "sbc_top_tb", "pass": "BENCH PASS", "shown": TOP_SHOWN,
+    "reset-traffic": {"bench": TOP_BENCH, "bound": PORT_CHECKS, "top": "sbc_top_tb", "pass": "BENCH PASS",
+                      "shown": TOP_SHOWN,
                       "runs": [("x", ["+test=egr_phases"]), ("x", ["+test=dsp_phases"]),
                                ("x", ["+test=lnk_phases"])],
                       "cover": {"egr_phases": [("rst_egr_n", 4, "egress beat")],
@@ -76,9 +80,10 @@ def judge(check, text, code):
     return failures, notes
 
 
-def bench_files(check):
+def bench_files(check, netlist=False):
     bench = CHECKS[check]["bench"]
-    return bench if isinstance(bench, list) else [bench]
+    files = bench if isinstance(bench, list) else [bench]
+    return files + ([] if netlist else CHECKS[check].get("bound", []))
 
 
 def uncovered(check, text):
@@ -177,8 +182,8 @@ def main():
             if check["top"] == "sbc_top_tb":
                 options.append("+period_ns=0.7407")
             started = time.time()
-            code, text = simulate(log, check["top"], sources + bench_files(args.check), options, timeout=timeout,
-                                  environment=environment)
+            files = sources + bench_files(args.check, bool(args.netlist))
+            code, text = simulate(log, check["top"], files, options, timeout=timeout, environment=environment)
             seconds = time.time() - started
         except (CheckError, OSError) as error:
             print(f"{args.check} check: FAIL, {error}")
