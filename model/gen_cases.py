@@ -1194,8 +1194,32 @@ def case_lnk_phases(lanes):
     return case, finish(case, traffic, 2, first + 96 * 3)
 
 
+def case_lnk_window(lanes):
+    scale = 4 // lanes
+    period = 68 * scale
+    rows = coefficient_set(113, offsets={3: 6, 20: -8})
+    first = 96 * 50505
+    case, traffic = base_case("lnk_window", lanes, 0x11D70113, 2, period, first, rows)
+    case.initial_offsets = offsets_of(rows)
+
+    # rst_lnk_n alone while every tile holds its next three slots in the window, with a release 9 or
+    # 10 cycles into it, released in clk_dsp cycle align of clk_lnk. The held slots must read as
+    # cleared. The reset is 50 ns long so that the senders restart 8 cycles from a packet's start
+    # time, where the testbench's rounding of the restart can't decide whether that packet is sent.
+    # At LANES = 4 the first reset delays every later packet, so the second is placed by the packet
+    # boundaries that follow it
+    second = 58 if lanes == 4 else period - 9
+    for align, slot, offset in ((0, first + 30, period - 9), (1, first + 96 + 30, second)):
+        case.at(slot, offset)
+        case.reset(LNK, 50, ALIGN, align=align)
+    case.at(first + 96 * 2 + 10)
+    read_late_counts(case)
+    read_port_counters(case, (0, 7))
+    return case, finish(case, traffic, 2, first + 96 * 3)
+
+
 CASES = [case_workload, case_late, case_errors, case_spread, case_egress, case_coef, case_link, case_resets, case_clocks,
-         case_idle, case_alone, case_egr_phases, case_dsp_phases, case_lnk_phases]
+         case_idle, case_alone, case_egr_phases, case_dsp_phases, case_lnk_phases, case_lnk_window]
 
 
 def generate(case_function, lanes, root):

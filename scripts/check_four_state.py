@@ -39,10 +39,13 @@ CHECKS = {
     "reset-traffic": {"bench": TOP_BENCH, "bound": PORT_CHECKS, "top": "sbc_top_tb", "pass": "BENCH PASS",
                       "shown": TOP_SHOWN,
                       "runs": [("x", ["+test=egr_phases"]), ("x", ["+test=dsp_phases"]),
-                               ("x", ["+test=lnk_phases"])],
+                               ("x", ["+test=lnk_phases"]), ("x", ["+test=lnk_window"])],
                       "cover": {"egr_phases": [("rst_egr_n", 4, "egress beat")],
                                 "dsp_phases": [("rst_dsp_n", 4, "packets in flight"), ("rst_dsp_n", 4, "egress beat")],
-                                "lnk_phases": [("rst_lnk_n", 2, "packets in flight")]}},
+                                "lnk_phases": [("rst_lnk_n", 2, "packets in flight")],
+                                "lnk_window": [("rst_lnk_n", 2, "packets in flight")]},
+                      # port 0's receiver must leave two resets during which rel_slot changed
+                      "held_slot_changes": {"lnk_window": 2}},
 }
 
 # registers of the egress unit whose clock pins stand for its clk_dsp and egr_clk in a flat netlist
@@ -97,6 +100,11 @@ def uncovered(check, text):
         seen = {int(cycle) % cycles for reset, cycle, rest in released if reset == name and state in rest}
         for cycle in sorted(set(range(cycles)) - seen):
             missing.append(f"no {name} released in clk_dsp cycle {cycle} of its {cycles} with {state}")
+
+    needed = CHECKS[check].get("held_slot_changes", {}).get(test.group(1) if test else "", 0)
+    changed = re.findall(r"^port 0 receiver out of reset at .*, rel_slot changed ([1-9]\d*) times", text, re.MULTILINE)
+    if len(changed) < needed:
+        missing.append(f"{len(changed)} of the {needed} link resets wanted with a change of rel_slot during them")
     return missing
 
 
