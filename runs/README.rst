@@ -349,6 +349,18 @@ Run table
      - n/a
      - n/a
      - n/a
+   * - reset-cases-2
+     - df04731
+     - sbc_top
+     - testbench reset runs with the partition check bound, and changed copies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - top-close-1
      - beaadbf to c7551ef
      - sbc_top
