@@ -107,3 +107,16 @@ integration-tables: $(HANDOFF_DIR)/sbc_top/sbc_top.lef
 	  --top-report $(HANDOFF_SIGNOFF_DIR)/sbc_top/report.json --port-report $(HANDOFF_SIGNOFF_DIR)/sbc_port/report.json \
 	  --source-register $(foreach pattern,$(INTEGRATION_SOURCE_REGISTERS),'$(pattern)') \
 	  --clocks-out doc/generated/clocks.inc --power-out doc/generated/power.inc
+
+# cells as placed and their threshold share, per level and for the whole block, from the final
+# DEF of each level. RUN and COMMIT name the run and the commit that made the layouts, which are
+# not prerequisites, so that a table of another run's DEFs never remakes this build's layout
+CELL_PORT_DEF ?= $(PORT_BUILD)/final.def
+CELL_TOP_DEF ?= $(TOP_BUILD)/final.def
+
+.PHONY: cell-table
+cell-table:
+	@if [ -z "$(RUN)" -o -z "$(COMMIT)" ]; then echo "name the run and commit of the layouts: make cell-table RUN=NAME COMMIT=HASH"; exit 1; fi
+	mkdir -p doc/generated
+	python3 scripts/cell_table.py --port-def $(CELL_PORT_DEF) --top-def $(CELL_TOP_DEF) --lef $(SBC_CELL_LEFS) \
+	  --run $(RUN) --commit $(COMMIT) --out doc/generated/cells.inc
