@@ -268,6 +268,13 @@ registers are not in the chains. ``scan_mode`` may change only while
 shift. ``make check-scan`` shifts a
 pattern through every chain of the routed netlists.
 
+Cells
+-----
+
+The block as placed, for the chip's cell count and threshold mix:
+
+.. include:: generated/cells.inc
+
 Power on the workload
 ---------------------
 
