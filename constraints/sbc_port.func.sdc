@@ -1,6 +1,7 @@
 # clocks
 create_clock -name clk_dsp -period 740.7 [get_ports clk_dsp]
-create_clock -name clk_lnk -period 1481.4 -waveform {0 740.7} [get_ports clk_lnk]
+# clk_lnk is clk_dsp gated at the top, so it is high for clk_dsp's high phase
+create_clock -name clk_lnk -period 1481.4 -waveform {0 370.35} [get_ports clk_lnk]
 
 set_clock_uncertainty -setup 22 [get_clocks clk_dsp]
 set_clock_uncertainty -setup 44 [get_clocks clk_lnk]
@@ -12,6 +13,11 @@ set_clock_uncertainty -from [get_clocks clk_dsp] -to [get_clocks clk_lnk] -setup
 set_clock_uncertainty -from [get_clocks clk_lnk] -to [get_clocks clk_dsp] -setup 82
 set_clock_uncertainty -from [get_clocks clk_dsp] -to [get_clocks clk_lnk] -hold 68
 set_clock_uncertainty -from [get_clocks clk_lnk] -to [get_clocks clk_dsp] -hold 68
+
+# clock-tree slew
+# the tree is built to this limit at the slow corner, where the partition's memory clock pins
+# read 74 ps. the same value holds at every corner, so the fast one has room to spare
+set_max_transition 80 -clock_path [all_clocks]
 
 # variation
 set_timing_derate -early 0.95

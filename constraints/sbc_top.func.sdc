@@ -16,6 +16,11 @@ set_clock_uncertainty -setup 89 [get_clocks clk_egr]
 set_clock_uncertainty -setup 300 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 8 [get_clocks {clk_dsp clk_lnk clk_egr clk_cfg}]
 
+# clock-tree slew
+# the tree is built to this limit at the slow corner, where the partition's memory clock pins
+# read 74 ps. the same value holds at every corner, so the fast one has room to spare
+set_max_transition 80 -clock_path [all_clocks]
+
 # variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

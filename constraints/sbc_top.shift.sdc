@@ -5,6 +5,11 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# clock-tree slew
+# the tree is built to this limit at the slow corner, where the partition's memory clock pins
+# read 74 ps. the same value holds at every corner, so the fast one has room to spare
+set_max_transition 80 -clock_path [all_clocks]
+
 # variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
