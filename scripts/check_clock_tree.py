@@ -83,7 +83,9 @@ def session(folder, label, environment):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="clock insertion, skew and clock-path slew of the flat layout")
+    parser = argparse.ArgumentParser(description="clock insertion, skew and clock-path slew of the flat layout. "
+                                     "skew between clocks is judged at crossing registers, and a clock gate's "
+                                     "clock pin is reported but left to the clock-gating check")
     parser.add_argument("--db", help="a placed database, timed with parasitics estimated from the placement")
     parser.add_argument("--netlist", action="append", default=[], help="the top's netlist, then its blocks'")
     parser.add_argument("--top", default="sbc_top")
@@ -202,13 +204,21 @@ def main():
                     print(f"note: {corner}: {unclocked} register clock pins carry no clock")
 
                 # skew at the crossing registers
+                # the requirements bound skew at crossing registers. a clock gate's clock pin is no
+                # register: its enable path is timed by the clock-gating check, so gates are only
+                # reported here
                 worst = {}
+                gates = {}
                 ends = {}
                 for row in rows:
                     if row[0] == "no_capture_clock":
                         failures.append(f"{corner}: no capturing clock pin found for {row[3]}")
                     if row[0] == "crossing_ends":
                         ends[(row[1], row[2])] = int(row[3])
+                    if row[0] == "gate":
+                        skew = abs(float(row[4]) - float(row[6]))
+                        gates[(row[1], row[2])] = max(gates.get((row[1], row[2]), (-1.0, "", "")),
+                                                      (skew, row[3], row[5]))
                     if row[0] != "cross":
                         continue
                     key = (row[1], row[2])
@@ -227,6 +237,9 @@ def main():
                     if skew > args.skew:
                         failures.append(f"{corner}: skew {skew:.1f} ps from {start} ({launch}) to {end} "
                                         f"({capture}), over {args.skew:.0f}")
+                for (launch, capture), (skew, start, end) in sorted(gates.items()):
+                    crossing_lines.append(f"{corner:<7} {launch:>8} to {capture:<8} clock gate, not judged: "
+                                          f"{skew:6.1f} ps ({start} to {end})")
                 if not worst:
                     failures.append(f"{corner}: no crossing register found")
 

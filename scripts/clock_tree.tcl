@@ -80,10 +80,12 @@ foreach {launch capture} $::env(CT_CROSSINGS) {
     }
 
     # a clock gate's enable is captured by the gate's own clock pin
+    set kind cross
     if {$end_clock eq ""} {
       foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
         if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
           set end_clock $pin
+          set kind gate
         }
       }
     }
@@ -95,7 +97,7 @@ foreach {launch capture} $::env(CT_CROSSINGS) {
     foreach start [get_fanin -to $endpoint -startpoints_only -flat] {
       if {![get_property $start is_port] && [get_property $start is_register_clock]
           && [lsearch -exact [clock_names $start] $launch] >= 0} {
-        puts $out "cross,$launch,$capture,[get_full_name $start],[get_property $start arrival_max_rise],[get_full_name $end_clock],$end_arrival"
+        puts $out "$kind,$launch,$capture,[get_full_name $start],[get_property $start arrival_max_rise],[get_full_name $end_clock],$end_arrival"
       }
     }
     incr count
