@@ -15,7 +15,7 @@ CHECK_TOP_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_top/parasitics/$(call CHECK_SPEF_NAME,
 CHECK_CORNERS ?= slow fast
 
 .PHONY: checks-rtl checks-layout check-reset check-div-sync check-scan-mode check-lanes check-scan check-clock-tree \
-  check-flat-timing check-div-sync-netlist clock-pairs check-reset-alone check-reset-traffic
+  check-flat-timing check-div-sync-netlist clock-pairs check-reset-alone check-reset-traffic check-clock-tree-cts
 
 checks-rtl: check-reset check-div-sync check-scan-mode check-lanes check-reset-alone check-reset-traffic
 
@@ -61,6 +61,16 @@ check-clock-tree:
 	python3 scripts/check_clock_tree.py --top sbc_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_PORT_NETLIST) \
 	  --corner $(CHECK_CORNERS) \
 	  $(foreach corner,$(CHECK_CORNERS),--spef $(corner)=$(call CHECK_TOP_SPEF,$(corner)) --block-spef $(corner)=$(call CHECK_PORT_SPEF,$(corner)))
+
+# the same at the top's clock-tree stage, on its placement estimate, with the routed partition
+# whose one set of wire values serves both corners
+CTS_TOP_RESULTS ?= build/sbc_top/results/asap7/sbc_top/base
+CTS_PORT_SPEF ?= build/sbc_port/results/asap7/sbc_port/base/6_final.spef
+
+check-clock-tree-cts:
+	python3 scripts/check_clock_tree.py --name clock_tree_cts --top sbc_top --netlist $(CTS_TOP_RESULTS)/4_cts.v \
+	  --netlist build/sbc_port/final.v --corner $(CHECK_CORNERS) \
+	  $(foreach corner,$(CHECK_CORNERS),--spef $(corner)=$(CTS_TOP_RESULTS)/4_cts_$(corner).spef --block-spef $(corner)=$(CTS_PORT_SPEF))
 
 # setup and hold of the flat layout in both modes, the partition's own registers included
 check-flat-timing:
