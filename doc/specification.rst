@@ -409,6 +409,115 @@ The partition is signed off with its crossing paths between ``clk_dsp`` and
 ``clk_lnk`` given an extra 60 ps of uncertainty for setup and hold, which
 stands for the top's share.
 
+Latency plan
+~~~~~~~~~~~~
+
+Every register and memory of ``clk_dsp``, ``clk_lnk`` and ``clk_egr``, the
+partitions' included, is planned to see the rising edge of ``clk_dsp`` at one
+arrival, the target T = 550 ps at the slow corner, counted from the block's
+clock pin and read on the clock-tree stage's placement estimate. The routed
+wires add about 30 ps to the estimate, so T plus that and half the skew
+budget is 640 ps, within the 650 ps of insertion. The top reaches T in the
+stages below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - From
+     - To
+     - Planned arrival at its end
+   * - Root
+     - ``clk_dsp`` pin
+     - first trunk buffer, after the scan clock mux
+     - 60 ps
+   * - Trunk
+     - west end
+     - centre of the H-tree, four buffers 70 um apart, in the channel
+       above the corner-turn macros where they fill the spine
+     - 200 ps
+   * - H-tree
+     - centre
+     - the four taps, one for each column of partitions
+     - 300 to 350 ps
+   * - Partition pins
+     - tap
+     - the ``clk_tap`` gates and the partition's clock pins
+     - T less the partition's own mean insertion, 373 ps (``clk_dsp``)
+       and 385 ps (``clk_lnk``)
+   * - Partition registers
+     - clock pin
+     - the partition's registers, 177 ps (166 to 189) for ``clk_dsp`` and
+       165 ps (161 to 171) for ``clk_lnk``
+     - T
+   * - Spine registers
+     - tap
+     - the tap's tree, grown by the tree builder, then delay buffers
+     - T
+   * - Memories
+     - tap
+     - a copy of a leaf buffer at the memory's clock pin
+     - T
+   * - Late branches
+     - trunk buffer
+     - a branch whose latest sink would come more than half a delay
+       buffer after T (the west spine's leaves, the egress unit's gates)
+     - T
+   * - Egress and credit gates
+     - tap
+     - the gate, which stands at the middle of its registers
+     - T
+   * - ``div_sync``'s registers
+     - tap
+     - part of their tap's tree
+     - T plus 30 ps
+   * - ``clk_cfg``
+     - ``clk_cfg`` pin
+     - its own tree from its clock mux, delayed until its registers' mean
+       arrival from the mux equals that of ``clk_dsp``'s registers
+     - about T in shift mode
+   * - ``scan_clk``
+     - ``scan_clk`` pin
+     - the same mux, trunk and trees as ``clk_dsp``
+     - T
+
+The partition's insertion figures are read flat on the routed partition of
+release-2. ``div_sync``'s registers are planned 30 ps after T, because the
+port's input budget counts from the mean arrival of the top's registers and
+the registers stand 360 um from the pin. The 120 ps of skew are shared out
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source of skew
+     - Share
+   * - The tree builder's own skew within a branch (its ``-max_skew``)
+     - 40 ps
+   * - Delay buffers of 32 ps, each branch within half of one from T
+     - 16 ps
+   * - Spread of the partition's own registers
+     - 40 ps
+   * - Routed wires against the clock-tree stage's estimate
+     - 24 ps
+
+The partition's memories are clocked about 60 ps before its registers, from
+its own tree, which this table does not cover. The clock-tree check counts
+them, so the flat skew in ``clk_dsp`` is at least that spread plus the
+spread of the partitions' clock pins.
+
+The clock-tree stage walks down from the taps, and gives each node of the
+trees as many delay buffers as bring its latest sink nearest to T, so no sink
+is padded past T by more than half a buffer. A node whose latest sink would
+still come after T takes its clock from a buffer of its own beside the trunk
+buffer whose arrival and wire to the node add up least. ``make
+check-clock-tree-cts`` times that stage flat, with the routed partition,
+before the tree is routed.
+
+Clock-tree slew is limited to 80 ps at every pin of the clock network in
+both levels' constraints (``set_max_transition -clock_path``), which the tree
+builder aims at and the clock-tree check reads at every corner.
+
 Resets
 ------
 

@@ -202,11 +202,12 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb $(PLACE_SCRIPTS) \
 picture = QT_QPA_PLATFORM=offscreen SBC_LEFS="$(1)" SBC_DEF=$(abspath $(2)) SBC_PNG=$(abspath $(3)) SBC_RESOLUTION=$(4) \
   openroad -exit -no_splash -no_init $(SBC_FLOW_DIR)/scripts/picture.tcl > $(3).log 2>&1
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(CTS_SCRIPTS) $(SBC_FLOW_DIR)/scripts/cts_trunk.tcl constraints/sbc_top.merged.sdc
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb $(CTS_SCRIPTS) $(addprefix $(SBC_FLOW_DIR)/scripts/,cts_trunk.tcl cts_plan.tcl) \
+    constraints/sbc_top.merged.sdc
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-cts)
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
-$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(GRT_SCRIPTS)
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(GRT_SCRIPTS) $(SBC_FLOW_DIR)/scripts/global_route_top.tcl
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-5_1_grt)
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 

@@ -130,29 +130,32 @@ export SBC_GATED_PINS = clk_dsp clk_lnk
 export SBC_GATE_OFFSET = 2
 export SBC_GATE_CELL = ICGx3_ASAP7_75t_SL
 # other clock gates fed straight from their tap: the egress clock's, which has two levels of
-# gating and a tree of its own behind it
-export SBC_TAP_GATES = u_clk_ctrl.u_egr_gate.u_icg
-# div_sync's registers, clocked near the mean arrival of clk_dsp from a net of the trunk's trees
-export SBC_MEAN_REGISTERS = u_clk_ctrl.sync_q* u_clk_ctrl.sync_phase*
-export SBC_MEAN_CLOCK = clk_dsp
-export SBC_MEAN_NETS = *clknet_trunk_clk_dsp*
-export SBC_MEAN_RADIUS = 60
-# their input budget counts from the mean, so they are clocked this much after it
-export SBC_MEAN_OFFSET = 12
-# clock gates of the trunk's trees whose registers are this far off the mean arrival take a
-# clock net nearby that brings them closer. from nets up to 100 um away the routed clock came up
-# to 85 ps off the estimate, and hold repair failed at global route
-export SBC_MEAN_GATES = all
-export SBC_MEAN_GATE_RADIUS = 25
-export SBC_MEAN_GATE_GAP = 30
-export SBC_TRUNK_GATE_RADIUS = 100
+# gating and a tree of its own behind it, and the credit registers', whose register stands at the
+# die edge 70 to 80 ps of wire away
+export SBC_TAP_GATES = u_clk_ctrl.u_egr_gate.u_icg u_tap*.u_credit_gate.u_icg
+# the credit gates stand beside their register at the die edge, the egress gate in the egress unit
+export SBC_LOAD_GATES = u_tap*.u_credit_gate.u_icg u_clk_ctrl.u_egr_gate.u_icg
+# latency plan: the arrival at every register of clk_dsp and the divided clocks, slow corner,
+# placement estimate. a partition's clock pins are planned for that less its own mean insertion,
+# read flat on the routed partition (release-2)
+export SBC_CLOCK_TARGET = 550
+export SBC_PARTITION_INSERTION = sbc_port/clk_dsp 177 sbc_port/clk_lnk 165
+export SBC_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+# late branches of the taps' trees take the clock from this buffer beside a trunk repeater
+export SBC_BRANCH_BUFFER = BUFx8_ASAP7_75t_SL
+# wire delay for the choice of a branch's trunk buffer, ps/um
+export SBC_BRANCH_WIRE_DELAY = 0.5
+# div_sync's registers are planned this much after the target. the port's budget counts from the
+# mean arrival, which the partitions' later registers raise, and the registers stand mid-die, 360 um
+# from the pin, so they missed setup by 24 ps at the target
+export SBC_LATE_REGISTERS = u_clk_ctrl.sync_q* u_clk_ctrl.sync_phase*
+export SBC_LATE_OFFSET = 30
+# each delay buffer adds 32 ps at the slow corner
+export SBC_DELAY_STAGE = 32
+export SBC_DELAY_STEP = 15
 # clk_cfg's tree starts late enough for its registers to meet clk_dsp's in shift
 export SBC_REFERENCE_ROOT = u_clk_ctrl.u_dsp_mux.u_ao/Y clk_dsp
 export SBC_DELAYED_ROOTS = u_clk_ctrl.u_cfg_mux.u_ao/Y clk_cfg
-export SBC_DELAY_BUFFER = BUFx4_ASAP7_75t_R
-# the credit registers, the only registers at clk_lnk's ports, are balanced among themselves
-export SBC_BALANCED_REGISTERS = credit_q*
-export SBC_DELAY_STEP = 15
 export SBC_TRUNK_NDR = trunk_double
 # the corner-turn's address loop, on the one tap nearest its middle
 export SBC_TAP_GROUP = u_ctb.stride* u_ctb.wr_pos* u_ctb.wr_addr* u_ctb.rd_pos* u_ctb.rd_addr* u_ctb.mem_addr*
@@ -161,7 +164,7 @@ export SBC_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
 export HOLD_SLACK_MARGIN = 12
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(SBC_FLOW)/scripts/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SBC_FLOW)/scripts/global_route_top.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 # hold and setup repaired once more on the extracted routed wires

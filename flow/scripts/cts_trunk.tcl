@@ -21,9 +21,24 @@ proc driver_of {net} {
   return "NULL"
 }
 
+# the corner-turn macros fill the spine's centre line in its west half, and trunk buffers placed
+# there were legalized 43 um off it, to either side, so the trunk zig-zagged and its west taps came
+# 45 ps after the east ones. over a macro a trunk buffer stands in the channel above it
+proc free_y {x y} {
+  set halo [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach box $::sbc_macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min - $halo && $x <= $x_max + $halo && $y >= $y_min - $halo && $y <= $y_max + $halo} {
+      return [expr {($y_max + $::sbc_north_edge) / 2}]
+    }
+  }
+  return $y
+}
+
 proc trunk_buffer {clock source x y} {
   set block [ord::get_db_block]
   set master $::sbc_trunk_master
+  set y [free_y $x $y]
   set index [llength [dict get $::sbc_trunk_cells $clock]]
   set buffer [odb::dbInst_create $block $master clkbuf_trunk_${clock}_$index]
   set net [odb::dbNet_create $block clknet_trunk_${clock}_$index]
@@ -93,6 +108,15 @@ lassign [lsort -integer [dict keys $rows]] south north
 set south_edge [tcl::mathfunc::max {*}[lmap inst [dict get $rows $south] {[$inst getBBox] yMax}]]
 set north_edge [tcl::mathfunc::min {*}[lmap inst [dict get $rows $north] {[$inst getBBox] yMin}]]
 set spine_y [expr {($south_edge + $north_edge) / 2}]
+set ::sbc_north_edge $north_edge
+set ::sbc_macro_boxes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" && [$master getName] ni $::env(SBC_CTS_SINK_BLOCKS)} {
+    set box [$inst getBBox]
+    lappend ::sbc_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 
 # partition clock gates
 # each partition's clk_dsp and clk_lnk come from a clock gate of its own, which stands at the
@@ -121,6 +145,31 @@ foreach inst $partitions {
   }
 }
 puts "clock trunks: $moved_gates partition clock gates moved to their pins"
+
+# gates beside their registers
+# a credit register stands at the die edge, and behind a gate by the partition its clock pin saw
+# 290 ps of slew at the slow corner. the egress gate stood by the dividers, 140 um from the egress
+# unit. such a gate stands at the middle of its registers instead, so the long wire is the tap's,
+# driven by a trunk buffer
+set moved_gates 0
+set strips [$block findGroup edge_strips]
+foreach gate [$block getInsts] {
+  if {![matches_any [string map {\\ {}} [$gate getName]] $::env(SBC_LOAD_GATES)]} { continue }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set register [$iterm getInst]
+    lassign [centre [$iterm getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $gate swapMaster [[ord::get_db] findMaster $::env(SBC_GATE_CELL)]
+  $gate setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  if {[llength $xs] == 1 && $strips ne "NULL" && [$register getGroup] eq $strips} { $strips addInst $gate }
+  incr moved_gates
+}
+puts "clock trunks: $moved_gates clock gates moved to the middle of their registers"
 detailed_placement
 
 create_ndr -name $::env(SBC_TRUNK_NDR) -width *2 -spacing *2
