@@ -484,10 +484,7 @@ stages below.
 The partition's insertion figures are read flat on the routed partition of
 release-2. ``div_sync``'s registers are planned 30 ps after T, because the
 port's input budget counts from the mean arrival of the top's registers and
-the registers stand 360 um from the pin. The credit registers' gates are
-padded at the end to the latest of them, because sign-off holds the
-registers at a clock's ports within 37 ps of their mean, and at the die edge
-they come after T. The 120 ps of skew are shared out
+the registers stand 360 um from the pin. The 120 ps of skew are shared out
 as follows:
 
 .. list-table::

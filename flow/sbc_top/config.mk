@@ -150,8 +150,6 @@ export SBC_BRANCH_WIRE_DELAY = 0.5
 # from the pin, so they missed setup by 24 ps at the target
 export SBC_LATE_REGISTERS = u_clk_ctrl.sync_q* u_clk_ctrl.sync_phase*
 export SBC_LATE_OFFSET = 30
-# the credit registers' gates, padded to the latest of them
-export SBC_BALANCED_GATES = u_tap*.u_credit_gate.u_icg
 # each delay buffer adds 32 ps at the slow corner
 export SBC_DELAY_STAGE = 32
 export SBC_DELAY_STEP = 15

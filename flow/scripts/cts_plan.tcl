@@ -218,31 +218,6 @@ estimate_parasitics -placement
 
 plan_walk
 
-# port registers balanced among themselves
-# sign-off holds the registers at a clock's ports within 5% of its period of their mean arrival,
-# and the credit registers, at the die edge behind their own gates, still spread over 90 ps once
-# routed. each that comes more than half a delay buffer before the latest gets delay buffers ahead
-# of its gate's clock pin
-set gates {}
-foreach inst [$block getInsts] {
-  if {[matches_any [string map {\\ {}} [$inst getName]] $::env(SBC_BALANCED_GATES)]} {
-    lappend gates [$inst findITerm CLK]
-  }
-}
-set latest [tcl::mathfunc::max {*}[lmap pin $gates {plan_lateness [plan_sinks $pin]}]]
-set added 0
-foreach pin $gates {
-  set count [expr {int(round(($latest - [plan_lateness [plan_sinks $pin]]) / $::env(SBC_DELAY_STAGE)))}]
-  if {$count > 0} {
-    plan_pad $pin $count
-    incr added $count
-  }
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-puts "latency plan: [llength $gates] balanced gates, $added buffers"
-
 # arrivals against the plan, by unit
 # partition pins are given with the partition's own insertion added, as their registers see it
 set groups {}
