@@ -114,5 +114,11 @@ pictures: flow/scripts/unit_picture.py
 	  --lef $(PICTURE_LEFS) $(call macro_lefs,$(SBC_TOP_MACROS)) $(PICTURE_PORT_LEF) \
 	  --resolution 0.2 --text-scale 2.5 $(PICTURE_BANDS) --title "$(PICTURE_TITLE)" --png doc/images/sbc_top_units.png | tee build/pictures/sbc_top_units.rpt
 
+# hold buffers of the routed top, by the pin that each chain pads
+HOLD_NETLIST ?= $(TOP_BUILD)/final.v
+
+hold-buffers:
+	python3 scripts/hold_buffers.py $(HOLD_NETLIST)
+
 clean:
 	rm -rf build/*
