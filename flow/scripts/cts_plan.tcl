@@ -142,6 +142,27 @@ proc first_nodes {} {
   return $nodes
 }
 
+# partition clk_lnk gates follow their clk_dsp gate
+# a partition is signed off with its two clock pins at one arrival, and its crossings between them
+# keep only 60 ps for the top. planned apart, a partition's clk_lnk gate stayed on its tap while
+# its clk_dsp gate took a branch from the trunk, and flat hold from clk_dsp to clk_lnk missed by
+# 91 ps at the fast corner. each clk_lnk gate is taken off its tap here and joined to the net of
+# the clk_dsp gate beside it once the plan is walked, so the two share the clock up to the gates
+lassign $::env(SBC_GATED_PINS) dsp_pin lnk_pin
+set gate_pairs {}
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ni $::env(SBC_CTS_SINK_BLOCKS)} { continue }
+  set gates {}
+  foreach pin [list $dsp_pin $lnk_pin] {
+    foreach iterm [[[$partition findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { lappend gates [$iterm getInst] }
+    }
+  }
+  lassign $gates dsp_gate lnk_gate
+  [$lnk_gate findITerm CLK] disconnect
+  lappend gate_pairs [list [$lnk_gate findITerm CLK] [$dsp_gate findITerm CLK]]
+}
+
 # memories onto their tap
 # a memory's copy of a leaf buffer, fed from the level above the leaf, came up to 100 ps after the
 # target. fed from its tap net, it is a first node, which is padded or moved like the rest
@@ -217,6 +238,12 @@ detailed_placement
 estimate_parasitics -placement
 
 plan_walk
+foreach pair $gate_pairs {
+  lassign $pair lnk_clock dsp_clock
+  $lnk_clock connect [$dsp_clock getNet]
+}
+estimate_parasitics -placement
+puts "latency plan: [llength $gate_pairs] clk_lnk gates on the net of their clk_dsp gate"
 
 # arrivals against the plan, by unit
 # partition pins are given with the partition's own insertion added, as their registers see it
