@@ -75,10 +75,10 @@ reason = "the register port's request and acknowledge, each synchronized by sync
 
 [[crossing]]
 scheme = "other"
-from = ["u_cfg_port.held_wdata"]
+from = ["u_cfg_port.held_addr"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "a scan chain stitched by location ends on a held register-port word, and its scan output is read only in shift mode, where every flop is clocked by scan_clk"
+reason = "a scan chain stitched by location ends on a held register-port address bit, and its scan output is read only in shift mode, where every flop is clocked by scan_clk"
 
 [[crossing]]
 scheme = "qualified"
