@@ -98,8 +98,104 @@ report, with sign-off's ``--only slack,clocks,electrical`` where it ran.
      - -282.1 after the first routed repair round, stopped
    * - plan-h
      - plan-c with the plan walked once more on the routed wires, for a
-       target of 585 ps
+       target of 585 ps; the walk added no buffer, so the layout differs
+       from plan-c only by the routing
      - 675.4 / 171.7
      - 646.2 / 110.6
      - 637.8 / 108.4
      - +4.5
+
+   * - plan-i
+     - plan-c with each partition's clk_lnk gate joined to the net of its
+       clk_dsp gate after the walk (commit 26f6f4f)
+     - 681.0 / 175.5
+     - 680.3 / 171.5
+     - 621.9 / 112.5
+     - -24.8
+
+plan-c's tree is that of commit 1919788, and plan-h's layout equals the one
+that release 1.1's first run built from commit 7609e49 at eight threads
+(the same final netlist). plan-c was routed at seven threads and plan-h at
+twelve, so two layouts of the same tree differed by 26 ps of clk_dsp skew and
+7 ps of setup once routed. The walk on the routed wires read no arrival
+there, found no node to pad, and was not kept.
+
+At the clock-tree stage plan-c's flat check read clk_dsp at 596.2 ps with
+109.8 ps of skew, clk_lnk at 585.8 ps and 69.7 ps, and clk_egr at 549.0 ps
+and 62.9 ps (``make check-clock-tree-cts``). Routing added 20 to 70 ps,
+unevenly: the partitions' clock pins, planned within a few ps of each other,
+came up to 55 ps apart, and some tree nets took 80 to 220 ps of slew, where
+a delay buffer stands at the end of a long branch from the trunk. That is
+where the remaining insertion and skew come from. The lines of plan-c's
+sign-off (``--only slack,clocks,electrical``)::
+
+    fail setup/func/SS: -0.004065 ns (at least 0), u_cfg_port.reg_wdata[13]$_DFF_P_/QN to
+         u_rel_seq.block_start$_SDFF_PP1_/D; 1 of 16639 endpoints miss
+    PASS  clocks       19 of 19 items passed
+    PASS  electrical   13 of 13 items passed
+
+Flat timing of plan-h (release 1.1's first run) found the fault that plan-i
+mends. The plan had moved u_tap4's clk_dsp gate to a branch from the trunk
+and padded it, while its clk_lnk gate stayed on the tap, so the two clocks no
+longer shared their path up to the gates. The partition keeps only 60 ps of
+its crossings for the top, and flat hold from clk_dsp to clk_lnk missed by
+91.3 ps at the fast corner on 133 ends, as did shift hold. On plan-i, timed
+flat on the flow's wires, every crossing meets, dsp to lnk hold by 53.1 ps
+and lnk to dsp setup by 49.5 ps, and shift hold by 11.9 ps. Its one failing
+clock pair is clk_dsp to clk_dsp setup, -24.1 ps on 39 ends, all on the
+register-port write below.
+
+``div_sync``'s registers missed setup by 24 ps on plan-b, from the pin on the
+west edge to their place mid-die, and meet with the 30 ps that the plan now
+gives them after T. The path from ``u_cfg_port.reg_wdata`` to
+``u_rel_seq.block_start`` is the logic of one write: whether the written
+first slot starts a block is a remainder by 3 of 27 bits, computed in one
+cycle. It moves between +7.7 and -24 ps from one routed layout to the next.
+Nothing was changed in the RTL.
+
+Hold buffers (``make hold-buffers``), by the pin that each chain pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Padded pins
+     - release-2
+     - plan-c
+   * - scan input
+     - 6,394
+     - 6,555
+   * - register data
+     - 1,615
+     - 1,379
+   * - other logic
+     - 1,005
+     - 927
+   * - output port
+     - 297
+     - 363
+   * - memory pin
+     - 11
+     - 20
+   * - other logic and a scan or data input together
+     - 132
+     - 91
+   * - partition pin
+     - 1
+     - 1
+   * - all
+     - 9,455
+     - 9,336
+
+The functional hold buffers fell by 15%, the shift ones rose by 2.5%. The
+repair works on both modes and both corners at once, so the buffers can't be
+told apart by corner. The routed repair rounds still remove a hold buffer
+from any path with under 10 ps of setup when its hold allows.
+
+Not kept: buffering long clock wires after the plan (plan-e), which pushed the
+egress branch to 820 ps because the buffers came after the padding; the
+credit gates padded to the latest of them (plan-g), whose first routed
+repair round lost 282 ps of setup; and T = 540 ps (plan-f), which lowered
+the insertion by 11 ps but left the partitions' pins further apart.
+
+Not run: sign-off on plan-a's to plan-i's layouts beyond the lines above, and
+the fast corner of the flat clock check on plan-a to plan-h.
