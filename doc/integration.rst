@@ -14,7 +14,7 @@ Views
 whose extraction it takes. None of them is committed.
 
 Run that built the views:
-release-2 (commit b7e3589, ``runs/release-2.rst``).
+release 1.1 (commit 0c3eba0, ``runs/release-3.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -397,3 +397,51 @@ Run table
      - 0 / 0
      - n/a
      - n/a
+   * - top-plan-1
+     - 1919788 to 26f6f4f
+     - sbc_top
+     - routed, nine layouts of the latency plan; sign-off's slack, clocks and electrical on two (``--only``)
+     - n/a
+     - +4.5 to -45.6 (routed)
+     - n/a
+     - met (routed, flow)
+     - n/a
+     - 0 / 0
+     - n/a
+     - n/a
+   * - ci-flow-7
+     - 7609e49
+     - both
+     - the whole CI, routed at both levels
+     - n/a
+     - +4.5 (top, routed)
+     - n/a
+     - met (routed)
+     - n/a
+     - 0 / 0
+     - n/a
+     - n/a
+   * - release-3
+     - 7609e49, 0c3eba0
+     - both
+     - release 1.1: make signoff (with ``--record``) and make handoff from a clean checkout, twice
+     - 25,458 / 17,539 synthesized
+     - +22.0 / -21.5 (0c3eba0)
+     - 0 / -86.3
+     - met / met
+     - n/a
+     - 0 / 0
+     - 4,624 / 5,320
+     - n/a
+   * - ci-flow-8
+     - 0c3eba0
+     - both
+     - the whole CI, routed at both levels
+     - n/a
+     - -24.1 (top, routed)
+     - n/a
+     - met (routed)
+     - n/a
+     - 0 / 0
+     - n/a
+     - n/a

@@ -153,40 +153,43 @@ first slot starts a block is a remainder by 3 of 27 bits, computed in one
 cycle. It moves between +7.7 and -24 ps from one routed layout to the next.
 Nothing was changed in the RTL.
 
-Hold buffers (``make hold-buffers``), by the pin that each chain pads:
+Hold buffers (``make hold-buffers``), by the pin that each chain pads, on
+the routed tops of release-2 and of release 1.1 (release-3):
 
 .. list-table::
    :header-rows: 1
 
    * - Padded pins
      - release-2
-     - plan-c
+     - release 1.1
    * - scan input
      - 6,394
-     - 6,555
+     - 6,410
    * - register data
      - 1,615
-     - 1,379
+     - 1,421
    * - other logic
      - 1,005
-     - 927
+     - 1,098
    * - output port
      - 297
-     - 363
+     - 480
    * - memory pin
      - 11
-     - 20
+     - 26
    * - other logic and a scan or data input together
      - 132
-     - 91
+     - 63
    * - partition pin
      - 1
-     - 1
+     - 3
    * - all
      - 9,455
-     - 9,336
+     - 9,501
 
-The functional hold buffers fell by 15%, the shift ones rose by 2.5%. The
+The buffers at register data inputs fell by 12%, those at scan inputs are
+unchanged, and those at output ports and other logic rose. The tree does not
+need fewer hold buffers in all, because most pad the scan chains' hops. The
 repair works on both modes and both corners at once, so the buffers can't be
 told apart by corner. The routed repair rounds still remove a hold buffer
 from any path with under 10 ps of setup when its hold allows.
