@@ -1,5 +1,5 @@
 release-3: release 1.1, the top's clock tree built to one latency plan
-=====================================================================
+======================================================================
 
 Release 1.1 was made twice, each time as ``make signoff
 SIGNOFF_ARGS=--record`` and ``make handoff`` in a fresh clone with an empty
