@@ -91,7 +91,7 @@ $(PORT_BUILD)/outline.mk: $(PORT_BUILD)/synth.v $(SBC_FLOW_DIR)/scripts/outline.
 	  --lef $(SBC_CELL_LEFS) $(call macro_lefs,$(SBC_PORT_MACROS)) \
 	  --utilization $(call config_value,$(PORT_CONFIG),SBC_UTILIZATION) \
 	  --margin $(call config_value,$(PORT_CONFIG),SBC_BUFFER_MARGIN) \
-	  --aspect $(call config_value,$(PORT_CONFIG),SBC_ASPECT) \
+	  --core-size $(call config_value,$(PORT_CONFIG),SBC_CORE_SIZE) \
 	  --json $(PORT_BUILD)/outline.json --make $@ | tee $(PORT_BUILD)/outline.rpt
 
 $(PORT_RESULTS)/1_synth.odb: $(PORT_BUILD)/synth.v $(PORT_BUILD)/outline.mk $(SBC_PORT_SDC)
@@ -176,9 +176,11 @@ $(TOP_BUILD)/outline.mk: $(TOP_BUILD)/synth.v $(PORT_BUILD)/outline.mk $(SBC_FLO
 	  --partition $(PORT_BUILD)/outline.json \
 	  --utilization $(call config_value,$(TOP_CONFIG),SBC_UTILIZATION) \
 	  --margin $(call config_value,$(TOP_CONFIG),SBC_BUFFER_MARGIN) \
-	  --spine-channel $(call config_value,$(TOP_CONFIG),SBC_SPINE_CHANNEL) \
-	  --west-strip $(call config_value,$(TOP_CONFIG),SBC_WEST_STRIP) \
-	  --edge $(call config_value,$(TOP_CONFIG),SBC_EDGE) \
+	  --spine $(call config_value,$(TOP_CONFIG),SBC_SPINE_WIDTH) \
+	  --channel $(call config_value,$(TOP_CONFIG),SBC_CHANNEL) \
+	  --edge-x $(call config_value,$(TOP_CONFIG),SBC_EDGE_X) \
+	  --edge-y $(call config_value,$(TOP_CONFIG),SBC_EDGE_Y) \
+	  --max-die-area $(call config_value,$(TOP_CONFIG),SBC_MAX_DIE_AREA) \
 	  --json $(TOP_BUILD)/outline.json --make $@ | tee $(TOP_BUILD)/outline.rpt
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/outline.mk $(SBC_TOP_SDC)

@@ -20,6 +20,7 @@ TARGETS = {
     "sbc_top": {"utilization": 0.60, "top_layer": "M7", "macros": "fakeram_256x128"},
 }
 MAX_CHANNEL_UM = 12.0
+DIE_GOAL_UM2 = 174100.0
 MAX_CHAIN = 1000
 SLVT_SHARE = 0.28
 M7_SHARE = (0.30, 0.37)
@@ -138,13 +139,17 @@ def check_port(check, die, components, pins, blockages, sizes, classes, config):
     check.item(len(soft) >= 2, "keep-outs", "%d soft blockages over the bank pin channels" % len(soft))
 
     middle_y = (die[1] + die[3]) / 2
-    outer = [p for p in pins if p[0].startswith("ing_")]
-    inner = [p for p in pins if not p[0].startswith("ing_")]
-    check.item(outer and all(p[3] > middle_y for p in outer), "pin sides: ingress", "%d ingress pins on the outer (north) edge" % len(outer))
-    width = die[2] - die[0]
-    centre = (die[0] + die[2]) / 2
-    middle = all(p[3] < middle_y and abs(p[2] - centre) < 0.35 * width for p in inner)
-    check.item(inner and middle, "pin sides: spine", "%d other pins at the middle of the inner (south) edge" % len(inner))
+    height = die[3] - die[1]
+    outer = [p for p in pins if p[0].startswith(("ing_", "scan_in", "scan_out"))]
+    inner = [p for p in pins if p not in outer]
+    check.item(outer and all(p[2] < die[0] + 1.0 for p in outer), "pin sides: outer",
+               "%d ingress and scan pins on the outer (west) edge" % len(outer))
+    middle = all(p[2] > die[2] - 1.0 and abs(p[3] - middle_y) < 0.35 * height for p in inner)
+    check.item(inner and middle, "pin sides: spine", "%d other pins at the middle of the inner (east) edge" % len(inner))
+    clocks = [p for p in inner if p[0] in ("clk_dsp", "clk_lnk")]
+    check.item(len(clocks) == 2 and all(abs(p[3] - middle_y) < 2.0 for p in clocks), "pin sides: clocks",
+               "clk_dsp and clk_lnk within 2 um of the inner edge's centre (%s)"
+               % ", ".join("%s at %.2f um" % (p[0], p[3]) for p in clocks))
 
 
 def check_top(check, die, components, pins, blockages, sizes, classes, config):
@@ -152,40 +157,82 @@ def check_top(check, die, components, pins, blockages, sizes, classes, config):
     corner_turn = [c for c in macro_instances(components, classes) if c[1] != config.get("SBC_PARTITION", "sbc_port")]
     check.item(len(partitions) == 8 and len(corner_turn) == 12, "macros",
                "%d partitions, %d corner-turn macros" % (len(partitions), len(corner_turn)))
+    if len(partitions) != 8 or len(corner_turn) != 12:
+        return
 
-    middle_y = (die[1] + die[3]) / 2
-    north_ok = all(c[4] == "N" and c[3] > middle_y for c in partitions[:4])
-    south_ok = all(c[4] == "FS" and c[3] < middle_y for c in partitions[4:])
-    check.item(north_ok and south_ok, "partition orientation", "u_port0-3 R0 in the north row, u_port4-7 MX in the south row")
-    spine_y0 = max(placed_box(c, sizes)[3] for c in partitions[4:]) if len(partitions) == 8 else die[1]
-    spine_y1 = min(placed_box(c, sizes)[1] for c in partitions[:4]) if len(partitions) == 8 else die[3]
-    row = sorted(corner_turn, key=lambda c: c[2])
-    in_spine = all(spine_y0 <= placed_box(c, sizes)[1] and placed_box(c, sizes)[3] <= spine_y1 for c in row)
-    one_row = len({round(c[3], 3) for c in row}) == 1
-    facing = [c[4] for c in row] == ["FN", "N"] * 6
-    check.item(in_spine and one_row and facing, "corner-turn orientation",
-               "one row of six facing pairs in the spine, MY then R0, pins into a shared channel")
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    check.item(area <= DIE_GOAL_UM2, "die area", "%.0f um2 (%.2f x %.2f um, at most %.0f)"
+               % (area, die[2] - die[0], die[3] - die[1], DIE_GOAL_UM2))
+
+    middle_x = (die[0] + die[2]) / 2
+    boxes = {c[0]: placed_box(c, sizes) for c in partitions}
+    west = partitions[:4]
+    east = partitions[4:]
+    columns_ok = all(c[4] == "N" and boxes[c[0]][2] < middle_x for c in west) and \
+        all(c[4] == "FN" and boxes[c[0]][0] > middle_x for c in east)
+    rows_ok = all(boxes[a[0]][1] > boxes[b[0]][1] for column in (west, east) for a, b in zip(column, column[1:]))
+    check.item(columns_ok and rows_ok, "partition orientation",
+               "u_port0-3 R0 in the west column and u_port4-7 MY in the east column, each from north to south")
+
+    spine_x0 = max(boxes[c[0]][2] for c in west)
+    spine_x1 = min(boxes[c[0]][0] for c in east)
+    memory_boxes = {c[0]: placed_box(c, sizes) for c in corner_turn}
+    in_spine = all(spine_x0 <= b[0] and b[2] <= spine_x1 for b in memory_boxes.values())
+    west_memories = [c for c in corner_turn if memory_boxes[c[0]][2] <= (spine_x0 + spine_x1) / 2 + 0.5]
+    east_memories = [c for c in corner_turn if c not in west_memories]
+    oriented = len(west_memories) == 6 and all(c[4] == "N" for c in west_memories) and \
+        all(c[4] == "FN" for c in east_memories)
+    back_to_back = oriented and max(memory_boxes[c[0]][2] for c in west_memories) <= \
+        min(memory_boxes[c[0]][0] for c in east_memories) <= max(memory_boxes[c[0]][2] for c in west_memories) + 1.0
+    index = {}
+    for c in corner_turn:
+        match = re.search(r"g_mem\[(\d+)\]", c[0])
+        if match:
+            index[int(match.group(1))] = memory_boxes[c[0]]
+    paired = len(index) == 12 and all(
+        abs(index[n][0] - index[n + 6][0]) < 0.01 and abs(abs(index[n][1] - index[n + 6][1]) - (index[n][3] - index[n][1])) < 0.01
+        for n in range(6))
+    check.item(in_spine and back_to_back and paired, "corner-turn orientation",
+               "two back-to-back columns of six in the spine, R0 west and MY east, memories c and c + 6 one above the other")
 
     widest = 0.0
-    for north, row in ((True, partitions[:4]), (False, partitions[4:])):
-        boxes = sorted(placed_box(c, sizes) for c in row)
-        for left, right in zip(boxes, boxes[1:]):
-            widest = max(widest, right[0] - left[2])
-        edge = die[3] - boxes[0][3] if north else boxes[0][1] - die[1]
-        widest = max(widest, edge)
-    check.item(widest <= MAX_CHANNEL_UM, "channels", "widest channel %.2f um (at most %.0f)" % (widest, MAX_CHANNEL_UM))
+    for column in (west, east):
+        column_boxes = sorted((boxes[c[0]] for c in column), key=lambda b: b[1])
+        for lower, upper in zip(column_boxes, column_boxes[1:]):
+            widest = max(widest, upper[1] - lower[3])
+        widest = max(widest, column_boxes[0][1] - die[1], die[3] - column_boxes[-1][3])
+    for c in west:
+        widest = max(widest, boxes[c[0]][0] - die[0])
+    for c in east:
+        widest = max(widest, die[2] - boxes[c[0]][2])
+    check.item(widest <= MAX_CHANNEL_UM, "channels", "widest channel or edge strip %.2f um (at most %.0f)" % (widest, MAX_CHANNEL_UM))
 
-    boxes = {c[0]: placed_box(c, sizes) for c in partitions}
-    side_ok = True
+    west_boxes = sorted((boxes[c[0]] for c in west), key=lambda b: b[1])
+    channel = max(zip(west_boxes, west_boxes[1:]), key=lambda pair: pair[1][1] - pair[0][3])
+    channel_y0, channel_y1 = channel[0][3], channel[1][1]
+    wrong = []
     for name, layer, x, y in pins:
-        match = re.match(r"ing(\d)_", name)
-        if match:
-            box = boxes.get("u_port" + match.group(1))
-            north = int(match.group(1)) < 4
-            side_ok &= box is not None and box[0] <= x <= box[2] and ((y > middle_y) == north)
+        match = re.match(r"(?:ing(\d)_|scan_(?:in|out)\[(\d+)\])", name)
+        port = None
+        if match and match.group(1) is not None:
+            port = int(match.group(1))
+        elif match and int(match.group(2)) < 128:
+            port = int(match.group(2)) // 16
+        if port is not None:
+            box = boxes["u_port%d" % port]
+            edge = x <= die[0] + 1.0 if port < 4 else x >= die[2] - 1.0
+            ok = edge and box[1] <= y <= box[3]
+        elif name.startswith("egr_"):
+            ok = y >= die[3] - 1.0 and spine_x0 <= x <= spine_x1
+        elif match:
+            ok = y <= die[1] + 1.0 and spine_x0 <= x <= spine_x1
         else:
-            side_ok &= x <= die[0] + 1.0
-    check.item(side_ok, "pin sides", "ingress over its own partition (ports 0-3 north, 4-7 south), all others west")
+            ok = x <= die[0] + 1.0 and channel_y0 <= y <= channel_y1
+        if not ok:
+            wrong.append(name)
+    check.item(not wrong, "pin sides", "ingress and partition scan beside their own partition, egress at the spine's "
+               "north end, the top's own scan ports at its south end, all others on the west edge in the channel "
+               "(%d misplaced%s)" % (len(wrong), ": " + ", ".join(wrong[:3]) if wrong else ""))
 
     m7 = [b[2] for b in blockages if b[0] == "layer" and b[1] == "M7"]
     covered = sum(b[2] - b[0] for b in m7 if b[3] - b[1] >= 0.99 * (die[3] - die[1]))
@@ -240,10 +287,10 @@ def main():
     high_pins = [p for p in pins if LAYERS.index(p[1]) > LAYERS.index(target["top_layer"])]
     check.item(not high_pins, "pin layers", "%d signal pins above %s" % (len(high_pins), target["top_layer"]))
     if level == "sbc_top":
-        check.item(config.get("SBC_PARTITION_ORIENT") == "R0 MX", "settings: partitions",
-                   "north and south row orientation '%s', planned 'R0 MX'" % config.get("SBC_PARTITION_ORIENT"))
-        check.item(config.get("SBC_CORNER_TURN_ORIENT") == "MY R0", "settings: corner turn",
-                   "pair orientation '%s', planned 'MY R0'" % config.get("SBC_CORNER_TURN_ORIENT"))
+        check.item(config.get("SBC_PARTITION_ORIENT") == "R0 MY", "settings: partitions",
+                   "west and east column orientation '%s', planned 'R0 MY'" % config.get("SBC_PARTITION_ORIENT"))
+        check.item(config.get("SBC_CORNER_TURN_ORIENT") == "R0 MY", "settings: corner turn",
+                   "memory column orientation '%s', planned 'R0 MY'" % config.get("SBC_CORNER_TURN_ORIENT"))
 
     # utilization: cells, taps and macros over the core, the top's less the partitions' outlines
     missing_masters = sorted({c[1] for c in components if c[1] not in sizes})

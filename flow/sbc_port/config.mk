@@ -21,12 +21,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# DIE_AREA and CORE_AREA come from the synthesized area, see flow/scripts/outline.py
+# DIE_AREA and CORE_AREA come from flow/scripts/outline.py, which checks that the synthesized
+# area fits the fixed core at the utilization target
 include $(SBC_BUILD)/outline.mk
 export SBC_UTILIZATION = 0.62
 export SBC_BUFFER_MARGIN = 0.12
-# wider than tall, so that two rows of four and the spine of one memory row give a die of about 1.8:1
-export SBC_ASPECT = 1.23
+# taller than wide, so that four rows of two beside a vertical spine give a square die
+export SBC_CORE_SIZE = 116.64 142.56
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_FLOORPLAN_TCL = $(SBC_FLOW)/scripts/dont_use.tcl
@@ -37,9 +38,10 @@ export POST_FLOORPLAN_TCL = $(SBC_FLOW)/scripts/scan_swap.tcl
 export FOOTPRINT_TCL = $(SBC_FLOW)/scripts/pins_port.tcl
 export SBC_PIN_LAYER_H = M4
 export SBC_PIN_LAYER_V = M5
-export SBC_PINS_OUTER = ing_*
+export SBC_PINS_OUTER = ing_* scan_in* scan_out*
 export SBC_PINS_OUTER_SPAN = 0.9
 export SBC_PINS_INNER_SPAN = 0.5
+export SBC_PINS_CLOCK = clk_dsp clk_lnk
 
 # macros
 export MACRO_PLACEMENT_TCL = $(SBC_FLOW)/scripts/macro_place_port.tcl
@@ -49,9 +51,7 @@ export MACRO_ROWS_HALO_Y = 1
 export SBC_BANK_PIN_CHANNEL = 18
 export SBC_BANK_PAIR_GAP = 2
 export SBC_BANK_ROW_GAP = 2
-# the array sits a little below the middle, which leaves the link receiver and the hold buffers
-# of its ingress paths a 19 um strip along the outer edge
-export SBC_BANK_CENTER_Y = 0.47
+export SBC_BANK_CENTER_Y = 0.5
 
 # power grid
 export PDN_TCL = $(SBC_FLOW)/scripts/pdn_port.tcl

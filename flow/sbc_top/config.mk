@@ -23,47 +23,50 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SBC_PORT_VIEWS
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SBC_PORT_VIEWS)/sbc_port_fast.lib
 
 # floorplan
-# the die follows from the partition outline, the spine and the channel that brings the top's
-# own area to its utilization, see flow/scripts/outline.py
+# the die follows from the partition outline, the spine and the channel, see flow/scripts/outline.py
 include $(SBC_BUILD)/outline.mk
 export SBC_UTILIZATION = 0.60
 # the spine's logic spans the die, and placement repair added 40% to its cells
 export SBC_BUFFER_MARGIN = 0.45
-# the spine is one corner-turn macro tall, with a channel of three row pairs above and below it.
-# with two, the spine logic beside the row filled it, and repair buffers were legalised into the
-# strips along the die edges, whose wires crossed the partitions on M7
-export SBC_SPINE_CHANNEL = 6.48
-export SBC_WEST_STRIP = 6
-export SBC_EDGE = 2
+# partitions in four rows of two beside a vertical spine, which holds the corner-turn memories in
+# two back-to-back columns and a logic strip along each. the channel crosses the west column at
+# mid-height for the west-edge pins, and the east column keeps it too, so the rows line up. the
+# edge strips hold the ingress port buffers and credit registers beside the partitions' outer edges
+export SBC_SPINE_WIDTH = 51.408
+export SBC_CHANNEL = 8.64
+export SBC_EDGE_X = 3.456
+export SBC_EDGE_Y = 0
+export SBC_MAX_DIE_AREA = 174100
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FLOORPLAN_TCL = $(SBC_FLOW)/scripts/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(SBC_FLOW)/scripts/scan_swap.tcl
 
 # pins
-# ingress straight over each partition's own ingress pins, everything else on the west edge
+# ingress and the partitions' scan ports straight beside each partition's own pins, the egress at
+# the spine's north end, the top's own scan ports at its south end, everything else on the west
+# edge within the channel
 export POST_MACRO_PLACE_TCL = $(SBC_FLOW)/scripts/pins_top.tcl
 export SBC_PIN_LAYER_H = M4
 export SBC_PIN_LAYER_V = M5
-export SBC_PINS_STRAIGHT = ing*
+export SBC_PINS_STRAIGHT = ing* scan_in* scan_out*
+export SBC_PINS_STRAIGHT_PARTITION = ing_* scan_in* scan_out*
+export SBC_PINS_NORTH = egr_*
+export SBC_PINS_SOUTH = scan_in* scan_out*
 export SBC_CREDIT_PIN = ing_credit
 
 # macros
-# partitions in two rows of four, west to east; the south row is mirrored so that every
-# ingress edge faces out. corner-turn macros as one row of six facing pairs in the spine, from
-# the west-end units toward mid-spine, with the pin channel as wide as the banks' in the partition
+# partitions from north to south, u_port0 to u_port3 in the west column (R0) and u_port4 to
+# u_port7 in the east column (MY), so that every ingress edge faces the die edge. corner-turn
+# memories in two back-to-back columns of six, west R0 and east MY, so that their pins face the
+# logic strips; the memories of one corner-turn column stand next to each other
 export MACRO_PLACEMENT_TCL = $(SBC_FLOW)/scripts/macro_place_top.tcl
 export MACRO_PLACE_HALO = 1 1
-# the row halo takes the rows out of the channels between partitions, which would get no taps
-export MACRO_ROWS_HALO_X = $(SBC_CHANNEL_HALO)
+export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1.08
 export SBC_PARTITION = sbc_port
-export SBC_PARTITION_ORIENT = R0 MX
-export SBC_CORNER_TURN_ORIENT = MY R0
-export SBC_CORNER_TURN_PIN_CHANNEL = 18
-export SBC_CORNER_TURN_PAIR_GAP = 2
-export SBC_WEST_UNITS = u_egr_axis u_cfg_port u_clk_ctrl
-export SBC_CORNER_TURN_COLUMN = u_ctb.g_column
+export SBC_PARTITION_ORIENT = R0 MY
+export SBC_CORNER_TURN_ORIENT = R0 MY
 
 # power grid
 # M9 across the die, joined to the own area's M6 straps and the partitions' M6 pins by stacked vias

@@ -1,10 +1,11 @@
 source [file join [file dirname [info script]] cts_prepare.tcl]
 
 # clock trunks
-# each trunked clock runs from its source at the west end along the spine's centre line to the
-# middle of the partition columns, and from there as an H-tree to one tap buffer per column. a tap
-# drives the clock gates of the column's two partitions and the spine's sinks nearest to it, and
-# the tree builder grows the taps' own trees
+# each trunked clock runs from its source through the channel to the middle of the partitions'
+# clock pins, and from there as an H-tree to one tap buffer beside each partition's pins: first
+# across the spine to the middle of each column, then along the spine's logic strip to the rows.
+# a tap drives the clock gates of its partition and the spine's sinks nearest to it, and the tree
+# builder grows the taps' own trees
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::sbc_trunk_master [[ord::get_db] findMaster $::env(SBC_TRUNK_BUFFER)]
@@ -21,24 +22,27 @@ proc driver_of {net} {
   return "NULL"
 }
 
-# the corner-turn macros fill the spine's centre line in its west half, and trunk buffers placed
-# there were legalized 43 um off it, to either side, so the trunk zig-zagged and its west taps came
-# 45 ps after the east ones. over a macro a trunk buffer stands in the channel above it
-proc free_y {x y} {
+# the corner-turn memories fill the spine's centre, and a trunk buffer placed over them is
+# legalized far off its line. such a buffer stands beside the memories, in the nearer logic strip
+proc free_point {x y} {
   set halo [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   foreach box $::sbc_macro_boxes {
     lassign $box x_min y_min x_max y_max
     if {$x >= $x_min - $halo && $x <= $x_max + $halo && $y >= $y_min - $halo && $y <= $y_max + $halo} {
-      return [expr {($y_max + $::sbc_north_edge) / 2}]
+      set candidates {}
+      foreach side [list [expr {$::sbc_strip_x0 + $halo}] [expr {$::sbc_strip_x1 - $halo}]] {
+        lappend candidates [list [expr {abs($side - $x)}] $side]
+      }
+      return [list [lindex [lsort -integer -index 0 $candidates] 0 1] $y]
     }
   }
-  return $y
+  return [list $x $y]
 }
 
 proc trunk_buffer {clock source x y} {
   set block [ord::get_db_block]
   set master $::sbc_trunk_master
-  set y [free_y $x $y]
+  lassign [free_point $x $y] x y
   set index [llength [dict get $::sbc_trunk_cells $clock]]
   set buffer [odb::dbInst_create $block $master clkbuf_trunk_${clock}_$index]
   set net [odb::dbNet_create $block clknet_trunk_${clock}_$index]
@@ -51,10 +55,50 @@ proc trunk_buffer {clock source x y} {
   return $net
 }
 
-proc nearest_tap {taps x} {
+# repeaters every step from one point to the next, across first and then along, with a buffer at
+# the end. without them the first node drove two branches of 147 um, whose far ends had 205 ps of
+# slew at the fast corner
+proc trunk_path {clock source from to} {
+  set step [expr {round($::env(SBC_TRUNK_STEP) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  lassign $from x y
+  lassign $to to_x to_y
+  while {abs($to_x - $x) + abs($to_y - $y) > 1.5 * $step} {
+    if {abs($to_x - $x) > $step / 2} {
+      set move [expr {min($step, abs($to_x - $x))}]
+      set x [expr {$x + ($to_x > $x ? $move : -$move)}]
+    } else {
+      set x $to_x
+      set move [expr {min($step, abs($to_y - $y))}]
+      set y [expr {$y + ($to_y > $y ? $move : -$move)}]
+    }
+    set source [trunk_buffer $clock $source $x $y]
+  }
+  return [trunk_buffer $clock $source $to_x $to_y]
+}
+
+# one node of the H-tree at the middle of its taps; returns {x y tap_net ...}. the taps split
+# across the spine first, then along it
+proc trunk_node {clock source points from} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set node [free_point $x $y]
+  set net [trunk_path $clock $source $from $node]
+  if {[llength $points] == 1} {
+    return [list {*}[lindex $points 0] $net]
+  }
+  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > 20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set sorted [lsort -integer -index [expr {$across ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [trunk_node $clock $net [lrange $sorted 0 [expr {$half - 1}]] $node] \
+    [trunk_node $clock $net [lrange $sorted $half end] $node]]
+}
+
+proc nearest_tap {taps x y} {
   set best ""
-  foreach {column tap} $taps {
-    set distance [expr {abs($column - $x)}]
+  foreach {tap_x tap_y tap} $taps {
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $tap
       set best_distance $distance
@@ -70,45 +114,25 @@ proc matches_any {name patterns} {
   return 0
 }
 
-# one node of the H-tree at the middle of its columns, with repeaters every step on the branch
-# from its parent; returns {column_x tap_net ...}. without them the first node drove two branches
-# of 147 um, whose far ends had 205 ps of slew at the fast corner
-proc trunk_node {clock source columns y from_x} {
-  set x [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
-  set step [expr {round($::env(SBC_TRUNK_STEP) * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  set direction [expr {$x > $from_x ? 1 : -1}]
-  for {set at [expr {$from_x + $direction * $step}]} {$direction * ($x - $at) > $step / 2} {incr at [expr {$direction * $step}]} {
-    set source [trunk_buffer $clock $source $at $y]
-  }
-  set net [trunk_buffer $clock $source $x $y]
-  if {[llength $columns] == 1} {
-    return [list [lindex $columns 0] $net]
-  }
-  set half [expr {[llength $columns] / 2}]
-  return [concat [trunk_node $clock $net [lrange $columns 0 [expr {$half - 1}]] $y $x] \
-    [trunk_node $clock $net [lrange $columns $half end] $y $x]]
-}
-
-# partitions and the spine's centre line
+# partitions, the spine and its memories
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $::env(SBC_CTS_SINK_BLOCKS)} {
     lappend partitions $inst
   }
 }
-set rows {}
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set ::sbc_strip_x0 [$die xMin]
+set ::sbc_strip_x1 [$die xMax]
 foreach inst $partitions {
-  lassign [centre [$inst getBBox]] x y
-  dict lappend rows $y $inst
+  set box [$inst getBBox]
+  if {[$box xMax] < $middle} {
+    set ::sbc_strip_x0 [expr {max($::sbc_strip_x0, [$box xMax])}]
+  } else {
+    set ::sbc_strip_x1 [expr {min($::sbc_strip_x1, [$box xMin])}]
+  }
 }
-if {[dict size $rows] != 2} {
-  utl::error FLW 951 "expected two rows of partitions, found [dict size $rows]"
-}
-lassign [lsort -integer [dict keys $rows]] south north
-set south_edge [tcl::mathfunc::max {*}[lmap inst [dict get $rows $south] {[$inst getBBox] yMax}]]
-set north_edge [tcl::mathfunc::min {*}[lmap inst [dict get $rows $north] {[$inst getBBox] yMin}]]
-set spine_y [expr {($south_edge + $north_edge) / 2}]
-set ::sbc_north_edge $north_edge
 set ::sbc_macro_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -116,6 +140,13 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend ::sbc_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+}
+# the strip edges for free_point are the memories' outer edges
+if {[llength $::sbc_macro_boxes]} {
+  set ::sbc_strip_x0 [tcl::mathfunc::min {*}[lmap box $::sbc_macro_boxes {lindex $box 0}]]
+  set ::sbc_strip_x1 [tcl::mathfunc::max {*}[lmap box $::sbc_macro_boxes {lindex $box 2}]]
+  set ::sbc_strip_x0 [expr {$::sbc_strip_x0 - 4 * $dbu}]
+  set ::sbc_strip_x1 [expr {$::sbc_strip_x1 + 4 * $dbu}]
 }
 
 # partition clock gates
@@ -130,7 +161,7 @@ foreach inst $partitions {
     set gate [[driver_of [$pin getNet]] getInst]
     lassign [centre [$pin getBBox]] x y
     set box [$inst getBBox]
-    set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + $::env(SBC_GATE_OFFSET) * $dbu : [$box yMin] - $::env(SBC_GATE_OFFSET) * $dbu}]
+    set x [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] + $::env(SBC_GATE_OFFSET) * $dbu : [$box xMin] - $::env(SBC_GATE_OFFSET) * $dbu}]
     $gate swapMaster [[ord::get_db] findMaster $::env(SBC_GATE_CELL)]
     $gate setLocation $x $y
     lappend partition_gates $gate
@@ -181,37 +212,38 @@ foreach clock $::env(SBC_TRUNK_CLOCKS) {
   # source net, ahead of the partitions' clock gates
   set gate [[driver_of [[[lindex $partitions 0] findITerm $clock] getNet]] getInst]
   set source [[$gate findITerm CLK] getNet]
-  set columns {}
+  set points {}
   foreach inst $partitions {
     lassign [centre [[$inst findITerm $clock] getBBox]] x y
-    lappend columns $x
+    set box [$inst getBBox]
+    set offset [expr {2 * $::env(SBC_GATE_OFFSET) * $dbu}]
+    lappend points [list [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] + $offset : [$box xMin] - $offset}] $y]
   }
-  set columns [lsort -integer -unique $columns]
 
-  # repeaters from the source to the middle of the columns
-  # the first stands at the source, because the clock mux drove 70 um of trunk with a slow edge
+  # the first trunk buffer stands at the source, because the clock mux drove 70 um of trunk with
+  # a slow edge
   lassign [centre [[driver_of $source] getBBox]] x y
-  set middle [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
   set feed [trunk_buffer $clock $source $x $y]
-  for {set x [expr {$x + $step}]} {$x < $middle - $step / 2} {incr x $step} {
-    set feed [trunk_buffer $clock $feed $x $spine_y]
-  }
-  set taps [trunk_node $clock $feed $columns $spine_y [expr {$x - $step}]]
+  set taps [trunk_node $clock $feed $points [list $x $y]]
 
   # sinks onto the taps: partition pins by column, all others to the nearest tap, except the
   # registers of one group in SBC_TAP_GROUP, which share the tap nearest their middle. the
   # corner-turn's address loop straddled the boundary between two taps, whose trees ended
   # 130 ps apart, and its one-cycle sums missed setup by that much
   set group_x {}
+  set group_y {}
   foreach iterm [$source getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || ![matches_any [string map {\\ {}} [$inst getName]] $::env(SBC_TAP_GROUP)]} {
       continue
     }
-    lappend group_x [lindex [centre [$iterm getBBox]] 0]
+    lassign [centre [$iterm getBBox]] x y
+    lappend group_x $x
+    lappend group_y $y
   }
   if {[llength $group_x]} {
-    set group_tap [nearest_tap $taps [expr {[tcl::mathop::+ {*}$group_x] / [llength $group_x]}]]
+    set group_tap [nearest_tap $taps [expr {[tcl::mathop::+ {*}$group_x] / [llength $group_x]}] \
+      [expr {[tcl::mathop::+ {*}$group_y] / [llength $group_y]}]]
   }
   # the partitions' gates and those of SBC_TAP_GATES leave the net, and join their column's tap
   # once the tree is built. balanced as sinks, the gates stood at the leaves, so the partitions'
@@ -226,7 +258,7 @@ foreach clock $::env(SBC_TRUNK_CLOCKS) {
   foreach gate $partition_gates {
     set iterm [$gate findITerm CLK]
     if {[$iterm getNet] ne $source} { continue }
-    set tap [nearest_tap $taps [lindex [centre [$iterm getBBox]] 0]]
+    set tap [nearest_tap $taps {*}[centre [$iterm getBBox]]]
     lappend ::sbc_partition_gates [list [$gate getName] [$tap getName]]
     $iterm disconnect
   }
@@ -243,17 +275,17 @@ foreach clock $::env(SBC_TRUNK_CLOCKS) {
     if {[matches_any $name $::env(SBC_TAP_GROUP)]} {
       $iterm connect $group_tap
     } else {
-      $iterm connect [nearest_tap $taps [lindex [centre [$iterm getBBox]] 0]]
+      $iterm connect [nearest_tap $taps {*}[centre [$iterm getBBox]]]
     }
     incr moved
   }
   puts [format "clock trunks: %s, %d registers of the tap group" $clock [llength $group_x]]
-  foreach {column tap} $taps {
+  foreach {tap_x tap_y tap} $taps {
     lappend tap_nets [$tap getName]
   }
-  puts [format "clock trunks: %s, %d buffers, %d taps at x = %s um, %d sinks moved" $clock \
-    [llength [dict get $::sbc_trunk_cells $clock]] [expr {[llength $taps] / 2}] \
-    [join [lmap {column tap} $taps {format %.1f [expr {double($column) / $dbu}]}] ", "] $moved]
+  puts [format "clock trunks: %s, %d buffers, %d taps at %s um, %d sinks moved" $clock \
+    [llength [dict get $::sbc_trunk_cells $clock]] [expr {[llength $taps] / 3}] \
+    [join [lmap {tap_x tap_y tap} $taps {format "(%.1f, %.1f)" [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]}] " "] $moved]
   # the taps' own nets stay free for the tree builder
   # the trunk's wires are twice the width and spacing, which halves their resistance; at the
   # width of the layer the trunk took 50 ps a 70 um step, half of it in the wire

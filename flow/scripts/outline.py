@@ -80,14 +80,18 @@ def snap_up(value, grid):
 
 def port_outline(args):
     figures = content(args)
-    core_area = (figures["needed_area"] + figures["macro_area"]) / args.utilization
-    for _ in range(3):
+    if args.core_size:
+        width, height = (snap_up(value, grid) for value, grid in zip(args.core_size, (args.x_grid, args.y_grid)))
+        taps = (height / args.row_height) * (width / args.tap_distance + 2) * args.tap_area
+    else:
+        core_area = (figures["needed_area"] + figures["macro_area"]) / args.utilization
+        for _ in range(3):
+            width = snap_up(math.sqrt(core_area * args.aspect), args.x_grid)
+            height = snap_up(width / args.aspect, args.y_grid)
+            taps = (height / args.row_height) * (width / args.tap_distance + 2) * args.tap_area
+            core_area = (figures["needed_area"] + figures["macro_area"] + taps) / args.utilization
         width = snap_up(math.sqrt(core_area * args.aspect), args.x_grid)
         height = snap_up(width / args.aspect, args.y_grid)
-        taps = (height / args.row_height) * (width / args.tap_distance + 2) * args.tap_area
-        core_area = (figures["needed_area"] + figures["macro_area"] + taps) / args.utilization
-    width = snap_up(math.sqrt(core_area * args.aspect), args.x_grid)
-    height = snap_up(width / args.aspect, args.y_grid)
     margin = args.core_margin
     figures.update({
         "tap_area": taps,
@@ -105,30 +109,15 @@ def top_outline(args):
         partition = json.load(text)
     part_width, part_height = partition["die_width"], partition["die_height"]
 
-    # the spine holds one row of corner-turn macros in their own orientation, with a channel
-    # above and below for the spine's wiring and the rows' halos
-    sizes, classes = read_lef_sizes(args.lef)
-    macro_height = max(sizes[name][1] for name, kind in classes.items() if kind == "BLOCK")
-    spine = macro_height + 2 * args.spine_channel
-    height = 2 * args.edge + 2 * part_height + spine
-    own_needed = (figures["needed_area"] + figures["macro_area"]) / args.utilization
-    columns = args.columns
-
-    def own_area(channel):
-        width = 2 * args.edge + args.west_strip + columns * part_width + (columns - 1) * channel
-        return width * height - 2 * columns * part_width * part_height
-
-    channel = args.min_channel
-    while own_area(channel) < own_needed and channel < args.max_channel:
-        channel += args.x_grid
-    channel = min(snap_up(channel, args.x_grid), args.max_channel)
-    width = snap_up(2 * args.edge + args.west_strip + columns * part_width + (columns - 1) * channel, args.x_grid)
-    height = snap_up(height, args.y_grid)
-    own = width * height - 2 * columns * part_width * part_height
+    # two columns of four partitions beside a vertical spine, with one channel across the west
+    # column at mid-height for the west-edge pins, and the same height left in the east column
+    width = snap_up(2 * args.edge_x + 2 * part_width + args.spine, args.x_grid)
+    height = snap_up(2 * args.edge_y + 4 * part_height + args.channel, args.y_grid)
+    own = width * height - 8 * part_width * part_height
     figures.update({
         "partition_width": part_width, "partition_height": part_height,
-        "channel": channel, "spine_height": spine, "spine_macro_height": macro_height,
-        "west_strip": args.west_strip, "edge": args.edge,
+        "channel": args.channel, "spine_width": args.spine,
+        "edge_x": args.edge_x, "edge_y": args.edge_y,
         "die_width": width, "die_height": height,
         "core_width": width, "core_height": height, "core_margin": 0.0,
         "own_area": own,
@@ -146,6 +135,7 @@ def main():
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--margin", type=float, default=0.12)
     parser.add_argument("--aspect", type=float, default=1.0)
+    parser.add_argument("--core-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--core-margin", type=float, default=1.08)
     parser.add_argument("--x-grid", type=float, default=0.432)
     parser.add_argument("--y-grid", type=float, default=2.16)
@@ -153,13 +143,12 @@ def main():
     parser.add_argument("--tap-distance", type=float, default=25.0)
     parser.add_argument("--tap-area", type=float, default=0.0292)
     parser.add_argument("--partition")
-    parser.add_argument("--columns", type=int, default=4)
-    parser.add_argument("--spine-channel", type=float, default=3.0)
-    parser.add_argument("--west-strip", type=float, default=6.0)
-    parser.add_argument("--edge", type=float, default=2.0)
-    parser.add_argument("--min-channel", type=float, default=2.0)
+    parser.add_argument("--spine", type=float, default=54.0)
+    parser.add_argument("--channel", type=float, default=8.64)
+    parser.add_argument("--edge-x", type=float, default=2.16)
+    parser.add_argument("--edge-y", type=float, default=0.0)
     parser.add_argument("--max-channel", type=float, default=12.0)
-    parser.add_argument("--min-halo", type=float, default=2.0)
+    parser.add_argument("--max-die-area", type=float)
     parser.add_argument("--json", required=True)
     parser.add_argument("--make", required=True)
     args = parser.parse_args()
@@ -176,17 +165,22 @@ def main():
     with open(args.make, "w") as out:
         out.write("export DIE_AREA = %s\n" % " ".join("%.3f" % v for v in die))
         out.write("export CORE_AREA = %s\n" % " ".join("%.3f" % v for v in core))
-        if args.level == "top":
-            out.write("export SBC_CHANNEL = %.3f\n" % figures["channel"])
-            out.write("export SBC_CHANNEL_HALO = %.3f\n" % max(args.min_halo, figures["channel"] / 2 + 0.27))
 
     for key in sorted(figures):
         value = figures[key]
         if isinstance(value, float):
             value = "%.2f" % value
         print("outline %-16s %s" % (key, value))
-    if figures.get("channel", 0) >= args.max_channel:
-        print("outline: the channel would exceed %.1f um" % args.max_channel, file=sys.stderr)
+    if args.level == "port" and figures["utilization"] > args.utilization + 0.005:
+        print("outline: the fixed core holds the content at %.1f%%, above %.1f%%"
+              % (100 * figures["utilization"], 100 * args.utilization), file=sys.stderr)
+        return 1
+    if figures.get("channel", 0) > args.max_channel:
+        print("outline: the channel exceeds %.1f um" % args.max_channel, file=sys.stderr)
+        return 1
+    die_area = figures["die_width"] * figures["die_height"]
+    if args.max_die_area and die_area > args.max_die_area:
+        print("outline: the die takes %.0f um2, above %.0f" % (die_area, args.max_die_area), file=sys.stderr)
         return 1
     return 0
 

@@ -37,11 +37,8 @@ add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_pitch
 # partitions
 # their M6 pin straps run parallel to M8, and a via joining the two needed an M7 landing as long as
 # the partition (M7.W.2). they reach the M9 straps by the own area's stacked vias where M9 crosses
-# them instead. the halo spans half of each channel, which has no rows, and stops at the outer
-# edge, because the rows along the die edge hold the ingress credit registers and need rails
-set side [expr {$::env(SBC_CHANNEL) / 2}]
-define_pdn_grid -macro -name partitions -cells $::env(SBC_PARTITION) -voltage_domains CORE \
-  -halo [list $side 0 $side 0]
+# them instead. no halo, because the strips beside them hold rows that need rails
+define_pdn_grid -macro -name partitions -cells $::env(SBC_PARTITION) -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $stack_pitch
 
 # corner-turn macros
@@ -57,49 +54,3 @@ foreach inst [$block getInsts] {
 define_pdn_grid -macro -name corner_turn -cells $memories -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_connect -grid corner_turn -layers {M4 M5}
-
-# spine edge strips
-# the strips between the corner-turn macros and the partition rows hold the spine's busiest rows.
-# at the M6 pitch the north strip held a VDD strap only, and its VSS current ran down the thin M5
-# straps to the next VSS strap over the macros, which dropped 2.15%. a strip gets a strap of each
-# net that it lacks, in the middle of its widest free span
-set spine {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $memories [[$inst getMaster] getName]] >= 0} {
-    set box [$inst getBBox]
-    lappend spine [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
-  }
-}
-set spine_low [tcl::mathfunc::min {*}$spine]
-set spine_high [tcl::mathfunc::max {*}$spine]
-set south_edge 0
-set north_edge [expr {double([[$block getCoreArea] yMax]) / $dbu}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(SBC_PARTITION)} { continue }
-  set box [$inst getBBox]
-  set low [expr {double([$box yMin]) / $dbu}]
-  set high [expr {double([$box yMax]) / $dbu}]
-  if {$high <= $spine_low} { set south_edge [expr {max($south_edge, $high)}] }
-  if {$low >= $spine_high} { set north_edge [expr {min($north_edge, $low)}] }
-}
-
-set m6_offsets [dict create VSS $::env(SBC_M6_OFFSET) VDD [expr {$::env(SBC_M6_OFFSET) + $m6_pitch / 2}]]
-foreach {low high} [list $south_edge $spine_low $spine_high $north_edge] {
-  set taken [list $low $high]
-  set missing {}
-  dict for {net offset} $m6_offsets {
-    set centre [expr {$offset + ceil(($low + $m6_width / 2 - $offset) / $m6_pitch) * $m6_pitch}]
-    if {$centre + $m6_width / 2 <= $high} { lappend taken $centre } else { lappend missing $net }
-  }
-  foreach net $missing {
-    set taken [lsort -real $taken]
-    set widest 0
-    foreach a [lrange $taken 0 end-1] b [lrange $taken 1 end] {
-      if {$b - $a > $widest} { set widest [expr {$b - $a}]; set centre [expr {($a + $b) / 2}] }
-    }
-    puts [format "spine edge strip %.2f to %.2f um: %s M6 strap at %.3f um" $low $high $net $centre]
-    add_pdn_stripe -grid core -layer M6 -nets $net -width $m6_width -pitch $m6_pitch \
-      -offset $centre -number_of_straps 1 -snap_to_grid
-    lappend taken $centre
-  }
-}

@@ -1,24 +1,35 @@
 # top pins
-# each ingress port stands on the die edge straight over the partition pin that it feeds, so its
-# wire is a short run on the same layer; all other ports go to the west edge
+# each ingress and partition scan port stands on the die edge straight beside the partition pin
+# that it feeds, so its wire is a short run on the same layer. the egress stands at the spine's
+# north end, the top's own scan ports at its south end, and all other ports on the west edge
+# within the channel
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_x0 [expr {double([$die xMin]) / $dbu}]
+set die_x1 [expr {double([$die xMax]) / $dbu}]
 set die_y0 [expr {double([$die yMin]) / $dbu}]
 set die_y1 [expr {double([$die yMax]) / $dbu}]
-set die_middle [expr {($die_y0 + $die_y1) / 2}]
-set layer $::env(SBC_PIN_LAYER_V)
+set die_centre [expr {($die_x0 + $die_x1) / 2}]
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
 
 set straight 0
 set west {}
+set north {}
+set south {}
 foreach term [$block getBTerms] {
   set name [$term getName]
   set net [$term getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+  if {$net eq "NULL" || [$term getSigType] in {POWER GROUND}} { continue }
   set partition_pin ""
-  if {[string match $::env(SBC_PINS_STRAIGHT) $name]} {
+  if {[matches_any $name $::env(SBC_PINS_STRAIGHT)]} {
     # a credit port is driven by its register, perhaps through an inverter, and the register's
     # data comes from the partition pin
     set nets [list $net]
@@ -37,42 +48,59 @@ foreach term [$block getBTerms] {
     }
     foreach candidate $nets {
       foreach iterm [$candidate getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq $::env(SBC_PARTITION)} {
+        if {[[[$iterm getInst] getMaster] getName] eq $::env(SBC_PARTITION)
+            && [matches_any [[$iterm getMTerm] getName] $::env(SBC_PINS_STRAIGHT_PARTITION)]} {
           set partition_pin $iterm
         }
       }
     }
   }
   if {$partition_pin eq ""} {
-    lappend west $name
+    if {[matches_any $name $::env(SBC_PINS_NORTH)]} {
+      lappend north $name
+    } elseif {[matches_any $name $::env(SBC_PINS_SOUTH)]} {
+      lappend south $name
+    } else {
+      lappend west $name
+    }
     continue
   }
   set box [$partition_pin getBBox]
-  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu > $die_middle ? $die_y1 : $die_y0}]
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu < $die_centre ? $die_x0 : $die_x1}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  place_pin -pin_name $name -layer $::env(SBC_PIN_LAYER_H) -location [list $x $y] -force_to_die_boundary
   incr straight
 }
 
-# the west pins stand at the end of the spine, between the partition rows. spread over the
-# whole edge, they drew the egress logic and its buffers into the strips along the north and
-# south edges, whose wires then crossed the partitions on M7
-set spine_y0 $die_y0
-set spine_y1 $die_y1
+# spine and channel, as placed
+set spine_x0 $die_x0
+set spine_x1 $die_x1
+set west_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SBC_PARTITION)} { continue }
   set box [$inst getBBox]
-  if {[$box yMin] / $dbu > $die_middle} {
-    set spine_y1 [expr {min($spine_y1, double([$box yMin]) / $dbu)}]
+  if {[$box xMax] / $dbu < $die_centre} {
+    set spine_x0 [expr {max($spine_x0, double([$box xMax]) / $dbu)}]
+    lappend west_boxes [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
   } else {
-    set spine_y0 [expr {max($spine_y0, double([$box yMax]) / $dbu)}]
+    set spine_x1 [expr {min($spine_x1, double([$box xMin]) / $dbu)}]
   }
 }
-puts [format "pins: %d straight over partition pins, %d on the west edge from %.2f to %.2f um" \
-  $straight [llength $west] $spine_y0 $spine_y1]
-set_io_pin_constraint -pin_names $west -region left:$spine_y0-$spine_y1
+set channel_y0 $die_y0
+set channel_y1 $die_y0
+foreach lower [lrange [lsort -real -index 0 $west_boxes] 0 end-1] upper [lrange [lsort -real -index 0 $west_boxes] 1 end] {
+  if {[lindex $upper 0] - [lindex $lower 1] > $channel_y1 - $channel_y0} {
+    set channel_y0 [lindex $lower 1]
+    set channel_y1 [lindex $upper 0]
+  }
+}
+puts [format "pins: %d straight beside partition pins; %d on the west edge from %.2f to %.2f um, %d north and %d south from %.2f to %.2f um" \
+  $straight [llength $west] $channel_y0 $channel_y1 [llength $north] [llength $south] $spine_x0 $spine_x1]
+set_io_pin_constraint -pin_names $west -region left:[format "%.3f-%.3f" $channel_y0 $channel_y1]
+set_io_pin_constraint -pin_names $north -region top:[format "%.3f-%.3f" [expr {$spine_x0 + 2}] [expr {$spine_x1 - 2}]]
+set_io_pin_constraint -pin_names $south -region bottom:[format "%.3f-%.3f" [expr {$spine_x0 + 2}] [expr {$spine_x1 - 2}]]
 place_pins -hor_layers $::env(SBC_PIN_LAYER_H) -ver_layers $::env(SBC_PIN_LAYER_V) \
-  -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+  -corner_avoidance 0 -min_distance 1 -min_distance_in_tracks
 
 # fixed, so that the placement stage's pin step leaves them where they are
 foreach term [$block getBTerms] {
@@ -82,31 +110,28 @@ foreach term [$block getBTerms] {
 }
 
 # ingress credit registers
-# each stands in the strip between the die edge and its partition, under the partition's credit
-# pin. no top wire can cross a partition, whose M6 pins are joined to the M8 straps by via stacks
-# through M7 along their whole length, so a credit register left to the placer in the spine
-# strung its data wires across the partition and overflowed there
-# the register stands clear of the rows that the tap step cuts around the partition. in the row
-# next to the partition the tap step kept that row, whose M1 and M2 rails then overlapped the
-# partition's obstruction along its outer edge
-set row_halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+# each stands in the strip between the die edge and its partition, beside the partition's credit
+# pin. no top wire can cross a partition, whose M6 pins are joined to the M9 straps by via stacks
+# through M7, so a credit register left to the placer in the spine strung its data wires across
+# the partition and overflowed there
+set row_halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set placed_credit 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SBC_PARTITION)} { continue }
   set pin [$inst findITerm $::env(SBC_CREDIT_PIN)]
   lassign [list [[$pin getBBox] xMin] [[$pin getBBox] yMin]] pin_x pin_y
   set box [$inst getBBox]
-  set north [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2}]
+  set east [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2}]
   foreach load [[$pin getNet] getITerms] {
     set register [$load getInst]
     if {$register eq $inst || ![[$register getMaster] isSequential]} { continue }
+    set width [[$register getMaster] getWidth]
+    set target [expr {$east ? [$box xMax] + $row_halo : [$box xMin] - $row_halo - $width}]
     set best ""
     foreach row [$block getRows] {
       set row_box [$row getBBox]
-      set inside [expr {$north ? [$row_box yMin] >= [$box yMax] : [$row_box yMax] <= [$box yMin]}]
-      if {!$inside || [$row_box xMin] > $pin_x || [$row_box xMax] < $pin_x} { continue }
-      set distance [expr {$north ? [$row_box yMin] - [$box yMax] : [$box yMin] - [$row_box yMax]}]
-      if {$distance <= $row_halo} { continue }
+      if {[$row_box xMin] > $target || [$row_box xMax] < $target + $width} { continue }
+      set distance [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $row
         set best_distance $distance
@@ -117,7 +142,7 @@ foreach inst [$block getInsts] {
     }
     set site [[$best getSite] getWidth]
     set origin [lindex [$best getOrigin] 0]
-    set x [expr {$origin + round(double($pin_x - $origin) / $site) * $site}]
+    set x [expr {$origin + int(($east ? ceil(double($target - $origin) / $site) : floor(double($target - $origin) / $site))) * $site}]
     $register setOrient [$best getOrient]
     $register setLocation $x [[$best getBBox] yMin]
     $register setPlacementStatus FIRM
