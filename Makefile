@@ -103,9 +103,9 @@ PYTHON_EXE ?= python3
 PICTURE_DEF ?= $(TOP_BUILD)/final.def
 PICTURE_PORT_LEF ?= $(PORT_BUILD)/sbc_port.lef
 PICTURE_TITLE ?= sbc_top by unit, $(PICTURE_DEF)
-# the table counts each unit's cells in the spine west of the memory row, beside it, in the 43 um
-# east of it and beyond
-PICTURE_BANDS ?= --x-bands 38.016 357.136 400 --y-range 120.96 218.16
+# the table counts each unit's cells in the spine, north of the memory columns, beside their upper
+# half, in the channel's band, beside their lower half and south of them
+PICTURE_BANDS ?= --y-bands 41.04 289.44 298.08 545.04 --x-range 122.256 173.664
 
 pictures: flow/scripts/unit_picture.py
 	@test -f $(PICTURE_DEF) -a -f $(PICTURE_PORT_LEF) || { echo "no $(PICTURE_DEF) or $(PICTURE_PORT_LEF); run make top-final first"; exit 1; }

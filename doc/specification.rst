@@ -414,11 +414,10 @@ Latency plan
 
 Every register and memory of ``clk_dsp``, ``clk_lnk`` and ``clk_egr``, the
 partitions' included, is planned to see the rising edge of ``clk_dsp`` at one
-arrival, the target T = 550 ps at the slow corner, counted from the block's
-clock pin and read on the clock-tree stage's placement estimate. The routed
-wires add about 30 ps to the estimate, so T plus that and half the skew
-budget is 640 ps, within the 650 ps of insertion. The top reaches T in the
-stages below.
+arrival, the target T = 510 ps at the slow corner, counted from the block's
+clock pin and read on the clock-tree stage's placement estimate. T is the
+earliest arrival at which the latest branch of the taps' trees needs no
+padding. The top reaches it in the stages below.
 
 .. list-table::
    :header-rows: 1
@@ -426,66 +425,79 @@ stages below.
    * - Stage
      - From
      - To
-     - Planned arrival at its end
+     - Distance
    * - Root
-     - ``clk_dsp`` pin
-     - first trunk buffer, after the scan clock mux
-     - 60 ps
+     - ``clk_dsp`` pin on the west edge, in the channel
+     - the clock mux in ``u_clk_ctrl`` beside the pin, and the first trunk
+       buffer there
+     - 0
    * - Trunk
-     - west end
-     - centre of the H-tree, four buffers 70 um apart, in the channel
-       above the corner-turn macros where they fill the spine
-     - 200 ps
-   * - H-tree
+     - the first trunk buffer
+     - the H-tree's centre in the west logic strip at mid-height, along the
+       channel, which takes no repeater
+     - 127 um
+   * - H-tree, first level
      - centre
-     - the four taps, one for each column of partitions
-     - 300 to 350 ps
+     - one node in each logic strip at mid-height, across the memories
+     - 43 um
+   * - H-tree, second level
+     - strip node
+     - the middle of the two northern and of the two southern rows, with a
+       repeater every 70 um
+     - 149 um
+   * - H-tree, third level
+     - row-pair node
+     - the taps, one beside each partition's clock pins
+     - 72 um
    * - Partition pins
      - tap
-     - the ``clk_tap`` gates and the partition's clock pins
-     - T less the partition's own mean insertion, 373 ps (``clk_dsp``)
-       and 385 ps (``clk_lnk``)
+     - the ``clk_tap`` gates and the partition's clock pins, planned for T
+       less the partition's own mean insertion, 333 ps (``clk_dsp``) and
+       345 ps (``clk_lnk``)
+     - 4 um
    * - Partition registers
      - clock pin
-     - the partition's registers, 177 ps (166 to 189) for ``clk_dsp`` and
-       165 ps (161 to 171) for ``clk_lnk``
-     - T
+     - the partition's registers, 177 ps for ``clk_dsp`` and 165 ps for
+       ``clk_lnk``
+     -
    * - Spine registers
      - tap
      - the tap's tree, grown by the tree builder, then delay buffers
-     - T
+     -
    * - Memories
      - tap
      - a copy of a leaf buffer at the memory's clock pin
-     - T
+     -
    * - Late branches
      - trunk buffer
-     - a branch whose latest sink would come more than half a delay
-       buffer after T (the west spine's leaves, the egress unit's gates)
-     - T
+     - a branch whose latest sink would come more than half a delay buffer
+       after T
+     -
    * - Egress and credit gates
      - tap
      - the gate, which stands at the middle of its registers
-     - T
+     -
    * - ``div_sync``'s registers
      - tap
-     - part of their tap's tree
-     - T plus 30 ps
+     - part of their tap's tree, planned for T plus 30 ps
+     -
    * - ``clk_cfg``
      - ``clk_cfg`` pin
      - its own tree from its clock mux, delayed until its registers' mean
        arrival from the mux equals that of ``clk_dsp``'s registers
-     - about T in shift mode
+     -
    * - ``scan_clk``
      - ``scan_clk`` pin
      - the same mux, trunk and trees as ``clk_dsp``
-     - T
+     -
 
-The partition's insertion figures are read flat on the routed partition of
-release-2. ``div_sync``'s registers are planned 30 ps after T, because the
-port's input budget counts from the mean arrival of the top's registers and
-the registers stand 360 um from the pin. The 120 ps of skew are shared out
-as follows:
+The tree is symmetric from the centre to the eight taps, so the taps differ
+only by their loads. Each tree below a tap is padded to T, so the spread at
+the clock-tree stage is the tree builder's skew within a branch and the
+rounding to whole delay buffers. The partition's insertion figures are read
+flat on the routed partition. ``div_sync``'s registers are planned 30 ps
+after T, because the port's input budget counts from the mean arrival of the
+top's registers. The 120 ps of skew are shared out as follows:
 
 .. list-table::
    :header-rows: 1
@@ -501,6 +513,10 @@ as follows:
    * - Routed wires against the clock-tree stage's estimate
      - 24 ps
 
+Routing adds to the estimate. The routed insertion is T plus what routing
+adds plus half the skew, and it must stay within 650 ps for ``clk_dsp``.
+With T = 510 ps that leaves 80 ps for routing, against the 20 to 70 ps that
+release 1.1 measured between its clock-tree stage and its routed layout.
 The partition's memories are clocked about 60 ps before its registers, from
 its own tree, which this table does not cover. The clock-tree check counts
 them, so the flat skew in ``clk_dsp`` is at least that spread plus the
@@ -599,82 +615,63 @@ and the dividers hold.
 Floorplan
 ---------
 
-The die is 595.73 x 339.12 um, an aspect of 1.76:1. The eight partitions
-stand in two rows of four, and the spine between the rows holds the 12
-corner-turn memories in one row with the spine's logic at the row's east end.
-The north row (``u_port0`` to ``u_port3``, west to east) is placed R0 and the
-south row (``u_port4`` to ``u_port7``) MX, so every partition's ingress edge
-faces the die edge and its spine-side pins face the spine. Positions below are
-in um from the die's lower left corner and are read from the final DEF of run
-top-route-3 (commit 9b746d1), the layout that top-signoff-1 signed off. The
-layout of top-pdn-1 has the same die and the same macro positions.
-
-.. image:: images/sbc_top_units.png
-
-The picture is drawn by ``make pictures`` (``flow/scripts/unit_picture.py``)
-from the final DEF of release-1 (commit abff863), whose die
-and macro positions are those of top-route-3, with one colour for each unit of
-the top. The cells of ``u_clk_ctrl`` and of the partitions' clock taps
-(``u_tap0`` to ``u_tap7``) are drawn as 2 um squares, because they would not
-show otherwise.
+The die is 295.92 x 587.52 um. The eight partitions stand in two columns of
+four beside a vertical spine, and the spine holds the 12 corner-turn memories
+in two back-to-back columns with a logic strip along each. The west column
+(``u_port0`` to ``u_port3``, north to south) is placed R0 and the east column
+(``u_port4`` to ``u_port7``) MY, so every partition's ingress edge faces the
+die edge and its spine-side pins face the spine. A channel crosses both
+columns between the second and third rows. The west-edge pins reach the spine
+through it, and the clock trunk runs along it.
 
 Die size
 ~~~~~~~~
 
-The die follows from the partition outline (144.72 x 118.80 um), the
-corner-turn memory (``fakeram_256x128``, 16.72 x 84.00 um) and the strips
-set in the top's flow settings. The spine is one memory tall with a channel
-of three row pairs (6.48 um) above and below it, and the top's own area then
-needs no wider channels between the partitions than the smallest one. The
-sums are rounded up to the 2.16 um grid of row pairs in y and to the 0.432 um
+The die follows from the partition outline (118.80 x 144.72 um), the spine
+width, the channel and the edge strips set in the top's flow settings. The
+sums are rounded to the 2.16 um grid of row pairs in y and to the 0.432 um
 grid of eight sites and M5 tracks in x.
 
 .. list-table::
    :header-rows: 1
 
-   * - Height
+   * - Width
      - um
-     - Width
+     - Height
      - um
-   * - south edge strip
-     - 2.00
-     - west edge strip
-     - 2.00
-   * - south partition row
-     - 118.80
-     - west strip
-     - 6.00
-   * - spine: 84.00 + 2 x 6.48
-     - 96.96
+   * - west edge strip
+     - 3.456
      - four partitions
      - 578.88
-   * - north partition row
+   * - west partition column
      - 118.80
-     - three channels of 2.16
-     - 6.48
-   * - north edge strip
-     - 2.00
-     - east edge strip
-     - 2.00
-   * - sum
-     - 338.56
-     - sum
-     - 595.36
-   * - die, rounded up
-     - 339.12
-     - die, rounded up
-     - 595.728
+     - channel
+     - 8.64
+   * - spine
+     - 51.408
+     - north and south edge strips
+     - 0
+   * - east partition column
+     - 118.80
+     -
+     -
+   * - east edge strip
+     - 3.456
+     -
+     -
+   * - die
+     - 295.92
+     - die
+     - 587.52
 
-The channel between partitions is the 2.0 um minimum rounded up to the
-0.432 um grid. The top's own area, the die less the eight partition
-outlines, is 64,481 um2. At synthesis the top's logic took 2,972 um2, which
-is 4,952 um2 with the scan flip-flops and a 45% margin for repair buffers,
-and its memories take 16,854 um2. At the 60% target these need 36,343 um2,
-so 34% of the own area is used, and the die is set by the partition rows
-and the memory row rather than by the top's own utilization.
-
-The partitions are placed on the 2.16 um row-pair grid, which moves the
-rounding of the height into the spine and the edge strips:
+The die is 173,859 um2, within the goal of 174,100 um2. The own area, the die
+less the eight partition outlines of 17,193 um2, is 36,317 um2. At synthesis
+the top's logic took 2,990 um2, which is 4,980 um2 with the scan flip-flops
+and a 45% margin for repair buffers, and its memories take 16,854 um2, so the
+top's own area is 60.1% used at the 60% target. The spine's width is what
+the die's goal leaves once the channel and the edge strips are set. The edge
+strips hold the ingress port buffers and each partition's credit register,
+which need rows at least one flip-flop long beside the 1 um row halo.
 
 .. list-table::
    :header-rows: 1
@@ -682,120 +679,82 @@ rounding of the height into the spine and the edge strips:
    * - Instance
      - Orientation
      - Lower left corner (um)
-   * - ``u_port0`` to ``u_port3`` (n = 0 to 3)
+   * - ``u_port0``, ``u_port1``
      - R0
-     - (8.208 + 146.88 n, 218.160)
-   * - ``u_port4`` to ``u_port7`` (n = 4 to 7)
-     - MX
-     - (8.208 + 146.88 (n - 4), 2.160)
-   * - ``u_ctb.g_mem[c]`` (c = 0 to 5)
+     - (3.456, 442.80), (3.456, 298.08)
+   * - ``u_port2``, ``u_port3``
+     - R0
+     - (3.456, 144.72), (3.456, 0)
+   * - ``u_port4`` to ``u_port7``
      - MY
-     - (38.016 + 53.568 c, 127.440)
-   * - ``u_ctb.g_mem[c + 6]`` (c = 0 to 5)
-     - R0
-     - (72.576 + 53.568 c, 127.440)
+     - x = 173.664, y as for ``u_port0`` to ``u_port3``
 
-The edge strips are therefore 2.16 um on the north, south and east sides, and
-the partitions start 8.208 um from the west edge. The spine runs from
-y = 120.96 to 218.16 um, 97.20 um tall, and the memories leave a channel of
-6.48 um below them and 6.72 um above.
+The spine runs from x = 122.256 to 173.664 um. The channel runs from
+y = 289.44 to 298.08 um across both columns.
 
-Corner-turn row
-~~~~~~~~~~~~~~~
+Corner-turn columns
+~~~~~~~~~~~~~~~~~~~
 
-A memory has all 267 signal pins on M4 along one long edge, the west edge in
-R0. Column c of the corner-turn reads memories c and c + 6 into one register,
-so the two form a facing pair: memory c is placed MY on the west with its pins
-on its east edge, and memory c + 6 R0 on the east with its pins on its west
-edge. The pin channel between them is 17.84 um wide and the pairs stand
-2.288 um apart, at a pitch of 53.568 um. Each pin channel is a fence
-(``column_0`` to ``column_5``, 17.84 x 84.00 um) that holds its column's read
-registers and the multiplexers in front of them, 257 cells, and keeps the rest
-of the spine's logic out. The memories are not turned: in R90 and R270 none
-of their 3,204 pins could be reached by global routing, because the M4
-obstruction covers the whole memory and the turned M4 pins lie on no track
-(top-cts-1).
+A memory (``fakeram_256x128``, 16.72 x 84.00 um) has all 267 signal pins on
+M4 along one long edge, the west edge in R0. The memories stand in two
+columns of six at the spine's centre, back to back: the west column R0 with
+its pins facing the west logic strip, and the east column MY with its pins
+facing the east strip. The six memories of a column are 504 um tall and
+centred on the die, from y = 41.04 to 545.04 um. Column c of the corner-turn
+reads memories c and c + 6 into one register, so the two stand one above the
+other and share a strip: columns 0 to 2 in the west column, north to south,
+and 3 to 5 in the east. The strips are about 9 um wide between the memories'
+1 um halo and the partitions. The memories are not turned: in R90 and R270
+none of their pins could be reached by global routing, because the M4
+obstruction covers the whole memory and the turned M4 pins lie on no track.
 
-The row starts east of the room that the west-end units need. ``u_egr_axis``,
-``u_cfg_port`` and ``u_clk_ctrl`` held 1,214 um2 at macro placement. With the
-45% buffer margin, at 60% and over the spine's 97.20 um height, that is
-30.2 um of spine beyond the edge and west strips (x = 8 um), so the row
-starts at x = 38.016 um. It ends at 357.136 um. Mid-spine is at 300.68 um, so the row
-passes it by 56.5 um, and the last pair (``g_mem[5]`` and ``g_mem[11]``)
-stands east of it.
+Spine logic
+~~~~~~~~~~~
 
-Spine logic as placed
-~~~~~~~~~~~~~~~~~~~~~
-
-The placer places the spine's logic freely, apart from the read registers
-fenced in the pin channels and the clock sources, which are moved to the
-clock mux. Of the layout's 36,688 cells, 16,429 belong to the units, 868 are
-glue logic of the top and 19,391 are repair, hold, port and clock buffers.
-``make pictures`` counts them from the DEF, each cell at its centre:
+The data flow is placed as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
      - Where
    * - ``u_xport_acc``
-     - 4,456
-     - 3,857 between x = 357 and 400 um, at the row's east end, and 280 east
-       of it
-   * - ``u_egr_axis``
-     - 3,829
-     - 1,698 at the west end (x below 38 um) and 1,824 in the channels along
-       the row
+     - the spine's middle, in both strips beside the memories and in the
+       channel, where the partial sums of the two columns meet
+   * - ``u_rel_seq``, ``u_spine_regs``, ``u_cfg_port``
+     - the spine's middle and the channel, beside the west-edge pins
    * - ``u_ctb``
-     - 3,802
-     - the six pin channels and the north channel along the row, and 544
-       cells at the row's east end, among them the writer's packing registers
-       and the slot flags and timestamps
-   * - ``u_late_cnt``
-     - 2,140
-     - all but one between x = 357 and 400 um
-   * - ``u_rel_seq``
-     - 1,102
-     - 897 between x = 357 and 400 um, 137 along the row and 68 east of it
-   * - ``u_cfg_port``
-     - 646
-     - 477 between x = 357 and 400 um
-   * - ``u_spine_regs``
-     - 425
-     - 423 between x = 357 and 400 um
+     - each column's read registers in the strip beside its two memories,
+       the writer at the spine's middle
+   * - ``u_egr_axis``
+     - the spine's north end, 42 um tall and the spine's width, beside the
+       egress pins
    * - ``u_clk_ctrl``
-     - 29
-     - 11 at the west edge (dividers and clock muxes, x below 14 um) and 18
-       in the north channel, mostly reset synchronizers and their tie cells
+     - the channel's east end, where the clock trunk meets the spine
 
-The cross-port sum therefore stands at the partial-sum pins of ``u_port2``
-and ``u_port6`` (x = 348 to 364 um), and those of ``u_port0`` and
-``u_port4`` are about 290 um west of it. The spine east of x = 400 um holds
-about 1,100 cells, most of them buffers. Note that ``u_cfg_port``, which
-the row's start counts among the west-end units, is placed mostly at the
-row's east end beside ``u_spine_regs``.
+The spine pipeline registers that carry a partition's partial sum or its
+release stand at the distance that the placer gives them between their
+partition pin and the spine's middle. The strips between the partitions'
+outer edges and the die edges are a fence that holds only the ingress port
+buffers and the credit registers, because no top wire can cross a partition
+below M7.
 
-Strips and channels
-~~~~~~~~~~~~~~~~~~~
+Pins
+~~~~
 
-The ingress ports stand on the north and south die edges straight over the
-partition pins that they feed. All other ports, 520 signal pins, are on the
-west edge within the spine's height (y = 121.0 to 218.1 um). The west strip
-widens the spine's west end, where ``u_egr_axis`` and the clock sources stand
-beside those pins, and beside the partition rows it holds only 28 cells. The
-edge strips between the partitions' outer edges and the die edges are a fence
-that holds only the ingress port buffers and the credit registers, because
-repair buffers legalized there wired across the partitions on M7
-(top-route-3). The rows in the 2.16 um channels between partitions are
-removed by the row halo, because rows that short would get no taps, so
-these channels carry wires only.
+Each partition's ingress ports and its 32 scan ports stand on the die edge
+beside it, straight beside the partition pins that they feed, on M4. The
+egress ports stand on the north edge across the spine, and the top's own 32
+scan ports on the south edge across it, on M5. All other ports, 94 signal
+pins (the clocks, ``div_sync``, the register port, the resets, ``scan_en``
+and ``scan_mode``), stand on the west edge within the channel.
 
 Partition
 ~~~~~~~~~
 
-The partition outline is derived from its synthesized area. For the layout
-of port-signoff-2 the figures are:
+The partition outline is set in its flow settings, and the outline script
+checks that the synthesized content fits it at the 62% target. For the layout
+of port-signoff-2 the content is:
 
 .. list-table::
    :header-rows: 1
@@ -814,28 +773,23 @@ of port-signoff-2 the figures are:
      - 97
    * - sum
      - 10,231
-   * - core at 62%
-     - 16,502
 
-An aspect of 1.23 gives a core 142.47 um wide, rounded up to 142.56 um, and
-116.64 um tall on the row-pair grid, which is 61.5% used. With a 1.08 um
-margin on every side the outline is 144.72 x 118.80 um. The aspect is chosen
-so that two rows of four partitions and the spine give a die of about 1.8:1.
+The core is 116.64 um wide and 142.56 um tall, 16,628 um2, which is 61.5%
+used. With a 1.08 um margin on every side the outline is 118.80 x 144.72 um,
+17,193 um2, within its goal of 17,200 um2.
 
-The ingress pins (``ing_*``) stand on the outer edge, which is the north edge
-in the partition's own orientation, spread over the middle 90% of its width.
-All other pins are in the middle half of the inner edge, which faces the
-spine. The eight banks stand as two rows of two facing pairs, MY on the west
-and R0 on the east of each pair, with a 17.84 um pin channel in each pair.
-The array runs from x = 19.872 to 124.720 um and from y = 12.96 to 98.16 um,
-centred across the partition and a little below the middle, so that a
-20.64 um strip along the outer edge is left for ``lnk_rx``, the window writes
-and the hold buffers of the ingress paths. The pin channels are kept free of
-logic in global placement, so the hold and repair buffers of the bank pins
-can be legalized there. As placed, the four lanes surround the array on its
-west, south and east sides, the window reads lie along the south and east
-sides, the coefficient registers fill the outer west corner, and
-``tile_sum`` stands at the middle of the inner edge.
+The ingress pins (``ing_*``) and the scan ports stand on the outer edge,
+which is the west edge in the partition's own orientation, spread over the
+middle 90% of its height. All other pins are in the middle half of the inner
+edge, which faces the spine, with ``clk_dsp`` and ``clk_lnk`` at its centre.
+The eight banks stand as two rows of two facing pairs, MY on the west and R0
+on the east of each pair, with a 17.84 um pin channel in each pair. The array
+is 104.88 x 86.00 um and centred in the partition, which leaves a strip of
+about 28 um along the north and south edges for ``lnk_rx``, the window
+writes, the lanes and ``tile_sum``. Data enter on the west edge, pass through
+the banks' pin channels and the strips, and leave on the east edge. The pin
+channels are kept free of logic in global placement, so the hold and repair
+buffers of the bank pins can be legalized there.
 
 Layers, power and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -36,7 +36,7 @@ macro_lefs = $(foreach macro,$(1),$(ASAP7_DIR)/lef/$(macro).lef)
 macro_libs = $(foreach macro,$(1),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
 
 PORT_FLOORPLAN_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,dont_use.tcl scan_swap.tcl pdn_port.tcl macro_place_port.tcl pins_port.tcl)
-TOP_FLOORPLAN_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,dont_use.tcl scan_swap.tcl pdn_top.tcl macro_place_top.tcl pins_top.tcl m7_reserve.tcl)
+TOP_FLOORPLAN_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,dont_use.tcl scan_swap.tcl pdn_top.tcl macro_place_top.tcl row_bands.tcl pins_top.tcl m7_reserve.tcl)
 FLOORPLAN_TOOL_SCRIPTS := $(SBC_ROOT_DIR)/tools/layout.mk $(SBC_ROOT_DIR)/tools/layout.tcl
 PLACE_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,scan_stitch.tcl read_constraints.tcl report_placed.tcl)
 CTS_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,cts_prepare.tcl cts_finish.tcl read_constraints.tcl report_stage.tcl) \

@@ -38,7 +38,9 @@ export POST_FLOORPLAN_TCL = $(SBC_FLOW)/scripts/scan_swap.tcl
 export FOOTPRINT_TCL = $(SBC_FLOW)/scripts/pins_port.tcl
 export SBC_PIN_LAYER_H = M4
 export SBC_PIN_LAYER_V = M5
-export SBC_PINS_OUTER = ing_* scan_in* scan_out*
+# the credit leaves on the inner edge, because its register at the top stands in the spine on a
+# clock from the partition's tap
+export SBC_PINS_OUTER = ing_valid ing_sop ing_data* scan_in* scan_out*
 export SBC_PINS_OUTER_SPAN = 0.9
 export SBC_PINS_INNER_SPAN = 0.5
 export SBC_PINS_CLOCK = clk_dsp clk_lnk

@@ -50,10 +50,11 @@ export POST_MACRO_PLACE_TCL = $(SBC_FLOW)/scripts/pins_top.tcl
 export SBC_PIN_LAYER_H = M4
 export SBC_PIN_LAYER_V = M5
 export SBC_PINS_STRAIGHT = ing* scan_in* scan_out*
-export SBC_PINS_STRAIGHT_PARTITION = ing_* scan_in* scan_out*
+export SBC_PINS_STRAIGHT_PARTITION = ing_valid ing_sop ing_data* scan_in* scan_out*
 export SBC_PINS_NORTH = egr_*
 export SBC_PINS_SOUTH = scan_in* scan_out*
 export SBC_CREDIT_PIN = ing_credit
+export SBC_CREDIT_PIN_INSET = 3
 
 # macros
 # partitions from north to south, u_port0 to u_port3 in the west column (R0) and u_port4 to
@@ -67,6 +68,9 @@ export MACRO_ROWS_HALO_Y = 1.08
 export SBC_PARTITION = sbc_port
 export SBC_PARTITION_ORIENT = R0 MY
 export SBC_CORNER_TURN_ORIENT = R0 MY
+# registers of the cross-port sum's first step, placed with their fan-in in the band of row c
+export SBC_ROW_REGISTERS = u_xport_acc.pair_i u_xport_acc.pair_q u_xport_acc.pair_tiles u_xport_acc.pair_late
+export SBC_ROW_DENSITY = 0.5
 
 # power grid
 # M9 across the die, joined to the own area's M6 straps and the partitions' M6 pins by stacked vias
@@ -141,7 +145,7 @@ export SBC_LOAD_GATES = u_tap*.u_credit_gate.u_icg u_clk_ctrl.u_egr_gate.u_icg
 # latency plan: the arrival at every register of clk_dsp and the divided clocks, slow corner,
 # placement estimate. a partition's clock pins are planned for that less its own mean insertion,
 # read flat on the routed partition (release-2)
-export SBC_CLOCK_TARGET = 550
+export SBC_CLOCK_TARGET = 510
 export SBC_PARTITION_INSERTION = sbc_port/clk_dsp 177 sbc_port/clk_lnk 165
 export SBC_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 # late branches of the taps' trees take the clock from this buffer beside a trunk repeater

@@ -91,11 +91,13 @@ proc plan_walk {} {
     set padded 0
     set buffers 0
     set next {}
+    set latest -1e9
     foreach iterm $nodes {
       set sinks [plan_sinks $iterm]
       if {![llength $sinks]} { continue }
       set lateness [plan_lateness $sinks]
       if {$lateness < -1e8} { continue }
+      set latest [expr {max($latest, $lateness)}]
       set count [expr {int(round(-$lateness / $::env(SBC_DELAY_STAGE)))}]
       if {$count > 40} {
         utl::error FLW 947 "[[$iterm getInst] getName] is [format %.0f [expr {-$lateness}]] ps ahead of the plan"
@@ -116,7 +118,8 @@ proc plan_walk {} {
         }
       }
     }
-    puts [format "latency plan: level %d, %d nodes, %d padded with %d buffers" $level [llength $nodes] $padded $buffers]
+    puts [format "latency plan: level %d, %d nodes, %d padded with %d buffers, the latest %.1f ps after the target" \
+      $level [llength $nodes] $padded $buffers $latest]
     if {$buffers} {
       global_connect
       estimate_parasitics -placement

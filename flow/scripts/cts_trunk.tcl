@@ -51,12 +51,31 @@ proc trunk_buffer {clock source x y} {
   [$buffer findITerm Y] connect $net
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
+  # at the clock mux in an edge strip the buffer joins the strip's fence, or legalizing moves it out
+  set strips [$block findGroup edge_strips]
+  if {$strips ne "NULL"} {
+    foreach box [[$strips getRegion] getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $strips addInst $buffer
+      }
+    }
+  }
   dict lappend ::sbc_trunk_cells $clock $buffer
   return $net
 }
 
+proc blocked {x y} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # repeaters every step from one point to the next, across first and then along, with a buffer at
-# the end. without them the first node drove two branches of 147 um, whose far ends had 205 ps of
+# the end, except over a placement blockage. without them the first node drove two branches of 147 um, whose far ends had 205 ps of
 # slew at the fast corner
 proc trunk_path {clock source from to} {
   set step [expr {round($::env(SBC_TRUNK_STEP) * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -71,7 +90,10 @@ proc trunk_path {clock source from to} {
       set move [expr {min($step, abs($to_y - $y))}]
       set y [expr {$y + ($to_y > $y ? $move : -$move)}]
     }
-    set source [trunk_buffer $clock $source $x $y]
+    # no repeater in the channel, which takes no cells
+    if {![blocked $x $y]} {
+      set source [trunk_buffer $clock $source $x $y]
+    }
   }
   return [trunk_buffer $clock $source $to_x $to_y]
 }

@@ -66,6 +66,44 @@ foreach entry $partitions {
 set spine_x0 [expr {[snap $edge_x 0.432] + $part_width}]
 set spine_x1 [snap [expr {$die_x1 - $edge_x - $part_width}] 0.432]
 
+# channel
+# the channel carries the west pins' wires to the spine, and the one across the east column
+# nothing. spine logic that the placer spread into the west one put 457 nets across its mouth,
+# where global routing counts 376 tracks, so both take no cells between the edge strips and the
+# spine
+set channel_y1 [expr {[snap [expr {$die_y1 - $edge_y - 2 * $part_height}] 2.16]}]
+set channel_y0 [expr {$channel_y1 - $channel}]
+foreach {x0 x1} [list [expr {$edge_x}] $spine_x0 $spine_x1 [expr {$die_x1 - $edge_x}]] {
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($channel_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($channel_y1 * $dbu)}]
+}
+# the channel's rows keep only their pieces in the edge strips and the spine, so no tap stands
+# under the blockages
+set kept 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < round($channel_y0 * $dbu) || [$box yMax] > round($channel_y1 * $dbu)} { continue }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  set x_min [$box xMin]
+  set x_max [$box xMax]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach {x0 x1} [list $x_min [expr {round($edge_x * $dbu)}] [expr {round($spine_x0 * $dbu)}] \
+      [expr {round($spine_x1 * $dbu)}] [expr {round(($die_x1 - $edge_x) * $dbu)}] $x_max] {
+    set x0 [expr {$x_min + int(ceil(double($x0 - $x_min) / $site_width)) * $site_width}]
+    set sites [expr {($x1 - $x0) / $site_width}]
+    if {$sites <= 0} { continue }
+    odb::dbRow_create $block ${name}_$index $site $x0 $y $orient HORIZONTAL $sites $site_width
+    incr index
+  }
+  incr kept
+}
+puts [format "channel: y = %.2f to %.2f um, blocked for cells beside the partitions, %d rows cut" $channel_y0 $channel_y1 $kept]
+
 # corner-turn columns
 # column c of the buffer reads memories c and c + 6 into one register, so the two stand one
 # above the other, with their pins on the same logic strip: columns 0 to 2 in the west column of
@@ -101,3 +139,5 @@ for {set column 0} {$column < 6} {incr column} {
     puts [format "  %-24s %-2s (%.3f, %.3f)" [$inst getName] $orientation $x $y]
   }
 }
+
+source [file join [file dirname [info script]] row_bands.tcl]

@@ -12,6 +12,7 @@ set die_x1 [expr {double([$die xMax]) / $dbu}]
 set die_y0 [expr {double([$die yMin]) / $dbu}]
 set die_y1 [expr {double([$die yMax]) / $dbu}]
 set die_centre [expr {($die_x0 + $die_x1) / 2}]
+set die_middle [expr {($die_y0 + $die_y1) / 2}]
 
 proc matches_any {name patterns} {
   foreach pattern $patterns {
@@ -49,7 +50,7 @@ foreach term [$block getBTerms] {
     foreach candidate $nets {
       foreach iterm [$candidate getITerms] {
         if {[[[$iterm getInst] getMaster] getName] eq $::env(SBC_PARTITION)
-            && [matches_any [[$iterm getMTerm] getName] $::env(SBC_PINS_STRAIGHT_PARTITION)]} {
+            && [matches_any [[$iterm getMTerm] getName] [concat $::env(SBC_PINS_STRAIGHT_PARTITION) $::env(SBC_CREDIT_PIN)]]} {
           set partition_pin $iterm
         }
       }
@@ -68,6 +69,15 @@ foreach term [$block getBTerms] {
   set box [$partition_pin getBBox]
   set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu < $die_centre ? $die_x0 : $die_x1}]
   set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  # a credit leaves its partition on the inner edge, and its register stands in the spine, so
+  # its wire reaches the die edge through the channel. the port stands at the end of the
+  # partition nearer to the channel, clear of the ingress pins
+  if {[string match $::env(SBC_CREDIT_PIN) [[$partition_pin getMTerm] getName]]} {
+    set part_box [[$partition_pin getInst] getBBox]
+    set low [expr {double([$part_box yMin]) / $dbu}]
+    set high [expr {double([$part_box yMax]) / $dbu}]
+    set y [expr {abs($low - $die_middle) < abs($high - $die_middle) ? $low + $::env(SBC_CREDIT_PIN_INSET) : $high - $::env(SBC_CREDIT_PIN_INSET)}]
+  }
   place_pin -pin_name $name -layer $::env(SBC_PIN_LAYER_H) -location [list $x $y] -force_to_die_boundary
   incr straight
 }
@@ -108,45 +118,3 @@ foreach term [$block getBTerms] {
     $pin setPlacementStatus FIRM
   }
 }
-
-# ingress credit registers
-# each stands in the strip between the die edge and its partition, beside the partition's credit
-# pin. no top wire can cross a partition, whose M6 pins are joined to the M9 straps by via stacks
-# through M7, so a credit register left to the placer in the spine strung its data wires across
-# the partition and overflowed there
-set row_halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-set placed_credit 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(SBC_PARTITION)} { continue }
-  set pin [$inst findITerm $::env(SBC_CREDIT_PIN)]
-  lassign [list [[$pin getBBox] xMin] [[$pin getBBox] yMin]] pin_x pin_y
-  set box [$inst getBBox]
-  set east [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2}]
-  foreach load [[$pin getNet] getITerms] {
-    set register [$load getInst]
-    if {$register eq $inst || ![[$register getMaster] isSequential]} { continue }
-    set width [[$register getMaster] getWidth]
-    set target [expr {$east ? [$box xMax] + $row_halo : [$box xMin] - $row_halo - $width}]
-    set best ""
-    foreach row [$block getRows] {
-      set row_box [$row getBBox]
-      if {[$row_box xMin] > $target || [$row_box xMax] < $target + $width} { continue }
-      set distance [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $row
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      utl::error FLW 935 "no row beside [$inst getName] for [$register getName]"
-    }
-    set site [[$best getSite] getWidth]
-    set origin [lindex [$best getOrigin] 0]
-    set x [expr {$origin + int(($east ? ceil(double($target - $origin) / $site) : floor(double($target - $origin) / $site))) * $site}]
-    $register setOrient [$best getOrient]
-    $register setLocation $x [[$best getBBox] yMin]
-    $register setPlacementStatus FIRM
-    incr placed_credit
-  }
-}
-puts "pins: $placed_credit credit registers beside their partitions' credit pins"

@@ -7,3 +7,15 @@ detailed_placement
 check_placement -verbose
 
 source [file join [file dirname [info script]] report_placed.tcl]
+
+# die edge strips
+# the strips' fence ends with placement. later repairs put their buffers beside the pins that
+# they pad, and held out of the strips, the hold buffers of the partitions' scan inputs were
+# legalized into the spine, whose wires then crossed the partitions
+set strips [[ord::get_db_block] findGroup edge_strips]
+if {$strips ne "NULL"} {
+  set region [$strips getRegion]
+  odb::dbGroup_destroy $strips
+  if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+  puts "edge strips: fence removed after placement"
+}

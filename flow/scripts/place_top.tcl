@@ -71,7 +71,6 @@ proc in_partition {x y} {
 # across the partition to the die edge
 set strip_cells 0
 set moved 0
-set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} { continue }
   set anchors [edge_anchors $inst]
@@ -84,19 +83,6 @@ foreach inst [$block getInsts] {
     set width [[$inst getMaster] getWidth]
     set x [expr {$x < $spine_x0 ? [$die xMin] : $x > $spine_x1 ? [$die xMax] - $width : $x}]
     $inst setLocation $x $y
-    # the strips' rows are 2.4 um long, and repair sized the credit path's inverter past that, so
-    # the legalizer put it in the spine, 120 um away. the estimate also led the register's 2 um
-    # net round the strip, and repair strung 40 inverters on it. only the port buffers stay free
-    if {![string match input* [$inst getName]] && ![string match output* [$inst getName]]} {
-      $inst setDoNotTouch 1
-      lappend held [$inst getName]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getBTermCount] == 0} {
-          $net setDoNotTouch 1
-        }
-      }
-    }
     incr strip_cells
     continue
   }
@@ -110,6 +96,5 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "edge strips: $strip_cells cells moved beside their pins, $moved spine cells moved back into the spine"
-puts "edge strips: [llength $held] cells and their nets held from repair: [lrange $held 0 9]"
 
 source [file join [file dirname [info script]] scan_stitch.tcl]

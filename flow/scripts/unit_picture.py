@@ -111,6 +111,9 @@ def main():
     parser.add_argument("--x-bands", type=float, nargs="*", default=[],
                         help="x bounds in um of bands whose cells are counted for each unit")
     parser.add_argument("--y-range", type=float, nargs=2, help="count only cells between these y in um")
+    parser.add_argument("--y-bands", type=float, nargs="*", default=[],
+                        help="y bounds in um of bands whose cells are counted for each unit")
+    parser.add_argument("--x-range", type=float, nargs=2, help="count only cells between these x in um")
     parser.add_argument("--enlarge-below", type=int, default=200,
                         help="cells of a unit smaller than this are drawn as 2 um squares")
     args = parser.parse_args()
@@ -161,18 +164,20 @@ def main():
               (kind, len(cells), area, mean_x, mean_y, *bounds))
 
     # cells by band, counted at the cell's centre
-    if args.x_bands:
-        bounds = [die[0]] + sorted(args.x_bands) + [die[2]]
+    for axis, cuts, window in ((0, args.x_bands, args.y_range), (1, args.y_bands, args.x_range)):
+        if not cuts:
+            continue
+        bounds = [die[axis]] + sorted(cuts) + [die[axis + 2]]
         names = ["%.0f-%.0f" % (low, high) for low, high in zip(bounds, bounds[1:])]
-        print("%-16s" % "band x (um)" + "".join(" %9s" % name for name in names))
+        print("%-16s" % ("band %s (um)" % "xy"[axis]) + "".join(" %9s" % name for name in names))
         for kind in order:
             counts = [0] * len(names)
             for (x0, y0, x1, y1), _ in classes[kind]:
-                centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
-                if args.y_range and not args.y_range[0] <= centre_y < args.y_range[1]:
+                centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+                if window and not window[0] <= centre[1 - axis] < window[1]:
                     continue
                 for index, (low, high) in enumerate(zip(bounds, bounds[1:])):
-                    if low <= centre_x < high:
+                    if low <= centre[axis] < high:
                         counts[index] += 1
             print("%-16s" % kind + "".join(" %9d" % count for count in counts))
 
