@@ -82,7 +82,7 @@ reason = "a scan chain stitched by location ends on a held register-port address
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_port.held_we", "u_cfg_port.held_addr", "u_cfg_port.held_wdata"]
+from = ["u_cfg_port.held_we", "u_cfg_port.held_addr", "u_cfg_port.held_wdata", "u_cfg_port.held_residue"]
 reason = "held on clk_cfg from the request's first cycle until the acknowledge, and taken on clk_dsp through a clock gate that the synchronized request enables"
 
 [[crossing]]

@@ -14,6 +14,7 @@ module cfg_port (
   output logic             reg_we,
   output logic [15:0]      reg_addr,
   output logic [31:0]      reg_wdata,
+  output logic [1:0]       reg_residue,
   input  logic [7:0][31:0] port_rdata,
   input  logic [31:0]      spine_rdata
 );
@@ -23,6 +24,7 @@ module cfg_port (
   logic             held_we;
   logic [15:0]      held_addr;
   logic [31:0]      held_wdata;
+  logic [1:0]       held_residue;
   logic             request_seen;
   logic             ack_dsp;
   logic             ack_seen;
@@ -37,6 +39,16 @@ module cfg_port (
   logic [7:0][31:0] port_q;
   logic [31:0]      port_any;
   logic [31:0]      read_hold;
+
+  // remainder by 3, as a sum of base-4 digits
+  function automatic logic [1:0] mod3 (input logic [27:0] value);
+    logic [5:0] sum;
+    sum = '0;
+    for (int i = 0; i < 28; i += 2) begin
+      sum = sum + 6'(value[i +: 2]);
+    end
+    return 2'(sum % 6'd3);
+  endfunction
 
   // cfg side
   always_ff @(posedge cfg_clk) begin
@@ -65,10 +77,13 @@ module cfg_port (
     .gclk        (capture_clk)
   );
 
+  // the remainder by 3 of bits 31:5 is taken on clk_cfg while the data wait for the handshake,
+  // so that the release sequencer needs no one-cycle clk_dsp path through it from reg_wdata
   always_ff @(posedge capture_clk) begin
-    held_we    <= cfg_we;
-    held_addr  <= cfg_addr;
-    held_wdata <= cfg_wdata;
+    held_we      <= cfg_we;
+    held_addr    <= cfg_addr;
+    held_wdata   <= cfg_wdata;
+    held_residue <= mod3({1'b0, cfg_wdata[31:5]});
   end
 
   assign cfg_ack   = ack_q && cfg_rst_n;
@@ -112,9 +127,10 @@ module cfg_port (
   );
 
   always_ff @(posedge bus_clk) begin
-    reg_we    <= held_we;
-    reg_addr  <= held_addr;
-    reg_wdata <= held_wdata;
+    reg_we      <= held_we;
+    reg_addr    <= held_addr;
+    reg_wdata   <= held_wdata;
+    reg_residue <= held_residue;
   end
 
   // read data, a fixed three cycles after reg_valid

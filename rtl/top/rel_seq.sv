@@ -12,6 +12,7 @@ module rel_seq
   input  logic        write_period,
   input  logic        write_error,
   input  logic [31:0] wdata,
+  input  logic [1:0]  wdata_residue,
   output logic        rel_start,
   output logic [31:0] rel_slot,
   output logic [7:0]  port_start,
@@ -43,26 +44,16 @@ module rel_seq
   logic        first_write;
   logic [31:0] slot_next;
   logic [31:0] slot_ahead;
+  logic [1:0]  ahead_residue;
+  logic [1:0]  next_residue;
+  logic [1:0]  stepped_residue;
+  logic        next_carry;
   logic        count_done;
   logic        fire;
   logic        halt;
   logic        load;
   logic        run_next;
   logic        period_ok;
-
-  // slot number modulo 96
-  function automatic logic [1:0] mod3 (input logic [27:0] value);
-    logic [5:0] sum;
-    sum = '0;
-    for (int i = 0; i < 28; i += 2) begin
-      sum = sum + 6'(value[i +: 2]);
-    end
-    return 2'(sum % 6'd3);
-  endfunction
-
-  function automatic logic starts_block (input logic [31:0] slot);
-    return (slot[4:0] == 5'd0) && (mod3({1'b0, slot[31:5]}) == 2'd0);
-  endfunction
 
   // period end on an even edge
   assign count_done = (count == 16'd0);
@@ -139,17 +130,26 @@ module rel_seq
   assign first_write = write_first && state != RUNNING;
   assign slot_next   = first_write ? wdata : slot_ahead;
 
+  // remainder by 3 of bits 31:5, kept beside slot_ahead
+  // the remainder restarts at 0 where the slot number wraps at 2^32, because 2^32 is not a
+  // multiple of 96
+  assign next_residue    = first_write ? wdata_residue : ahead_residue;
+  assign next_carry      = fire && slot_next[4:0] == 5'd31;
+  assign stepped_residue = (&slot_next[31:5] || next_residue == 2'd2) ? 2'd0 : next_residue + 2'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_ahead  <= '0;
-      rel_slot    <= '0;
-      port_slot   <= '0;
-      block_start <= 1'b1;
+      slot_ahead    <= '0;
+      ahead_residue <= '0;
+      rel_slot      <= '0;
+      port_slot     <= '0;
+      block_start   <= 1'b1;
     end else begin
-      slot_ahead  <= slot_next + 32'(fire);
-      rel_slot    <= slot_next;
-      port_slot   <= {8{slot_next}};
-      block_start <= first_write ? starts_block(wdata) : starts_block(slot_ahead);
+      slot_ahead    <= slot_next + 32'(fire);
+      ahead_residue <= next_carry ? stepped_residue : next_residue;
+      rel_slot      <= slot_next;
+      port_slot     <= {8{slot_next}};
+      block_start   <= slot_next[4:0] == 5'd0 && next_residue == 2'd0;
     end
   end
 

@@ -94,6 +94,7 @@ module sbc_top
   logic             reg_we;
   logic [15:0]      reg_addr;
   logic [31:0]      reg_wdata;
+  logic [1:0]       reg_residue;
   logic [7:0][31:0] port_rdata;
   logic [31:0]      spine_rdata;
 
@@ -535,6 +536,7 @@ module sbc_top
     .reg_we      (reg_we),
     .reg_addr    (reg_addr),
     .reg_wdata   (reg_wdata),
+    .reg_residue (reg_residue),
     .port_rdata  (port_rdata),
     .spine_rdata (spine_rdata)
   );
@@ -580,6 +582,7 @@ module sbc_top
     .write_period      (write_period),
     .write_error       (write_error),
     .wdata             (reg_wdata),
+    .wdata_residue     (reg_residue),
     .rel_start         (rel_start),
     .rel_slot          (rel_slot),
     .port_start        (port_start),
