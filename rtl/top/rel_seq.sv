@@ -45,15 +45,29 @@ module rel_seq
   logic [31:0] slot_next;
   logic [31:0] slot_ahead;
   logic [1:0]  ahead_residue;
-  logic [1:0]  next_residue;
-  logic [1:0]  stepped_residue;
-  logic        next_carry;
   logic        count_done;
   logic        fire;
   logic        halt;
   logic        load;
   logic        run_next;
   logic        period_ok;
+
+  // remainder by 3 of bits 31:5 of a slot number, after a step of the count
+  // it restarts at 0 where the slot number wraps at 2^32, because 2^32 is not a multiple of 96
+  function automatic logic [1:0] stepped_residue (input logic [31:0] slot, input logic [1:0] residue,
+                                                  input logic step);
+    if (!step || slot[4:0] != 5'd31) begin
+      return residue;
+    end
+    if (&slot[31:5] || residue == 2'd2) begin
+      return 2'd0;
+    end
+    return residue + 2'd1;
+  endfunction
+
+  function automatic logic starts_block (input logic [31:0] slot, input logic [1:0] residue);
+    return slot[4:0] == 5'd0 && residue == 2'd0;
+  endfunction
 
   // period end on an even edge
   assign count_done = (count == 16'd0);
@@ -130,13 +144,6 @@ module rel_seq
   assign first_write = write_first && state != RUNNING;
   assign slot_next   = first_write ? wdata : slot_ahead;
 
-  // remainder by 3 of bits 31:5, kept beside slot_ahead
-  // the remainder restarts at 0 where the slot number wraps at 2^32, because 2^32 is not a
-  // multiple of 96
-  assign next_residue    = first_write ? wdata_residue : ahead_residue;
-  assign next_carry      = fire && slot_next[4:0] == 5'd31;
-  assign stepped_residue = (&slot_next[31:5] || next_residue == 2'd2) ? 2'd0 : next_residue + 2'd1;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_ahead    <= '0;
@@ -146,10 +153,11 @@ module rel_seq
       block_start   <= 1'b1;
     end else begin
       slot_ahead    <= slot_next + 32'(fire);
-      ahead_residue <= next_carry ? stepped_residue : next_residue;
+      ahead_residue <= first_write ? stepped_residue(wdata, wdata_residue, fire)
+                                   : stepped_residue(slot_ahead, ahead_residue, fire);
       rel_slot      <= slot_next;
       port_slot     <= {8{slot_next}};
-      block_start   <= slot_next[4:0] == 5'd0 && next_residue == 2'd0;
+      block_start   <= first_write ? starts_block(wdata, wdata_residue) : starts_block(slot_ahead, ahead_residue);
     end
   end
 
