@@ -12,6 +12,7 @@ module rel_seq
   input  logic        write_period,
   input  logic        write_error,
   input  logic [31:0] wdata,
+  input  logic [1:0]  wdata_residue,
   output logic        rel_start,
   output logic [31:0] rel_slot,
   output logic [7:0]  port_start,
@@ -43,6 +44,7 @@ module rel_seq
   logic        first_write;
   logic [31:0] slot_next;
   logic [31:0] slot_ahead;
+  logic [1:0]  ahead_residue;
   logic        count_done;
   logic        fire;
   logic        halt;
@@ -50,18 +52,21 @@ module rel_seq
   logic        run_next;
   logic        period_ok;
 
-  // slot number modulo 96
-  function automatic logic [1:0] mod3 (input logic [27:0] value);
-    logic [5:0] sum;
-    sum = '0;
-    for (int i = 0; i < 28; i += 2) begin
-      sum = sum + 6'(value[i +: 2]);
+  // remainder by 3 of bits 31:5 of a slot number, after a step of the count
+  // it restarts at 0 where the slot number wraps at 2^32, because 2^32 is not a multiple of 96
+  function automatic logic [1:0] stepped_residue (input logic [31:0] slot, input logic [1:0] residue,
+                                                  input logic step);
+    if (!step || slot[4:0] != 5'd31) begin
+      return residue;
     end
-    return 2'(sum % 6'd3);
+    if (&slot[31:5] || residue == 2'd2) begin
+      return 2'd0;
+    end
+    return residue + 2'd1;
   endfunction
 
-  function automatic logic starts_block (input logic [31:0] slot);
-    return (slot[4:0] == 5'd0) && (mod3({1'b0, slot[31:5]}) == 2'd0);
+  function automatic logic starts_block (input logic [31:0] slot, input logic [1:0] residue);
+    return slot[4:0] == 5'd0 && residue == 2'd0;
   endfunction
 
   // period end on an even edge
@@ -141,15 +146,18 @@ module rel_seq
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_ahead  <= '0;
-      rel_slot    <= '0;
-      port_slot   <= '0;
-      block_start <= 1'b1;
+      slot_ahead    <= '0;
+      ahead_residue <= '0;
+      rel_slot      <= '0;
+      port_slot     <= '0;
+      block_start   <= 1'b1;
     end else begin
-      slot_ahead  <= slot_next + 32'(fire);
-      rel_slot    <= slot_next;
-      port_slot   <= {8{slot_next}};
-      block_start <= first_write ? starts_block(wdata) : starts_block(slot_ahead);
+      slot_ahead    <= slot_next + 32'(fire);
+      ahead_residue <= first_write ? stepped_residue(wdata, wdata_residue, fire)
+                                   : stepped_residue(slot_ahead, ahead_residue, fire);
+      rel_slot      <= slot_next;
+      port_slot     <= {8{slot_next}};
+      block_start   <= first_write ? starts_block(wdata, wdata_residue) : starts_block(slot_ahead, ahead_residue);
     end
   end
 
