@@ -358,3 +358,201 @@ Findings on the model and the assertions
      - Scan mode check (``make check-scan-mode``). A copy of ``egr_axis``
        whose ``egr_phase`` is one step off fails it, and fires both
        assertions in the bench's workload run.
+
+Findings on the floorplan of four rows of two
+---------------------------------------------
+
+The plan of four rows of two beside a vertical spine (specification,
+Floorplan, and Clocks, Latency plan) was reviewed before its first layout,
+against the requirements and the locked limits of both levels. Its sizes, pin
+counts and clock budgets were worked out again from the specification, the
+flow settings, the RTL's ports and the records of release 1.1. The die's sums
+(295.92 x 587.52 um, 173,859 um2, and 36,317 um2 of own area), the
+partition's 61.5%, the channel of 8.64 um, the 93 west-edge pins on the
+channel's 180 M4 tracks, the partition's 16 chains of about 300 flip-flops
+and the drop shares of 1% and 2% showed no fault. Every finding below is open
+until the specification or the layout changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The plan departs from the requirements' floorplan and pin edges
+       without saying so (specification, Floorplan and Pins). The partitions
+       stand in four rows of two on a die of 295.92 x 587.52 um (1.99:1),
+       where the requirements ask for two rows of four in about 1.8:1.
+       Ingress of ports 0 to 3 is on the west edge and of ports 4 to 7 on
+       the east edge, not the north and south edges. Egress is on the north
+       edge, the top's scan ports on the south edge and the scan ports of
+       ports 4 to 7 on the east edge, where the requirements put egress and
+       scan on the west edge. The Scan section still says that every chain
+       ends on the west edge.
+     - serious
+     - Open. Either the requirements' arrangement is kept, or the
+       specification and the README state the departure, its reason (the
+       memories can't be turned, and the die-area goal) and the new edges as
+       an open requirement for chip integration, and the Scan section and
+       the integration notes follow.
+     - The floorplan check's pin sides, which now hold the layout to the
+       plan's edges (planned).
+   * - F2
+     - The skew shares of the latency plan (specification, Clocks, Latency
+       plan) add up to exactly 120 ps. Nothing is left for the 60 ps by
+       which each partition's memories are clocked ahead of its registers,
+       which the same section says the clock-tree check counts, nor for the
+       30 ps by which ``div_sync``'s registers are planned after T. The first
+       H-tree level is not symmetric either, because its centre stands in
+       the west logic strip, about 3 um from the west node and 43 um from the
+       east one. Release 1.1 read 109.8 ps at the clock-tree stage and
+       181.0 ps routed, and routing set the partitions' clock pins up to
+       55 ps apart against the 24 ps share.
+     - serious
+     - Open. A skew budget that holds the memories' offset and
+       ``div_sync``'s registers (for example with the partition's memories
+       clocked at its registers' arrival inside the partition), and a share
+       for routed wires taken from the measured spread.
+     - ``make check-clock-tree-cts`` and the flat clock-tree check on the
+       first routed layout of this floorplan (planned).
+   * - F3
+     - The 650 ps insertion limit of ``clk_dsp`` is met only on an
+       assumption (specification, Clocks, Latency plan). T = 510 ps plus
+       80 ps for routing plus 60 ps of half skew is exactly 650 ps, and the
+       stage table gives distances but no arrivals, so T can't be checked
+       against it. Release 1.1 was built to T = 550 ps and reached 692.2 ps,
+       which is 142.2 ps above T and would give 652.2 ps at T = 510 ps. The
+       split between the levels gives the top 400 ps to the partition pins
+       and its own registers, while the plan puts the top's registers at
+       510 ps and the pins at 333 ps before routing.
+     - serious
+     - Open. The planned arrival at the end of each stage at the slow
+       corner, T derived from it with a routing allowance taken from the
+       measured layouts, and a split table that agrees with the plan.
+     - ``make check-clock-tree-cts`` and the flat clock-tree check on the
+       first routed layout of this floorplan (planned).
+   * - F4
+     - The top's own area is used above 60% once the specification's
+       definition and the measured areas are applied (specification,
+       Floorplan, Die size). The plan's 60.1% leaves out the tap cells. The
+       tap step puts one at both ends of every row piece, and the edge strips
+       and the strips beside the memories make about 8,100 pieces, some
+       500 um2 or 1.4 points. The plan allows 4,980 um2 of top cells, the
+       locked die goal counts 5,040 um2 of them, and release 1.1 routed
+       5,320 um2. With taps and those areas the own area is 61.5 to 62.4%
+       used. The die is 241 um2 below its goal, less than one 0.432 um step
+       of the spine (254 um2), so it can't grow to make room. The 60% target
+       is met only on the assumption that the routed top needs no more cells
+       than synthesis with its margin.
+     - serious
+     - Open. The margin is set from the routed cell area with the taps
+       counted, and the content is brought within it (the 6,410 hold buffers
+       on scan hops of release 1.1 take about 370 um2), or the top's
+       utilization is listed as open with its figure.
+     - The floorplan check on the routed top as well as the placed one
+       (planned).
+   * - F5
+     - The reserved third of M7 is not free (specification, Floorplan,
+       Layers, power and utilization). Every crossing of an M6 strap with an
+       M9 strap carries a stacked via whose M7 landing is as wide as the M9
+       strap, 0.576 um or 9 tracks, which is wider than a band of 8 tracks.
+       The M9 pitch of 10.8 um is no multiple of the band period of
+       1.536 um, so the straps fall on bands, and M6 straps cross them over
+       the whole height. On the flow's M7 grid 177 of the 1,544 band tracks
+       lie under an M9 strap and can't carry a straight bus, which leaves
+       29.6% of the M7 tracks to the chip against a third.
+     - serious
+     - Open. M9 straps at a multiple of the band period (10.752 um is seven
+       periods), with both nets in the 16-track spans between bands, which
+       are 1.024 um wide, so that no stack stands in a band.
+     - An M7 item in the floorplan check that counts the band tracks free
+       of supply shapes over the whole height (planned).
+   * - F6
+     - The place of the credit register and the edge on which
+       ``ing_credit`` leaves the partition are stated two ways. The
+       specification (Receiver, and Floorplan, Die size, Spine logic and
+       Partition) puts the register in the edge strip and the pin on the
+       outer edge with the other ingress pins. The flow settings put the pin
+       on the inner edge and the register in the spine. No top wire can
+       cross a partition from east to west, because M7 runs north and south
+       and M8 is power, so for ports 0, 3, 4 and 7 the port's wire then runs
+       about 500 um down the spine, across the channel, which takes no
+       cells, and along the edge strip. The plan budgets neither path against
+       the 590 ps output delay or the credit registers' port skew (71.4 ps
+       of 74 ps in release 1.1).
+     - minor
+     - Open. One arrangement in the specification and the flow settings,
+       with the path from the partition pin to the port worked out against
+       the output budget.
+     - Sign-off's port budgets and port-register skew on the new layout
+       (planned).
+   * - F7
+     - The latency table (specification, Latency) keeps one cycle for the
+       release to reach a port and one for a partial sum to reach the spine,
+       now over up to about 300 um (``rel_seq`` at mid-height to the pins of
+       ``u_port0`` and ``u_port4``). The flow's row fences also put a run of
+       about 220 um into the second cycle of the cross-port sum. At the
+       flow's 0.5 ps/um such a run takes about 150 ps of a 740.7 ps cycle,
+       and placement met ``clk_dsp`` setup at +69.2 ps with ideal clocks,
+       which is less than the 120 ps of skew that the plan allows. With
+       LANES = 2 the Y sample of the first SSN already leaves in cycle 24, so
+       the limit of 24 cycles holds only if every such hop closes in one
+       cycle with the clock tree.
+     - minor
+     - Open. The specification names the hops over 200 um and their budget,
+       and states that none may take another register while LANES = 2 is
+       supported.
+     - Routed setup on these paths with the tree, and the latency assertion
+       in both LANES builds.
+   * - F8
+     - The partition is turned to 118.80 x 144.72 um with its ingress and
+       scan pins on the west edge (specification, Floorplan, Partition),
+       but its content and sign-off are those of port-signoff-2 and release
+       1.1, whose outline had a 20.64 um strip along the ingress edge. About
+       two thirds of the outer pins now stand level with the bank array,
+       which leaves 5.88 um of core between the edge and the banks. The
+       window write (launched on ``clk_lnk``, captured by a bank one
+       ``clk_dsp`` cycle later through four gates of bank select) and the
+       ingress hold buffers have not been placed or timed on this outline.
+     - minor
+     - Open. The partition is signed off again on the new outline before the
+       top's layout relies on its abstract.
+     - The partition's sign-off and floorplan check on the new outline
+       (planned).
+   * - F9
+     - The specification disagrees with itself and with the flow. Pins
+       gives 94 west-edge signal pins, and the RTL has 93. Corner-turn
+       columns gives strips of about 9 um beside the 1 um halo, and the
+       memory placement leaves about 8 um. Spine logic gives ``u_egr_axis``
+       42 um, where 41.4 um are left above the memories' halo, places units
+       in the channel, which has placement blockages beside the partitions,
+       and places ``u_clk_ctrl`` at the channel's east end, while the latency
+       plan's root has its clock mux beside the pin on the west edge. It also
+       has ``u_xport_acc`` at the spine's middle, while the flow fences its
+       first step at each row's middle. Corner-turn still has the read data
+       pipelined west, and Layers, power and utilization refers to a layout
+       of top-route-3 drawn above, with M8 straps over the rows, which the
+       section no longer shows.
+     - minor
+     - Open. The sections are corrected to the plan and the flow settings.
+     - Reading of the specification against the flow settings and the RTL.
+   * - F10
+     - The README and the integration notes still describe the two-row
+       floorplan without saying that the specification now plans another.
+       The README's picture is described with a corner-turn row, the die's
+       open item is explained by the memory row at 33% use, and the
+       partition outline is given as 144.72 x 118.80 um. The integration
+       notes (Pins, Floor and power, Scan) put ingress on the north and south
+       edges, everything else on the west edge, the pins on M4 from the west
+       and M5 from the north and south, and every chain end on the west
+       edge.
+     - minor
+     - Open. Both say that release 1.1 has the two-row floorplan and the
+       specification plans four rows of two, and the integration notes give
+       the new edges once F1 is settled.
+     - The README's targets table and the integration tables of the first
+       release on this floorplan.
