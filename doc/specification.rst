@@ -699,55 +699,75 @@ A memory (``fakeram_256x128``, 16.72 x 84.00 um) has all 267 signal pins on
 M4 along one long edge, the west edge in R0. The memories stand in two
 columns of six at the spine's centre, back to back: the west column R0 with
 its pins facing the west logic strip, and the east column MY with its pins
-facing the east strip. The six memories of a column are 504 um tall and
-centred on the die, from y = 41.04 to 545.04 um. Column c of the corner-turn
-reads memories c and c + 6 into one register, so the two stand one above the
-other and share a strip: columns 0 to 2 in the west column, north to south,
-and 3 to 5 in the east. The strips are about 9 um wide between the memories'
-1 um halo and the partitions. The memories are not turned: in R90 and R270
-none of their pins could be reached by global routing, because the M4
-obstruction covers the whole memory and the turned M4 pins lie on no track.
+facing the east strip. Column c of the corner-turn reads memories c and c + 6
+into one register, so the two stand one above the other and share a strip:
+columns 0 to 2 in the west column, north to south, and 3 to 5 in the east.
+Memories one above the other stand 1.08 um apart, because pins at their
+edges shorted across the seam when they abutted, so a column runs from
+y = 38.88 to 548.28 um. A column with its middle left open for the
+cross-port sum was tried and overflowed global routing where the spine's
+vertical wires left that middle (8,038 gcell edges), so the sum is fenced by
+row instead. The logic strips are 8.6 um (west) and 9.2 um (east) wide
+between the memories and the partitions, less the memories' 1 um halo. The memories are not turned: in R90 and R270 none of
+their pins could be reached by global routing, because the M4 obstruction
+covers the whole memory and the turned M4 pins lie on no track.
 
 Spine logic
 ~~~~~~~~~~~
 
-The data flow is placed as follows:
+The spine's logic is placed by the placer within these fences:
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
+   * - Fence
      - Where
-   * - ``u_xport_acc``
-     - the spine's middle, in both strips beside the memories and in the
-       channel, where the partial sums of the two columns meet
-   * - ``u_rel_seq``, ``u_spine_regs``, ``u_cfg_port``
-     - the spine's middle and the channel, beside the west-edge pins
-   * - ``u_ctb``
-     - each column's read registers in the strip beside its two memories,
-       the writer at the spine's middle
-   * - ``u_egr_axis``
-     - the spine's north end, 42 um tall and the spine's width, beside the
-       egress pins
-   * - ``u_clk_ctrl``
-     - the channel's east end, where the clock trunk meets the spine
+     - Holds
+   * - row fences 0 to 3
+     - 7.1 um wide and about 20 um tall, rows 0 and 2 in the west strip and
+       rows 1 and 3 in the east strip, at the end of row c nearer the die's
+       middle
+     - the first step of the cross-port sum for ports c and c + 4, which
+       face each other across the spine in row c: their input registers,
+       the pair adders and the logic between
+   * - south end
+     - below the memory columns, from y = 4.32 um, across the spine
+     - ``u_late_cnt``, whose inputs are registered flags and whose reads are
+       slow
+   * - edge strips
+     - between the partitions' outer edges and the die edges, until the end
+       of placement
+     - the ingress and scan port buffers and the cells on their nets
 
-The spine pipeline registers that carry a partition's partial sum or its
-release stand at the distance that the placer gives them between their
-partition pin and the spine's middle. The strips between the partitions'
-outer edges and the die edges are a fence that holds only the ingress port
-buffers and the credit registers, because no top wire can cross a partition
-below M7.
+Each partition's partial sum and release pipelines stand at the distance that
+the placer gives them between their partition pin and the fences. The
+corner-turn's read registers stand in the strip beside their two memories,
+and its read data are pipelined north to ``u_egr_axis`` at the spine's north
+end. A credit leaves its partition on the inner edge, and its register
+stands in the spine on a clock from the partition's tap, because no top wire
+can cross a partition below M7 and a register in the edge strip would need
+its clock through the channel. The credit's wire then runs through the
+channel and along the edge strip to its port. The channel takes no cells
+beside the partitions, because spine logic that the placer spread into it
+put 457 nets across its mouth, where global routing counts 376 tracks.
 
 Pins
 ~~~~
 
 Each partition's ingress ports and its 32 scan ports stand on the die edge
-beside it, straight beside the partition pins that they feed, on M4. The
-egress ports stand on the north edge across the spine, and the top's own 32
-scan ports on the south edge across it, on M5. All other ports, 94 signal
-pins (the clocks, ``div_sync``, the register port, the resets, ``scan_en``
-and ``scan_mode``), stand on the west edge within the channel.
+beside it, straight beside the partition pins that they feed, on M4, and its
+credit port at its end nearer the channel. The egress ports stand on the
+north edge across the spine, and the top's own 32 scan ports on the south
+edge across it, on M5. All other ports, 93 signal pins (the clocks,
+``div_sync``, the register port, the resets, ``scan_en`` and
+``scan_mode``), stand on the west edge within the channel, on M4 at one
+track apart, where the channel holds 180 tracks.
+
+This places ports differently from the requirements' floorplan (partitions in
+two rows of four at about 1.8:1, ingress on the north and south edges, and
+the egress, control and scan on the west edge). The outline is a derivative
+that meets the die-area goal, which two rows of four did not (release 1.1:
+202,023 um2), and is listed among the open items with that reason.
 
 Partition
 ~~~~~~~~~
@@ -796,16 +816,18 @@ Layers, power and utilization
 
 Partitions route on M1 to M6 and bring their supply pins out on M6. The top
 routes on M1 to M7 with a third of the M7 tracks left free for the chip's
-buses, as bands of 8 tracks in every 24, and uses M9 for power. The M9 straps across the die, 0.576 um wide at a
-10.8 um pitch, are the block's supply pins. Each partition's M6 pin straps
-reach them by stacked vias where they cross, and so do the own area's M6
-straps, whose stacks have a cut pitch of 0.34 by 0.08 um. The partition's
-abstract gives each M6 pin strap as pieces, one for each M5 strap of its net
-and overlapping by 0.9 um at either end, so that a drop analysis of the top,
+buses, as bands of 8 tracks in every 24, and uses M9 for power. The M9
+straps across the die, 0.576 um wide, are the block's supply pins. Their
+pitch is seven periods of the M7 bands (10.752 um), with VDD three periods
+after VSS, and each strap stands in the middle of the free tracks between
+two bands, so the stacked vias that join it to the M6 straps below land
+outside the reserved bands. Each partition's M6 pin straps reach the M9
+straps by stacked vias where they cross, and so do the own area's M6 straps,
+whose stacks have a cut pitch of 0.34 by 0.08 um. The partition's abstract
+gives each M6 pin strap as pieces, one for each M5 strap of its net and
+overlapping by 0.9 um at either end, so that a drop analysis of the top,
 which draws a block's current at the middle of each pin shape, draws it along
-the strap as the partition's cells do. The layout of
-top-route-3 drawn above still has M8 straps over the rows and 1.6 um M9
-straps at a 21.6 um pitch. The 3% static drop per rail is shared as 1% inside
+the strap as the partition's cells do. The 3% static drop per rail is shared as 1% inside
 a partition and 2% from the top's supply pins to the partition pins, which
 leaves the chip's grid no share when both levels reach their limits.
 

@@ -190,7 +190,7 @@ def check_top(check, die, components, pins, blockages, sizes, classes, config):
         if match:
             index[int(match.group(1))] = memory_boxes[c[0]]
     paired = len(index) == 12 and all(
-        abs(index[n][0] - index[n + 6][0]) < 0.01 and abs(abs(index[n][1] - index[n + 6][1]) - (index[n][3] - index[n][1])) < 0.01
+        abs(index[n][0] - index[n + 6][0]) < 0.01 and -0.01 < abs(index[n][1] - index[n + 6][1]) - (index[n][3] - index[n][1]) < 40.0
         for n in range(6))
     check.item(in_spine and back_to_back and paired, "corner-turn orientation",
                "two back-to-back columns of six in the spine, R0 west and MY east, memories c and c + 6 one above the other")

@@ -68,9 +68,15 @@ export MACRO_ROWS_HALO_Y = 1.08
 export SBC_PARTITION = sbc_port
 export SBC_PARTITION_ORIENT = R0 MY
 export SBC_CORNER_TURN_ORIENT = R0 MY
+export SBC_CORNER_TURN_GAP = 1.08
+export SBC_CORNER_TURN_MIDDLE = 1.08
 # registers of the cross-port sum's first step, placed with their fan-in in the band of row c
 export SBC_ROW_REGISTERS = u_xport_acc.pair_i u_xport_acc.pair_q u_xport_acc.pair_tiles u_xport_acc.pair_late
 export SBC_ROW_DENSITY = 0.5
+# units placed in the spine's south end, below the memories
+export SBC_SOUTH_UNITS = u_late_cnt.*
+# units placed in the open middle of the memory columns, if it is left open
+export SBC_MIDDLE_UNITS =
 
 # power grid
 # M9 across the die, joined to the own area's M6 straps and the partitions' M6 pins by stacked vias
@@ -80,8 +86,10 @@ export SBC_M6_OFFSET = 2.7
 # the own area's M6 straps reach M9 by stacked vias, whose M7 landing is as wide as the M9 strap
 # and may be 0.64 um at most (M7.W.2); at 1.6 um every crossing broke it
 export SBC_M9_WIDTH = 0.576
-# at 21.6 um the own area's VSS dropped 2.63%, at 10.8 um 2.15%
-export SBC_M9_PITCH = 10.8
+# at 21.6 um the own area's VSS dropped 2.63%, at 10.8 um 2.15%. the pitch is seven periods of the
+# M7 bands (10.752 um), and VDD stands three periods after VSS, so that both stacks land between bands
+export SBC_M9_PERIODS = 7
+export SBC_M9_PAIR_PERIODS = 3
 
 # M7 reservation
 # a third of the M7 tracks, in bands, stays free for the chip's buses that cross the die

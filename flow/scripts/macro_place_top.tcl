@@ -107,7 +107,7 @@ puts [format "channel: y = %.2f to %.2f um, blocked for cells beside the partiti
 # corner-turn columns
 # column c of the buffer reads memories c and c + 6 into one register, so the two stand one
 # above the other, with their pins on the same logic strip: columns 0 to 2 in the west column of
-# memories, 3 to 5 in the east
+# memories, 3 to 5 in the east. the middle pair stands either side of the open middle
 foreach entry $corner_turn {
   lassign $entry name inst
   if {![regexp {g_mem\\?\[(\d+)\\?\]} $name -> index]} {
@@ -117,11 +117,20 @@ foreach entry $corner_turn {
 }
 lassign [size_of [lindex $corner_turn 0 1]] macro_width macro_height
 set centre_x [snap [expr {($spine_x0 + $spine_x1) / 2}] 0.432]
-set stack_y0 [snap [expr {($die_y1 - 6 * $macro_height) / 2}] 2.16]
+# memories one above the other keep a gap, because pins at their edges shorted across the seam.
+# the middle of each column is left open for the cross-port sum, which spread along the 8 um strips
+# missed setup by 97 ps at placement
+set memory_gap $::env(SBC_CORNER_TURN_GAP)
+set middle_gap $::env(SBC_CORNER_TURN_MIDDLE)
+set memory_pitch [expr {$macro_height + $memory_gap}]
+set stack_height [expr {6 * $macro_height + 4 * $memory_gap + $middle_gap}]
+set stack_y0 [snap [expr {($die_y1 - $stack_height) / 2}] 2.16]
+set middle_y0 [expr {$stack_y0 + 3 * $macro_height + 2 * $memory_gap}]
+set middle_y1 [expr {$middle_y0 + $middle_gap}]
 lassign $::env(SBC_CORNER_TURN_ORIENT) memory_west_orient memory_east_orient
 puts [format "spine: %.3f to %.3f um, memory columns %.3f to %.3f um, from y = %.2f to %.2f um" \
   $spine_x0 $spine_x1 [expr {$centre_x - $macro_width}] [expr {$centre_x + $macro_width}] \
-  $stack_y0 [expr {$stack_y0 + 6 * $macro_height}]]
+  $stack_y0 [expr {$stack_y0 + $stack_height}]]
 if {$centre_x - $macro_width < $spine_x0 + 2 || $centre_x + $macro_width > $spine_x1 - 2} {
   utl::error FLW 933 "the spine is too narrow for two columns of corner-turn memories"
 }
@@ -133,7 +142,8 @@ for {set column 0} {$column < 6} {incr column} {
   set orientation [expr {$east ? $memory_east_orient : $memory_west_orient}]
   foreach index [list $column [expr {$column + 6}]] offset {1 0} {
     set inst [dict get $by_index $index]
-    set y [expr {$stack_y0 + (2 * (2 - $level) + $offset) * $macro_height}]
+    set position [expr {2 * (2 - $level) + $offset}]
+    set y [expr {$stack_y0 + $position * $memory_pitch + ($position >= 3 ? $middle_gap - $memory_gap : 0)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
     puts [format "  %-24s %-2s (%.3f, %.3f)" [$inst getName] $orientation $x $y]

@@ -16,7 +16,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set m6_pitch $::env(SBC_M6_PITCH)
 set m6_width 0.288
 set m9_width $::env(SBC_M9_WIDTH)
-set m9_pitch $::env(SBC_M9_PITCH)
 # the M9 straps are the block's supply pins, as the chip's bumps feed them from above. fed only
 # at the partitions' M6 pin shapes, the static drop read 459%
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with GROUND
@@ -25,8 +24,20 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch \
   -spacing [expr {$m6_pitch / 2 - $m6_width}] -offset $::env(SBC_M6_OFFSET)
+# the M9 straps stand on the M7 bands' grid, with each strap's via stack in the middle of the free
+# tracks between two reserved bands. at a 10.8 um pitch the stacks' 0.576 um M7 landings fell on
+# the reserved bands, and only 29.6% of the M7 tracks stayed free for the chip's buses
+set m7_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M7]]
+set m7_tracks [$m7_grid getGridX]
+set m7_pitch [expr {double([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) / $dbu}]
+set m7_origin [expr {double([lindex $m7_tracks 0]) / $dbu}]
+set band_period [expr {$::env(SBC_M7_PERIOD_TRACKS) * $m7_pitch}]
+set free_centre [expr {$m7_origin + ($::env(SBC_M7_BAND_TRACKS) + ($::env(SBC_M7_PERIOD_TRACKS) - $::env(SBC_M7_BAND_TRACKS)) / 2.0 - 0.5) * $m7_pitch}]
+set m9_pitch [expr {$::env(SBC_M9_PERIODS) * $band_period}]
+set m9_pair [expr {$::env(SBC_M9_PAIR_PERIODS) * $band_period}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
-  -spacing [expr {$m9_pitch / 2 - $m9_width}] -offset [expr {$m9_pitch / 4}]
+  -spacing [expr {$m9_pair - $m9_width}] -offset [expr {$free_centre - $m9_width / 2}]
+puts [format "M9 straps: %.3f um pitch, VDD %.3f um after VSS, the first at %.3f um" $m9_pitch $m9_pair $free_centre]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

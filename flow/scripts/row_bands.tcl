@@ -2,8 +2,9 @@
 # the first step of the cross-port sum adds the partial sums of ports c and c + 4, which face each
 # other across the spine in row c. left free, the placer pulled those adders 250 um toward the
 # later steps, and their inputs missed setup by 40 ps on the wire back. each row's adders, their
-# input registers and the logic between stand in a fence in the west strip at the row's middle,
-# sized for the cells at SBC_ROW_DENSITY. a fence as tall as the row across the spine kept the
+# input registers and the logic between stand in a fence in a logic strip, at the row's end
+# nearer the die's middle where the second step adds the four pairs, and sized for the cells at
+# SBC_ROW_DENSITY. a fence as tall as the row across the spine kept the
 # other cells out of the whole spine
 proc fan_in {inst members_name} {
   upvar $members_name members
@@ -50,6 +51,17 @@ foreach inst [$block getInsts] {
   }
 }
 set fence_x1 [expr {$fence_x1 - round(1.0 * $dbu)}]
+# odd rows in the east strip, so each strip takes two
+set east_x1 [expr {round(($spine_x1 - 0.5) * $dbu)}]
+set east_x0 $east_x1
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" && [$master getName] ne $::env(SBC_PARTITION)} {
+    set box [$inst getBBox]
+    if {[$box xMax] > $east_x0 || $east_x0 == $east_x1} { set east_x0 [$box xMax] }
+  }
+}
+set east_x0 [expr {$east_x0 + round(1.0 * $dbu)}]
 
 dict for {row band} $row_boxes {
   set members {}
@@ -71,13 +83,21 @@ dict for {row band} $row_boxes {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   lassign $band low high
-  set height [expr {$area / $::env(SBC_ROW_DENSITY) / ($fence_x1 - $fence_x0)}]
+  # clear of the open middle of the memory columns
+  set gap_low [expr {round($middle_y0 * $dbu)}]
+  set gap_high [expr {round($middle_y1 * $dbu)}]
+  if {$high > $gap_low && $low < $gap_low} { set high $gap_low }
+  if {$low < $gap_high && $high > $gap_high} { set low $gap_high }
+  lassign [expr {$row % 2 ? [list $east_x0 $east_x1] : [list $fence_x0 $fence_x1]}] x0 x1
+  set height [expr {$area / $::env(SBC_ROW_DENSITY) / ($x1 - $x0)}]
   set pitch [expr {round(2.16 * $dbu)}]
   set height [expr {int(ceil($height / $pitch)) * $pitch}]
-  set y0 [expr {(($low + $high) / 2 - $height / 2) / $pitch * $pitch}]
+  set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  set centre [expr {min(max($middle, $low + $height / 2), $high - $height / 2)}]
+  set y0 [expr {($centre - $height / 2) / $pitch * $pitch}]
   set y1 [expr {$y0 + $height}]
   set region [odb::dbRegion_create $block row_$row]
-  odb::dbBox_create $region $fence_x0 $y0 $fence_x1 $y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
   $region setRegionType EXCLUSIVE
   set group [odb::dbGroup_create $region row_$row]
   foreach inst [dict keys $members] {
@@ -87,6 +107,52 @@ dict for {row band} $row_boxes {
     }
   }
   puts [format "row fence %d: %d registers and %d cells in all, %.0f um2, x = %.2f to %.2f um, y = %.2f to %.2f um" \
-    $row [llength $seeds] [dict size $members] [expr {$area / $dbu / $dbu}] [expr {double($fence_x0) / $dbu}] \
-    [expr {double($fence_x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+    $row [llength $seeds] [dict size $members] [expr {$area / $dbu / $dbu}] [expr {double($x0) / $dbu}] \
+    [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+
+# south end
+# the spine's end south of the memories stood empty while its strips overflowed, so the
+# late-sample counters, whose inputs are registered flags and whose reads are slow, stand there
+set members {}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} { continue }
+  foreach pattern $::env(SBC_SOUTH_UNITS) {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { lappend members $inst }
+  }
+}
+if {[llength $members]} {
+  set region [odb::dbRegion_create $block south_end]
+  odb::dbBox_create $region [expr {round(($spine_x0 + 0.5) * $dbu)}] [expr {round(4.32 * $dbu)}] \
+    [expr {round(($spine_x1 - 0.5) * $dbu)}] [expr {round(($stack_y0 - 1.0) * $dbu)}]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region south_end]
+  foreach inst $members {
+    $region addInst $inst
+    $group addInst $inst
+  }
+  puts [format "south end: %d cells below y = %.2f um" [llength $members] [expr {$stack_y0 - 1.0}]]
+}
+
+# middle
+# the later steps of the cross-port sum stand in the open middle of the
+# memory columns, where the four rows' pairs meet
+set members {}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} { continue }
+  foreach pattern $::env(SBC_MIDDLE_UNITS) {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { lappend members $inst }
+  }
+}
+if {[llength $members]} {
+  set region [odb::dbRegion_create $block middle]
+  odb::dbBox_create $region [expr {round(($spine_x0 + 0.5) * $dbu)}] [expr {round(($middle_y0 + 1.08) * $dbu)}] \
+    [expr {round(($spine_x1 - 0.5) * $dbu)}] [expr {round(($middle_y1 - 1.08) * $dbu)}]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region middle]
+  foreach inst $members {
+    $region addInst $inst
+    $group addInst $inst
+  }
+  puts [format "middle: %d cells from y = %.2f to %.2f um" [llength $members] $middle_y0 $middle_y1]
 }
