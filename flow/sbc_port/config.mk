@@ -77,6 +77,9 @@ export SBC_SCAN_MAX_LENGTH = 1000
 export SBC_SCAN_EXCLUDE =
 export SBC_SCAN_NO_END = *sync*
 export SBC_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+# the scan output's buffer stands at its pin on the outer edge. at the chain's end it drove the wire
+# across the partition alone, and the top read 327 ps of slew at the pin
+export SBC_SCAN_BUFFER_AT_PORT = 1
 # the constraints leave scan_en free in the flow, so that hold repair pads the shift paths too
 export SBC_SHIFT_PATHS = 1
 

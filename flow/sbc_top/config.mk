@@ -148,8 +148,10 @@ export SBC_GATE_CELL = ICGx3_ASAP7_75t_SL
 # gating and a tree of its own behind it, and the credit registers', whose register stands at the
 # die edge 70 to 80 ps of wire away
 export SBC_TAP_GATES = u_clk_ctrl.u_egr_gate.u_icg u_tap*.u_credit_gate.u_icg
-# the credit gates stand beside their register at the die edge, the egress gate in the egress unit
-export SBC_LOAD_GATES = u_tap*.u_credit_gate.u_icg u_clk_ctrl.u_egr_gate.u_icg
+# these gates stand at the middle of their registers, so the long wire is the tap tree's. behind a
+# gate left where the placer put it, the first buffer of the register port's, the corner-turn's
+# and the late counters' gated trees saw up to 100 ps of clock slew at the slow corner
+export SBC_LOAD_GATES = u_tap*.u_credit_gate.u_icg u_clk_ctrl.u_egr_gate.u_icg u_cfg_port.* u_ctb.* u_late_cnt.*
 # latency plan: the arrival at every register of clk_dsp and the divided clocks, slow corner,
 # placement estimate. a partition's clock pins are planned for that less its own mean insertion,
 # read flat on the routed partition (release-2)

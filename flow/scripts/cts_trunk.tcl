@@ -90,9 +90,16 @@ proc trunk_path {clock source from to} {
       set move [expr {min($step, abs($to_y - $y))}]
       set y [expr {$y + ($to_y > $y ? $move : -$move)}]
     }
-    # no repeater in the channel, which takes no cells
-    if {![blocked $x $y]} {
-      set source [trunk_buffer $clock $source $x $y]
+    # in the channel, which takes no cells, the repeater goes to the nearest free place along the
+    # path within half a step, or is left out
+    set placed_x ""
+    for {set shift 0} {$shift <= $step / 2} {incr shift 500} {
+      foreach candidate [list [expr {$x - $shift}] [expr {$x + $shift}]] {
+        if {$placed_x eq "" && ![blocked $candidate $y]} { set placed_x $candidate }
+      }
+    }
+    if {$placed_x ne ""} {
+      set source [trunk_buffer $clock $source $placed_x $y]
     }
   }
   return [trunk_buffer $clock $source $to_x $to_y]
@@ -207,6 +214,7 @@ puts "clock trunks: $moved_gates partition clock gates moved to their pins"
 set moved_gates 0
 set strips [$block findGroup edge_strips]
 foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} { continue }
   if {![matches_any [string map {\\ {}} [$gate getName]] $::env(SBC_LOAD_GATES)]} { continue }
   set xs {}
   set ys {}

@@ -73,7 +73,11 @@ set spine_x1 [snap [expr {$die_x1 - $edge_x - $part_width}] 0.432]
 # spine
 set channel_y1 [expr {[snap [expr {$die_y1 - $edge_y - 2 * $part_height}] 2.16]}]
 set channel_y0 [expr {$channel_y1 - $channel}]
-foreach {x0 x1} [list [expr {$edge_x}] $spine_x0 $spine_x1 [expr {$die_x1 - $edge_x}]] {
+# a piece of 4.32 um at the west one's middle keeps its rows for the clock trunk's repeater. without
+# it the trunk's first buffer drove the 120 um channel alone, with 117 ps of slew at the far end
+set island_x0 [snap [expr {($edge_x + $spine_x0) / 2 - 2.16}] 0.432]
+set island_x1 [expr {$island_x0 + 4.32}]
+foreach {x0 x1} [list [expr {$edge_x}] $island_x0 $island_x1 $spine_x0 $spine_x1 [expr {$die_x1 - $edge_x}]] {
   odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($channel_y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($channel_y1 * $dbu)}]
 }
@@ -92,7 +96,8 @@ foreach row [$block getRows] {
   set x_max [$box xMax]
   odb::dbRow_destroy $row
   set index 0
-  foreach {x0 x1} [list $x_min [expr {round($edge_x * $dbu)}] [expr {round($spine_x0 * $dbu)}] \
+  foreach {x0 x1} [list $x_min [expr {round($edge_x * $dbu)}] [expr {round($island_x0 * $dbu)}] \
+      [expr {round($island_x1 * $dbu)}] [expr {round($spine_x0 * $dbu)}] \
       [expr {round($spine_x1 * $dbu)}] [expr {round(($die_x1 - $edge_x) * $dbu)}] $x_max] {
     set x0 [expr {$x_min + int(ceil(double($x0 - $x_min) / $site_width)) * $site_width}]
     set sites [expr {($x1 - $x0) / $site_width}]
