@@ -39,7 +39,8 @@ PORT_FLOORPLAN_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,dont_use.tcl scan
 TOP_FLOORPLAN_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,dont_use.tcl scan_swap.tcl pdn_top.tcl macro_place_top.tcl pins_top.tcl m7_reserve.tcl)
 FLOORPLAN_TOOL_SCRIPTS := $(SBC_ROOT_DIR)/tools/layout.mk $(SBC_ROOT_DIR)/tools/layout.tcl
 PLACE_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,scan_stitch.tcl read_constraints.tcl report_placed.tcl)
-CTS_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,cts_prepare.tcl cts_finish.tcl read_constraints.tcl report_stage.tcl) \
+CTS_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,cts_prepare.tcl cts_finish.tcl read_constraints.tcl report_stage.tcl \
+  scan_stitch.tcl) \
   $(SBC_ROOT_DIR)/tools/layout.mk
 GRT_SCRIPTS := $(SBC_FLOW_DIR)/scripts/global_route_layers.tcl
 FINAL_SCRIPTS := $(addprefix $(SBC_FLOW_DIR)/scripts/,final_timing.tcl report_stage.tcl)

@@ -75,6 +75,9 @@ export SBC_SCAN_MAX_LENGTH = 1000
 export SBC_SCAN_EXCLUDE =
 export SBC_SCAN_NO_END = *sync*
 export SBC_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+# stitched once the clock tree is built, with each chain following the tree leaf by leaf, so that
+# neighbours on a chain share a clock branch and hold repair pads fewer shift paths
+export SBC_SCAN_STAGE = cts
 # the constraints leave scan_en free in the flow, so that hold repair pads the shift paths too
 export SBC_SHIFT_PATHS = 1
 

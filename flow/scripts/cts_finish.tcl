@@ -142,6 +142,9 @@ if {[info exists ::env(SBC_DELAYED_ROOTS)]} {
 # constraints behind the tree
 # port delays now count from the mean clock arrival at the registers
 set ::clock_tree_built 1
+if {[info exists ::env(SBC_SCAN_STAGE)] && $::env(SBC_SCAN_STAGE) eq "cts"} {
+  source [file join [file dirname [info script]] scan_stitch.tcl]
+}
 source [file join [file dirname [info script]] read_constraints.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -1,9 +1,16 @@
-# scan stitch by location, after the first global placement
+# scan stitch along the clock tree
 # chains never mix clock domains or edges, so no lockup latch is needed; each domain gets a share
-# of the free scan ports by its flop count, and its flops are cut into bands by y and walked as a snake
+# of the free scan ports by its flop count
+
+# with SBC_SCAN_STAGE = cts the chains wait for the tree, and the call after global placement
+# leaves the database as it is
+if {[info exists ::env(SBC_SCAN_STAGE)] && $::env(SBC_SCAN_STAGE) eq "cts"
+    && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  puts "scan stitch: left to the clock-tree stage"
+  return
+}
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set max_length $::env(SBC_SCAN_MAX_LENGTH)
 
 proc net_driver {net} {
@@ -13,23 +20,38 @@ proc net_driver {net} {
   return "NULL"
 }
 
-# clock root of a net: the port or cell behind buffers, inverters and clock gates
+# clock cells: buffers and inverters pass the clock from A to Y, clock gates from CLK to GCLK
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^ICG} $master]} { return CLK }
+  if {[regexp {^(BUF|INV|CKINV|HB)} $master]} { return A }
+  return ""
+}
+
+proc clock_output {inst} {
+  if {[clock_input $inst] eq "CLK"} { return GCLK }
+  return Y
+}
+
+# root of a clock net: the net of the port or cell behind the clock cells
 proc clock_root {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set ports [$net getBTerms]
-    if {[llength $ports] > 0} { return [[lindex $ports 0] getName] }
+  for {set depth 0} {$depth < 1000} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} { return $net }
     set driver [net_driver $net]
-    if {$driver eq "NULL"} { return [$net getName] }
+    if {$driver eq "NULL"} { return $net }
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^ICG} $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return [$inst getName]
-    }
+    set input [clock_input $inst]
+    if {$input eq "" || [[$inst findITerm $input] getNet] eq "NULL"} { return $net }
+    set net [[$inst findITerm $input] getNet]
   }
+  return $net
+}
+
+proc root_name {net} {
+  set ports [$net getBTerms]
+  if {[llength $ports] > 0} { return [[lindex $ports 0] getName] }
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} { return [[$driver getInst] getName] }
   return [$net getName]
 }
 
@@ -54,6 +76,118 @@ proc core_point {point} {
   set core [[ord::get_db_block] getCoreArea]
   lassign $point x y
   list [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]
+}
+
+# scan flops of one edge on a clock net, and the clock nets one cell further down
+proc tree_loads {net edge} {
+  set flops {}
+  set nets {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp "^SDF${edge}x" [[$inst getMaster] getName]] && $pin eq "CLK"} {
+      lappend flops $inst
+    } elseif {$pin eq [clock_input $inst]} {
+      set output [[$inst findITerm [clock_output $inst]] getNet]
+      if {$output ne "NULL"} { lappend nets $output }
+    }
+  }
+  list $flops $nets
+}
+
+# flop count and box of a subtree: {count xmin ymin xmax ymax}
+proc flop_box {flops} {
+  set box [list [llength $flops] 1e18 1e18 -1e18 -1e18]
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lassign $box count xmin ymin xmax ymax
+    set box [list $count [expr {min($xmin, $x)}] [expr {min($ymin, $y)}] [expr {max($xmax, $x)}] [expr {max($ymax, $y)}]]
+  }
+  return $box
+}
+
+proc tree_box {net edge} {
+  lassign [tree_loads $net $edge] flops nets
+  lassign [flop_box $flops] count xmin ymin xmax ymax
+  foreach child $nets {
+    lassign [tree_box $child $edge] child_count child_xmin child_ymin child_xmax child_ymax
+    if {$child_count == 0} { continue }
+    incr count $child_count
+    set xmin [expr {min($xmin, $child_xmin)}]
+    set ymin [expr {min($ymin, $child_ymin)}]
+    set xmax [expr {max($xmax, $child_xmax)}]
+    set ymax [expr {max($ymax, $child_ymax)}]
+  }
+  set ::tree_boxes($net) [list $count $xmin $ymin $xmax $ymax]
+}
+
+# distance from the walk's position to a box, then to the box's centre
+proc box_distance {box} {
+  lassign $::walk_position x y
+  lassign $box count xmin ymin xmax ymax
+  set outside [expr {max($xmin - $x, 0, $x - $xmax) + max($ymin - $y, 0, $y - $ymax)}]
+  set centre [expr {abs(($xmin + $xmax) / 2.0 - $x) + abs(($ymin + $ymax) / 2.0 - $y)}]
+  list $outside $centre
+}
+
+proc nearer {first second} {
+  lassign $first first_outside first_centre
+  lassign $second second_outside second_centre
+  expr {$first_outside < $second_outside || ($first_outside == $second_outside && $first_centre < $second_centre)}
+}
+
+# walk down the tree, taking at each net the nearest of its own flops' leaf and its subtrees.
+# consecutive leaves then share the deepest common branch that location allows, so their
+# arrivals differ by little more than that branch's skew
+proc tree_walk {net edge} {
+  lassign [tree_loads $net $edge] flops nets
+  set items {}
+  if {[llength $flops]} {
+    lappend items [list leaf $flops [flop_box $flops]]
+  }
+  foreach child $nets {
+    if {[lindex $::tree_boxes($child) 0] > 0} {
+      lappend items [list tree $child $::tree_boxes($child)]
+    }
+  }
+  while {[llength $items]} {
+    set best 0
+    set best_distance [box_distance [lindex $items 0 2]]
+    for {set i 1} {$i < [llength $items]} {incr i} {
+      set distance [box_distance [lindex $items $i 2]]
+      if {[nearer $distance $best_distance]} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $items $best] kind object
+    set items [lreplace $items $best $best]
+    if {$kind eq "tree"} {
+      tree_walk $object $edge
+      continue
+    }
+
+    # flops of the leaf by location, nearest first
+    set left $object
+    while {[llength $left]} {
+      lassign $::walk_position x y
+      set best 0
+      set best_distance 1e18
+      for {set i 0} {$i < [llength $left]} {incr i} {
+        lassign [[lindex $left $i] getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      set inst [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend ::walk_order [list $inst $net]
+      set ::walk_position [$inst getLocation]
+    }
+  }
 }
 
 set port_buffer [[ord::get_db] findMaster $::env(SBC_SCAN_PORT_BUFFER)]
@@ -86,26 +220,27 @@ foreach index [lsort -integer [dict keys $free_in]] {
 }
 
 # scan flops by domain
-set domains {}
+set counts {}
+set roots {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^SDF([HL])x} $master -> edge]} { continue }
+  if {![regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge]} { continue }
   set root [clock_root [[$inst findITerm CLK] getNet]]
-  set location [$inst getLocation]
-  dict lappend domains "$root $edge" [list $inst [lindex $location 0] [lindex $location 1]]
+  set domain "[root_name $root] $edge"
+  dict incr counts $domain
+  dict set roots $domain $root
 }
 set total 0
-dict for {domain flops} $domains { incr total [llength $flops] }
+dict for {domain count} $counts { incr total $count }
 set chain_count [llength $ports]
-if {$chain_count < [dict size $domains]} {
-  utl::error FLW 921 "[dict size $domains] clock domains but $chain_count free scan ports"
+if {$chain_count < [dict size $counts]} {
+  utl::error FLW 921 "[dict size $counts] clock domains but $chain_count free scan ports"
 }
 
 # chains per domain: what the length limit needs, then each spare one to the domain with the longest chains
 set shares {}
 set given 0
-dict for {domain flops} $domains {
-  set need [expr {max(1, int(ceil(double([llength $flops]) / $max_length)))}]
+dict for {domain count} $counts {
+  set need [expr {max(1, int(ceil(double($count) / $max_length)))}]
   dict set shares $domain $need
   incr given $need
 }
@@ -115,51 +250,63 @@ if {$given > $chain_count} {
 while {$given < $chain_count} {
   set longest ""
   set longest_length 0
-  dict for {domain flops} $domains {
-    set length [expr {double([llength $flops]) / [dict get $shares $domain]}]
+  dict for {domain count} $counts {
+    set length [expr {double($count) / [dict get $shares $domain]}]
     if {$length > $longest_length} { set longest $domain; set longest_length $length }
   }
   dict incr shares $longest
   incr given
 }
+
 # stitch
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-puts $report "chain domain edge length first last"
+puts $report "chain domain edge length leaf_changes first last"
 set port_cursor 0
-set band_height [expr {10.0 * $dbu}]
-dict for {domain flops} $domains {
+set all_changes 0
+set freed {}
+dict for {domain count} $counts {
+  lassign $domain root_label edge
   set share [dict get $shares $domain]
-  set flops [lsort -integer -index 2 $flops]
-  set size [expr {int(ceil(double([llength $flops]) / $share))}]
+
+  # walk from the domain's first scan input
+  set root [dict get $roots $domain]
+  array unset ::tree_boxes
+  tree_box $root $edge
+  set ::walk_order {}
+  set ::walk_position [pin_centre [dict get $free_in [lindex $ports $port_cursor]]]
+  tree_walk $root $edge
+  if {[llength $::walk_order] != $count} {
+    utl::error FLW 923 "the walk down the tree of $root_label reached [llength $::walk_order] of $count flops"
+  }
+
+  set size [expr {int(ceil(double($count) / $share))}]
   for {set part 0} {$part < $share} {incr part} {
-    set group [lrange $flops [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set group [lrange $::walk_order [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
     if {[llength $group] == 0} { continue }
 
-    # snake through bands of 10 um
-    set keyed {}
-    foreach flop $group {
-      lassign $flop inst x y
-      set band [expr {int($y / $band_height)}]
-      set key [expr {$band % 2 ? -$x : $x}]
-      lappend keyed [list $inst $band $key]
-    }
-    set chain {}
-    foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-      lappend chain [lindex $flop 0]
-    }
-
     # a chain never ends on the first stage of a synchronizer
-    set last [lindex $chain end]
+    set last [lindex $group end 0]
     if {[matches_any [$last getName] $::env(SBC_SCAN_NO_END)]} {
-      for {set i [expr {[llength $chain] - 2}]} {$i >= 0} {incr i -1} {
-        set moved [lindex $chain $i]
-        if {![matches_any [$moved getName] $::env(SBC_SCAN_NO_END)]} {
-          set chain [lreplace $chain $i $i]
-          lappend chain $moved
+      for {set i [expr {[llength $group] - 2}]} {$i >= 0} {incr i -1} {
+        set moved [lindex $group $i]
+        if {![matches_any [[lindex $moved 0] getName] $::env(SBC_SCAN_NO_END)]} {
+          set group [lreplace $group $i $i]
+          lappend group $moved
           break
         }
       }
     }
+
+    set chain {}
+    set changes 0
+    set leaf ""
+    foreach item $group {
+      lassign $item inst net
+      lappend chain $inst
+      if {$leaf ne "" && $net ne $leaf} { incr changes }
+      set leaf $net
+    }
+    incr all_changes $changes
 
     set index [lindex $ports $port_cursor]
     incr port_cursor
@@ -174,10 +321,15 @@ dict for {domain flops} $domains {
     $in_buffer setPlacementStatus PLACED
     $in_buffer setDoNotTouch 1
 
+    # SI read the flop's own output, which placement repair may have buffered for SI alone
     foreach inst $chain {
       set si [$inst findITerm SI]
+      set old [$si getNet]
       $si disconnect
       $si connect $previous
+      if {$old ne "NULL" && [net_driver $old] ne "NULL"} {
+        lappend freed [[[net_driver $old] getInst] getName]
+      }
       set previous [[$inst findITerm QN] getNet]
     }
 
@@ -187,6 +339,7 @@ dict for {domain flops} $domains {
     # first. a reader of the DEF would otherwise join the tie net to the port by its name
     set out_term [dict get $free_out $index]
     set out_name [$out_term getName]
+    lappend freed [[[net_driver [$out_term getNet]] getInst] getName]
     $out_term disconnect
     set clash [$block findNet $out_name]
     if {$clash ne "NULL"} {
@@ -208,38 +361,42 @@ dict for {domain flops} $domains {
     }
     $out_buffer setPlacementStatus PLACED
     $out_buffer setDoNotTouch 1
-    lassign $domain root edge
-    puts $report "$index $root $edge [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
+    puts $report "$index $root_label $edge [llength $chain] $changes [[lindex $chain 0] getName] [[lindex $chain end] getName]"
   }
 }
 close $report
 
-# tie cells and buffers that no longer drive anything, and the nets they leave empty
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { continue }
-    set used 0
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
-      lappend nets $net
-      if {[$iterm isOutputSignal] && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} {
-        set used 1
-      }
-    }
-    if {!$used} {
-      odb::dbInst_destroy $inst
-      foreach net $nets {
-        if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} { odb::dbNet_destroy $net }
-      }
-      set removed 1
+# tie cells and buffers that the stitch left driving nothing, and the nets they leave empty
+set removed 0
+set freed [lsort -unique $freed]
+for {set i 0} {$i < [llength $freed]} {incr i} {
+  set inst [$block findInst [lindex $freed $i]]
+  if {$inst eq "NULL"} { continue }
+  if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { continue }
+  set used 0
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    lappend nets $net
+    if {[$iterm isOutputSignal] && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} {
+      set used 1
     }
   }
+  if {$used} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [net_driver $net] ne "NULL"} {
+      lappend freed [[[net_driver $net] getInst] getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} { odb::dbNet_destroy $net }
+  }
+  incr removed
 }
 
 source [file join [file dirname [info script]] read_constraints.tcl]
 
-puts "scan stitch: $total flops in $port_cursor chains of [dict size $domains] clock domains, see scan_chains.rpt"
+puts "scan stitch: $total flops in $port_cursor chains of [dict size $counts] clock domains, $all_changes leaf changes, $removed cells removed, see scan_chains.rpt"

@@ -1,6 +1,6 @@
 # scan swap
 # each plain flop becomes the scan flop of the same size and threshold; scan enable goes to SE, and SI
-# reads the flop's own output until the chains are stitched after the first global placement
+# reads the flop's own output until the chains are stitched
 
 set block [ord::get_db_block]
 set db [ord::get_db]
