@@ -34,7 +34,8 @@ early: $(PORT_BUILD)/placed.def $(TOP_BUILD)/placed.def
 	signoff run signoff/sbc_port.toml --early $(PORT_BUILD)/placed.def --out build/signoff/sbc_port.early
 	signoff run signoff/sbc_top.toml --early $(TOP_BUILD)/placed.def --out build/signoff/sbc_top.early
 
-check-floorplan: $(PORT_BUILD)/placed.def $(TOP_BUILD)/placed.def
+# the chain report comes from the clock-tree stage, where the chains are stitched
+check-floorplan: $(PORT_BUILD)/placed.def $(TOP_BUILD)/placed.def $(PORT_BUILD)/cts.odb $(TOP_BUILD)/cts.odb
 	python3 scripts/check_floorplan.py $(PORT_BUILD)
 	python3 scripts/check_floorplan.py $(TOP_BUILD)
 
