@@ -87,4 +87,4 @@ reason = "the resets are held inactive through the shift, where every scan flop 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+reason = "flops are swapped to scan flops after the floorplan and stitched after the clock tree, and the RTL ties scan_out low"

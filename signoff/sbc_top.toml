@@ -69,16 +69,16 @@ modes = ["shift"]
 reason = "the resets are held inactive through the shift, where every scan flop takes SI and not the synchronized reset on its D input"
 
 [[crossing]]
+scheme = "other"
+from = ["u_cfg_port.request"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "the clk_cfg scan chain, stitched along the clock tree, ends on the register port's request, and its scan output is read only in shift mode, where every flop is clocked by scan_clk"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.request", "u_cfg_port.ack_dsp"]
 reason = "the register port's request and acknowledge, each synchronized by sync_2ff on the other clock"
-
-[[crossing]]
-scheme = "other"
-from = ["u_cfg_port.held_addr"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "a scan chain stitched by location ends on a held register-port address bit, and its scan output is read only in shift mode, where every flop is clocked by scan_clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -100,4 +100,4 @@ reason = "static in functional mode, where every scan flop takes D and not SI (e
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+reason = "flops are swapped to scan flops after the floorplan and stitched after the clock tree, and the RTL ties scan_out low"
