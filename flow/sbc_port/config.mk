@@ -80,6 +80,9 @@ export SBC_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 # the scan output's buffer stands at its pin on the outer edge. at the chain's end it drove the wire
 # across the partition alone, and the top read 327 ps of slew at the pin
 export SBC_SCAN_BUFFER_AT_PORT = 1
+# stitched once the clock tree is built, with each chain following the tree leaf by leaf, so that
+# neighbours on a chain share a clock branch and hold repair pads fewer shift paths
+export SBC_SCAN_STAGE = cts
 # the constraints leave scan_en free in the flow, so that hold repair pads the shift paths too
 export SBC_SHIFT_PATHS = 1
 

@@ -117,6 +117,12 @@ export SBC_SCAN_MAX_LENGTH = 1000
 export SBC_SCAN_EXCLUDE = u_clk_ctrl.* u_tap*.* credit_q*
 export SBC_SCAN_NO_END = *sync*
 export SBC_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+# stitched once the clock tree is built, with each chain following the tree leaf by leaf, so that
+# neighbours on a chain share a clock branch and hold repair pads fewer shift paths
+export SBC_SCAN_STAGE = cts
+# the register port's clk_cfg chain ends on its request register, which sign-off's crossing entry
+# for the scan outputs names
+export SBC_SCAN_LAST = u_cfg_port.request*
 export SBC_SCAN_BUFFER_AT_PORT = 1
 
 # final report
