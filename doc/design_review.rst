@@ -358,3 +358,83 @@ Findings on the model and the assertions
      - Scan mode check (``make check-scan-mode``). A copy of ``egr_axis``
        whose ``egr_phase`` is one step off fails it, and fires both
        assertions in the bench's workload run.
+
+Findings on the block-start remainder
+-------------------------------------
+
+The change that takes the remainder by 3 of a written first slot on
+``clk_cfg`` (``held_residue``, handed over as ``reg_residue``) and keeps the
+count's remainder beside it in ``rel_seq`` (``ahead_residue``) was read
+against the specification (Starting the release, Coefficients and global
+apply, Clocks, Resets, Scan) and the interface description (Register port,
+Registers). The new ``rel_seq`` was proved equal to the previous one at every
+output in every cycle by k-induction of the two side by side, at both lane
+counts, with the written remainder tied to the data only in the cycle of a
+``REL_FIRST`` write (Yices, and the two invariants that the proof rests on
+again with Z3). The remainder function was checked against x mod 3 for every
+27-bit value, and the step and block-start functions at every boundary of 32
+slots, the wrap at 2^32 included. The proof fails when the remainder is taken
+from bits 30:4, when it is left free, and when the restart at the wrap is
+removed. These proofs are not kept in the project.
+
+The cases that showed no fault are the register port's outputs and their
+cycles, which the change leaves as they were, and the new registers. Each
+remainder register is clocked with the data that it goes with, through the
+same clock gate, and has no reset, like that data. ``ahead_residue`` is reset
+to 0 with ``slot_ahead``, and every new register is an ordinary flop in the
+chains. The path from ``held_residue`` to ``reg_residue`` falls under the
+existing bound from ``clk_cfg`` to ``clk_dsp`` and needs no exception of its
+own, and the qualified crossing entry names it. ``make bench`` passed at both
+levels (bench, coverage and mutants) and ``make checks-rtl`` passed.
+Sign-off's crossings, gatesim, equivalence and timing were not run on the
+change, because they need a routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - Every ``REL_FIRST`` that the bench writes before arming is a multiple
+       of 96, so the written remainder is always 0, and no run releases
+       across 2^32. Four faults in the new logic pass all ten runs of the
+       top's bench: ``reg_residue`` held at 0, the written remainder ignored
+       by ``block_start``, ``ahead_residue`` reset to 1, and the restart at
+       the wrap removed. Only a remainder of bits 30:4 (workload run) and a
+       remainder that never steps (every run) are caught.
+     - minor
+     - Open. Bench runs whose ``REL_FIRST`` is 96k + 32 and 96k + 64, so
+       that the first block sent starts at 96(k + 1), and a run that
+       releases across 2^32.
+     - Open. Each of the four faults must fail the new runs.
+   * - B2
+     - The functional crossing entry for ``scan_out`` names only
+       ``u_cfg_port.held_addr``, where a chain stitched by location ended in
+       release 1.1, after it had ended on ``held_wdata`` in the layout
+       before. Two more ``clk_cfg`` flops (``held_residue``) now stand among
+       those registers. A chain that ends on one of them is a crossing that
+       no entry lists, and the entry for ``held_addr`` then matches nothing,
+       so sign-off's crossings check fails.
+     - minor
+     - Open. Name every held register (``u_cfg_port.held_*``) in that entry,
+       so that any stitch order is covered.
+     - Sign-off's crossings check on the next routed top.
+   * - B3
+     - The bound from ``clk_cfg`` to ``clk_dsp`` and the hold false path
+       rely on the held words staying still while ``u_bus_gate`` can capture
+       them, and ``reg_residue`` now relies on it too to match
+       ``reg_wdata``. Sign-off's qualified scheme checks only that the gate
+       follows the synchronized request, and nothing asserts the stability,
+       so a held word that changed during a capture would go unseen. By
+       reading it holds, because ``u_capture_gate`` opens only after a
+       ``clk_cfg`` cycle with ``request`` low, and ``request_seen`` follows
+       ``request`` within three ``clk_dsp`` edges (2.2 ns) against the
+       10 ns ``clk_cfg`` period.
+     - minor
+     - Open. An assertion in ``cfg_port`` that every held register is
+       unchanged at each ``clk_dsp`` edge on which ``start`` is 1.
+     - Every access of the bench, once the assertion is in place.
