@@ -158,6 +158,8 @@ export SBC_TAP_GATES = u_clk_ctrl.u_egr_gate.u_icg u_tap*.u_credit_gate.u_icg
 # gate left where the placer put it, the first buffer of the register port's, the corner-turn's
 # and the late counters' gated trees saw up to 100 ps of clock slew at the slow corner
 export SBC_LOAD_GATES = u_tap*.u_credit_gate.u_icg u_clk_ctrl.u_egr_gate.u_icg u_cfg_port.* u_ctb.* u_late_cnt.*
+export SBC_GATE_FANOUT = 4
+export SBC_GATE_DRIVER = BUFx16f_ASAP7_75t_SL
 # latency plan: the arrival at every register of clk_dsp and the divided clocks, slow corner,
 # placement estimate. a partition's clock pins are planned for that less its own mean insertion,
 # read flat on the routed partition (release-2)

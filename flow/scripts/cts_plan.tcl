@@ -240,6 +240,39 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# gate drivers
+# a gate at the middle of its registers drove the tree builder's leaf buffers straight, up to ten
+# over 65 um, and the far ones saw 127 ps of slew at the slow corner. a gate with more than
+# SBC_GATE_FANOUT loads drives them through a buffer of its own beside it
+set gate_master [[ord::get_db] findMaster $::env(SBC_GATE_DRIVER)]
+set driven 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} { continue }
+  if {![matches_any [string map {\\ {}} [$gate getName]] $::env(SBC_LOAD_GATES)]} { continue }
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] <= $::env(SBC_GATE_FANOUT)} { continue }
+  set buffer [odb::dbInst_create $block $gate_master clkbuf_gate_$driven]
+  set feed [odb::dbNet_create $block clknet_gate_$driven]
+  $feed setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $feed
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  incr driven
+}
+puts "latency plan: $driven clock gates drive their loads through a buffer"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 plan_walk
 foreach pair $gate_pairs {
   lassign $pair lnk_clock dsp_clock
