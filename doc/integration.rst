@@ -74,9 +74,14 @@ ingress and egress ports on the neighbours' divided clocks.
 Pins
 ----
 
-All pins are on the die edge. The ingress buses of ports 0 to 3 leave on the
-north edge and those of ports 4 to 7 on the south edge, each over its own
-partition. Everything else is on the west edge.
+All pins are on the die edge. The partitions stand in four rows of two, and
+each port's ingress bus, its credit and its partition's 32 scan ports leave
+on the die edge beside its own partition: ports 0 to 3 on the west edge, north
+to south, and ports 4 to 7 on the east edge. The egress leaves on the north
+edge and the top's own scan ports on the south edge, both across the spine
+between the partition columns. The clocks, ``div_sync``, the register port,
+the resets, ``scan_en`` and ``scan_mode`` stand on the west edge at
+mid-height, in the 8.64 um channel between the second and third partitions.
 
 .. include:: generated/pins.inc
 
@@ -226,8 +231,8 @@ Floor and power
 
 The block routes signals on M1 to M7, and M9 carries power only. The chip
 may place no cell inside the outline, and may route over it only in the
-reserved M7 bands. Signals reach the pins on M4 from the west and on M5 from
-the north and south.
+reserved M7 bands. Signals reach the pins on M4 from the west and east and
+on M5 from the north and south.
 
 A third of the M7 tracks is left free for the chip's timing and tile-link
 buses that cross above the block. The floorplan blocks 8 tracks in every 24
@@ -260,8 +265,10 @@ Scan
 ``scan_clk`` and the dividers hold. There are 144 chains of at most 1,000
 flip-flops, each kept inside one partition or inside the top: chain 16p + k
 (``scan_in[16p + k]`` to ``scan_out[16p + k]``, k from 0 to 15) lies in
-partition p, and chains 128 to 143 in the top. Both ends of every chain are
-on the west edge, where the pin table places them. The reset synchronizers,
+partition p, and chains 128 to 143 in the top. The ends of a partition's chains are on the
+die edge beside that partition, and those of the top's chains on the south
+edge, where the pin table places them. The chains follow the clock tree leaf by
+leaf. The reset synchronizers,
 the divider registers, the clock taps' enables and the eight ingress credit
 registers are not in the chains. ``scan_mode`` may change only while
 ``clk_dsp`` and ``scan_clk`` are stopped, and ``div_sync`` must follow each

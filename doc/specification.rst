@@ -602,8 +602,9 @@ Scan
 ----
 
 Chains hold at most 1,000 flip-flops and stay inside one partition or inside
-the top, 16 chains in each partition and 16 in the top. All chain ends are on
-the west edge. Clock gates take ``scan_en`` on their test enable, except the
+the top, 16 chains in each partition and 16 in the top. A partition's chain
+ends are on the die edge beside the partition, and the top's on the south
+edge. Clock gates take ``scan_en`` on their test enable, except the
 gates of the divided clocks and of the partitions' ``clk_dsp``, which take
 ``scan_mode`` so that every clock also runs in capture. The reset
 synchronizers, the divider registers, the taps' enables and the eight credit
