@@ -97,3 +97,13 @@ Not run
 Sign-off was run on layouts h, i and k only for slack, the electrical
 limits, the crossings and the goals, and the clock-tree check on h, i and k.
 Layouts a to g were not signed off.
+
+Layout l
+--------
+
+After release 1.2 read a static drop of 2.26% (VDD) and 2.12% (VSS) at the
+top, the M9 straps were tried at four periods of the M7 bands (6.144 um) with
+VDD two periods after VSS. The flow routed with no marker (+7.4 ps setup,
++12.8 ps hold at FF), and sign-off's ir check alone read 2.52% and 2.48%, at
+the same clock leaf buffer where ``u_port6`` and ``u_port7`` meet. The
+settings went back to the release's.
