@@ -596,6 +596,20 @@ output and its output is a block port, so the tester sees both without it. In
 shift mode (``scan_mode`` = 1, ``scan_en`` = 1) every clock is ``scan_clk``
 and the dividers hold.
 
+The chains are stitched once the clock tree is built, ahead of the timing
+repair that follows it, whose hold repair then pads the shift paths that
+remain. A chain never mixes clock domains or edges. Each domain's flip-flops are
+taken in the order of a walk down its tree from the domain's first scan
+input, which enters the nearest subtree first at every branch and takes the
+flip-flops of a leaf nearest first. The walk is cut into the domain's chains,
+and a chain whose last flip-flop is a synchronizer's first stage ends on
+another flip-flop of the chain instead. Neighbours on a chain therefore share
+a leaf, or else a low branch of the tree, and the stitch report
+(``scan_chains.rpt``) gives each chain's number of leaf changes. In scan-leaf-1
+the partition's chains changed leaf 247 times for 4,733 flip-flops and the
+top's 953 times for 6,059, against 2,221 and 3,671 when the chains were
+stitched by location after placement.
+
 Floorplan
 ---------
 
