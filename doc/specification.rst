@@ -620,7 +620,9 @@ taken in the order of a walk down its tree from the domain's first scan
 input, which enters the nearest subtree first at every branch and takes the
 flip-flops of a leaf nearest first. The walk is cut into the domain's chains,
 and a chain whose last flip-flop is a synchronizer's first stage ends on
-another flip-flop of the chain instead. Neighbours on a chain therefore share
+another flip-flop of the chain instead. The top's ``clk_cfg`` chain always
+ends on the register port's request register, which the sign-off
+configuration's crossing entry for the scan outputs names. Neighbours on a chain therefore share
 a leaf, or else a low branch of the tree, and the stitch report
 (``scan_chains.rpt``) gives each chain's number of leaf changes. In scan-leaf-1
 the partition's chains changed leaf 247 times for 4,733 flip-flops and the
