@@ -445,3 +445,15 @@ Run table
      - 0 / 0
      - n/a
      - n/a
+   * - scan-leaf-1
+     - a1983ba
+     - both
+     - routed, GDS, views; sign-off's timing, crossings, structure and equiv (``--only``), scan and flat timing checks
+     - 31,618 / 32,697 in the final netlists
+     - +10.4 / +5.4 (routed, flow)
+     - 0 / 0
+     - met / met
+     - n/a
+     - 0 / 0
+     - n/a
+     - n/a
