@@ -756,6 +756,54 @@ The spine's logic is placed by the placer within these fences:
        of placement
      - the ingress and scan port buffers and the cells on their nets
 
+.. image:: images/sbc_top_units.png
+   :width: 300
+
+The picture is drawn by ``make pictures`` (``flow/scripts/unit_picture.py``)
+from the final DEF of release 1.2 (commit 2ab15c3), with one colour for each
+unit of the top. ``make pictures`` also counts each unit's cells by band of
+the spine, each cell at its centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - South end (y below 41 um)
+     - Beside the southern memories
+     - Channel band
+     - Beside the northern memories
+     - North end (y above 545 um)
+   * - ``u_xport_acc``
+     - 0
+     - 3,196
+     - 88
+     - 678
+     - 0
+   * - ``u_ctb``
+     - 0
+     - 919
+     - 101
+     - 2,783
+     - 0
+   * - ``u_egr_axis``
+     - 0
+     - 1
+     - 0
+     - 2,716
+     - 1,116
+   * - ``u_late_cnt``
+     - 2,287
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``u_rel_seq``
+     - 0
+     - 871
+     - 25
+     - 144
+     - 0
+
 Each partition's partial sum and release pipelines stand at the distance that
 the placer gives them between their partition pin and the fences. The
 corner-turn's read registers stand in the strip beside their two memories,

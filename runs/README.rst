@@ -457,3 +457,27 @@ Run table
      - 0 / 0
      - n/a
      - n/a
+   * - outline-1
+     - a609032
+     - both
+     - layouts a to l of the outline of four rows of two, in the working tree; routed from e on
+     - 30,812 / 31,194 logic cells as placed (layout k)
+     - +9.5 / +24.6 (routed, flow, layout k)
+     - 0 / 0
+     - met / met
+     - 209 edges at global route (layout k)
+     - 0 / 0
+     - n/a
+     - 61.4% / 58.7% placed
+   * - release-4
+     - 2ab15c3
+     - both
+     - release 1.2, whole sign-off from a clean checkout, hand-off views
+     - 30,812 / 31,194 logic cells as placed
+     - +13.9 / +12.8 (sign-off, SS)
+     - 0 / 0
+     - met / met (+8.1 / +11.3 at FF)
+     - n/a
+     - 0 / 0
+     - 4,546 / 4,648
+     - 61.4% / n/a
