@@ -10,6 +10,12 @@ and the clock tree built to the new latency plan. The layouts before it are
 in ``runs/outline-1.rst``; the release's layout is layout k there, and its
 final netlist is the same file.
 
+``make signoff`` exited 2 after 5,916 s (98.6 minutes), because the top's
+sign-off failed, the project's clock-tree check failed and the flat timing
+check read FAIL on its stale open row, and ``make handoff`` exited 0 after
+37 s. The flows of both levels took about 11 minutes of it, the partition's
+sign-off about 32 and the top's about 53.
+
 Verdicts
 --------
 
