@@ -81,6 +81,8 @@ export SBC_MIDDLE_UNITS =
 # power grid
 # M9 across the die, joined to the own area's M6 straps and the partitions' M6 pins by stacked vias
 export PDN_TCL = $(SBC_FLOW)/scripts/pdn_top.tcl
+export SBC_M5_PITCH = 5.4
+export SBC_M5_OFFSET = 0.3
 export SBC_M6_PITCH = 10.8
 export SBC_M6_OFFSET = 2.7
 # the own area's M6 straps reach M9 by stacked vias, whose M7 landing is as wide as the M9 strap

@@ -144,6 +144,9 @@ if {[info exists ::env(SBC_DELAYED_ROOTS)]} {
 set ::clock_tree_built 1
 if {[info exists ::env(SBC_SCAN_STAGE)] && $::env(SBC_SCAN_STAGE) eq "cts"} {
   source [file join [file dirname [info script]] scan_stitch.tcl]
+  # the stitch adds buffers at the scan ports, whose supply pins join the rails here. only the
+  # final stage joined them before, so the routed database had 16 buffers without supply
+  global_connect
 }
 source [file join [file dirname [info script]] read_constraints.tcl]
 set_propagated_clock [all_clocks]
