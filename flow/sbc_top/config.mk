@@ -81,6 +81,7 @@ export SBC_MIDDLE_UNITS =
 # power grid
 # M9 across the die, joined to the own area's M6 straps and the partitions' M6 pins by stacked vias
 export PDN_TCL = $(SBC_FLOW)/scripts/pdn_top.tcl
+export SBC_M5_WIDTH = 0.12
 export SBC_M5_PITCH = 5.4
 export SBC_M5_OFFSET = 0.3
 export SBC_M6_PITCH = 10.8

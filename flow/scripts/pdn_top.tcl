@@ -21,7 +21,7 @@ set m9_width $::env(SBC_M9_WIDTH)
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(SBC_M5_PITCH) \
+add_pdn_stripe -grid core -layer M5 -width $::env(SBC_M5_WIDTH) -spacing 0.072 -pitch $::env(SBC_M5_PITCH) \
   -offset $::env(SBC_M5_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch \
   -spacing [expr {$m6_pitch / 2 - $m6_width}] -offset $::env(SBC_M6_OFFSET)
