@@ -81,9 +81,12 @@ export SBC_MIDDLE_UNITS =
 # power grid
 # M9 across the die, joined to the own area's M6 straps and the partitions' M6 pins by stacked vias
 export PDN_TCL = $(SBC_FLOW)/scripts/pdn_top.tcl
-export SBC_M5_WIDTH = 0.12
+# the logic strips beside the memory columns hold rows about 7 um long, fed only by the M5 pair
+# that crosses them. with 0.12 um straps at their edges the far rail ends stood 5.3 um from a
+# strap, and release 1.2 read 2.26% there. the pairs are widened and moved to the strips' middle
+export SBC_M5_WIDTH = 0.312
 export SBC_M5_PITCH = 5.4
-export SBC_M5_OFFSET = 0.3
+export SBC_M5_OFFSET = 1.58
 export SBC_M6_PITCH = 10.8
 export SBC_M6_OFFSET = 2.7
 # the own area's M6 straps reach M9 by stacked vias, whose M7 landing is as wide as the M9 strap
@@ -173,11 +176,11 @@ export SBC_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export SBC_BRANCH_BUFFER = BUFx8_ASAP7_75t_SL
 # wire delay for the choice of a branch's trunk buffer, ps/um
 export SBC_BRANCH_WIRE_DELAY = 0.5
-# div_sync's registers are planned this much after the target. the port's budget counts from the
-# mean arrival, which the partitions' later registers raise, and the registers stand mid-die, 360 um
-# from the pin, so they missed setup by 24 ps at the target
+# div_sync's registers can be planned after the target for the port's setup. the offset of 30 ps
+# that the old outline needed, with the registers 360 um from the pin, broke their port skew in this
+# one (42.8 ps after the mean against 37), where they stand 120 um from it
 export SBC_LATE_REGISTERS = u_clk_ctrl.sync_q* u_clk_ctrl.sync_phase*
-export SBC_LATE_OFFSET = 30
+export SBC_LATE_OFFSET = 0
 # each delay buffer adds 32 ps at the slow corner
 export SBC_DELAY_STAGE = 32
 export SBC_DELAY_STEP = 15
@@ -199,8 +202,12 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 export POST_DETAIL_ROUTE_TCL = $(SBC_FLOW)/scripts/route_eco.tcl
 export SBC_ECO_HOLD_MARGIN = 12
 export SBC_ECO_SLEW_MARGIN = 10
-export SBC_ECO_SETUP_MARGIN = 5
-export SBC_ECO_SETUP_GUARD = 10
+# sign-off read register paths of the cross-port sum up to 8 ps worse than the flow (top-grid-2)
+export SBC_ECO_SETUP_MARGIN = 12
+# hold buffers on paths with little setup go when their hold allows it. with 10 ps, div_sync's
+# path kept 113 ps of them and missed setup by 10.8 ps at sign-off with 52 ps of hold to spare at
+# FF (top-grid-2)
+export SBC_ECO_SETUP_GUARD = 25
 export SBC_ECO_HOLD_ALLOWANCE = 10
 export SBC_ECO_ROUNDS = 3
 export POST_FINAL_REPORT_TCL = $(SBC_FLOW)/scripts/final_timing.tcl

@@ -62,6 +62,15 @@ proc remove_spare_hold_buffers {} {
 unset_dont_use [get_lib_cells $::env(SBC_HOLD_CELLS)]
 
 extract_routed $::env(RESULTS_DIR)/5_2_route_eco.spef
+
+# port budgets on the routed wires
+# each budget counts from the register nearest the mean clock arrival when the constraints were
+# last read, at the clock tree on placement wires. on the routed wires that register stood 11 ps
+# from sign-off's mean, so div_sync's path read that much better here and kept hold buffers that
+# its setup could not pay for
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] read_constraints.tcl]
+set_propagated_clock [all_clocks]
 routed_slack "routed"
 
 for {set round 1} {$round <= $::env(SBC_ECO_ROUNDS)} {incr round} {
