@@ -888,7 +888,11 @@ after VSS, and each strap stands in the middle of the free tracks between
 two bands, so the stacked vias that join it to the M6 straps below land
 outside the reserved bands. Each partition's M6 pin straps reach the M9
 straps by stacked vias where they cross, and so do the own area's M6 straps,
-whose stacks have a cut pitch of 0.34 by 0.08 um. The partition's abstract
+whose stacks have a cut pitch of 0.34 by 0.08 um. In the own area the rails
+are fed by M5 pairs 0.312 um wide at a 5.4 um pitch, and M6 straps 0.288 um
+wide at a 10.8 um pitch. The logic strips beside the memory columns hold rows
+only 6.6 and 7.1 um long, so the pairs are placed near the strips' middle,
+which leaves no rail end more than 3.6 um from its strap. The partition's abstract
 gives each M6 pin strap as pieces, one for each M5 strap of its net and
 overlapping by 0.9 um at either end, so that a drop analysis of the top,
 which draws a block's current at the middle of each pin shape, draws it along

@@ -481,3 +481,15 @@ Run table
      - 0 / 0
      - 4,546 / 4,648
      - 61.4% / n/a
+   * - top-grid-2
+     - a4e1a25, settings of 7333104 set in the clones except the 12 ps setup aim
+     - sbc_top
+     - trial layouts of the own area's grid and of div_sync's registers, with the partition of release-4; sign-off's ir, slack, electrical and clocks (``--only``)
+     - n/a
+     - +3.4 (sign-off, SS, last layout)
+     - 0
+     - met (+11.9 at FF)
+     - none at global route for the layouts kept
+     - n/a
+     - n/a
+     - n/a

@@ -1,0 +1,137 @@
+top-grid-2: the own area's rails, and the port skew of div_sync's registers
+==========================================================================
+
+Release 1.2 (``runs/release-4.rst``) failed two checks of the top's sign-off
+that are both in this record: the static drop, 2.26% on VDD and 2.12% on VSS
+against 2%, and the port skew of ``div_sync``'s two registers, 42.8 ps after
+their mean against 37.0 ps.
+
+Cause of the drop
+-----------------
+
+Both hot spots are single rows at the end of a logic strip. The strips beside
+the memory columns hold rows from 123.28 to 129.87 um (west) and from 165.51
+to 172.64 um (east). The own area's M5 pairs stood at a 5.4 um pitch from
+0.3 um, so the east strip's VDD straps were at 167.83 and 173.23 um. The
+second one lies past the rows' end and has no via down to the rails. Each row
+was therefore fed from one strap, and its far end stood 4.8 um (east) and
+5.3 um (west) from it, along M1 and M2 rails 0.018 um wide. The worst row,
+at y = 144.99 um in the east strip, holds a trunk repeater and three leaf
+buffers of the clock tree:
+
+.. code-block:: text
+
+   row 144.45   x = 165.6: 9.2 mV   167.7: 9.1 mV   172.0: 11.0 mV
+   row 144.99   x = 165.6: 12.2 mV  167.6: 11.6 mV  172.4: 15.8 mV
+   row 145.53   x = 165.6: 9.2 mV   167.9: 8.4 mV   172.6: 8.5 mV
+
+About 4 mV of the 15.8 mV lies along the rail, 2.5 mV in the single-cut stack
+from M2 to M5, and the rest in the M5 strap between the M6 straps 10.8 um
+apart and in the stacks above them. The M9 pitch does not enter, which is why
+the 6.144 um M9 of outline-1's layout l did not help.
+
+Grid variants
+-------------
+
+The variants were compared on release 1.2's final database, with the top's
+grid script run again on it, the signal wires removed, and every instance
+given its power from the release's sign-off power table. The layout tool's
+own drop analysis read 18.0 mV (VDD) and 15.8 mV (VSS) for the release's own
+grid, against sign-off's 15.8 and 14.8 mV, at the same two instances, so the
+estimates below run 7 to 14% high. This is a ranking, not a sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 pairs
+     - M6 pitch
+     - VDD / VSS estimate (mV)
+     - In a layout
+   * - 0.12 um at the strips' edges (release 1.2)
+     - 10.8 um
+     - 18.0 / 15.8
+     - 15.8 / 14.8 mV at sign-off
+   * - 0.12 um in the strips' middle
+     - 10.8 um
+     - 16.3 / 14.4
+     -
+   * - 0.12 um at the edges
+     - 5.4 um
+     - 12.9 / 12.5
+     -
+   * - 0.12 um in the middle
+     - 5.4 um
+     - 10.6 / 10.0
+     - global route failed, 15 overflow (14 on M6)
+   * - 0.12 um at a 2.7 um pitch
+     - 5.4 um
+     - 5.9 / 6.2
+     - 2,526 overflow, 8 shorts after detailed routing
+   * - 0.216 um in the middle
+     - 10.8 um
+     - 12.3 / 11.2
+     - 11.7 / 11.1 mV (1.67 / 1.58%) at sign-off
+   * - 0.312 um in the middle
+     - 10.8 um
+     - 11.4 / 10.1
+     - 10.4 / 10.5 mV (1.49 / 1.50%) at sign-off
+
+Halving the M6 pitch takes a tenth of M6's routing resource in the spine,
+where its horizontal wires cross to the partitions, and halving the M5 pitch
+took more than the spine's vertical buses could spare. Wider M5 pairs in the
+strips' middle cost one or two M5 tracks in each 5.4 um and routed with no
+overflow. The grid now has 0.312 um pairs from 1.58 um, which put them at
+125.62 to 126.32 um and 168.82 to 169.52 um, 3.6 um at most from a row end.
+
+div_sync's registers
+--------------------
+
+The registers were planned 30 ps after the clock target, because in release
+1.1's outline they stood 360 um from the pin and missed setup at the target.
+Here they stand about 240 um from it (Manhattan), and the plan put them 42.8
+ps after the mean at SS. Planned at the target in the layouts above, they
+read 20.1 ps after the mean at SS (0.5752 against 0.5551 ns), within the
+37.0 ps limit.
+
+At the target their setup from ``div_sync`` failed by 10.8 ps (0.216 um grid)
+and 0.8 ps (0.312 um grid), with 52 ps of hold to spare at FF. The path
+carried 113 ps of hold buffers, which the repair on the routed wires did not
+remove, because the flow read the path about 11 ps better than sign-off. The
+port budgets count from the register nearest the mean clock arrival, chosen
+when the constraints were last read at the clock tree, on placement wires,
+and sign-off chooses it on the extracted ones. The repair on the routed wires
+now reads the constraints again after extraction, and removes hold buffers
+on paths under 25 ps of setup (10 before) where hold allows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 0.312 um grid, four threads
+     - ``div_sync`` setup, SS
+     - Top setup, SS
+     - Top hold, FF
+   * - registers at the target
+     - -0.8 ps
+     - -0.8 ps
+     - not read
+   * - and hold buffers removed below 25 ps
+     - +2.1 ps
+     - +2.1 ps
+     - +11.9 ps
+   * - and the constraints read again after extraction
+     - +27.7 ps
+     - +3.4 ps (``u_xport_acc.scale_q[13]``)
+     - +11.9 ps
+
+The flow read +11.1 ps on the last layout, where sign-off's worst register
+path of the cross-port sum read +3.4 ps, so the repair on the routed wires
+now aims at 12 ps of setup instead of 5.
+
+Not run
+-------
+
+The layouts were built in clones of main with the partition of release 1.2,
+the 0.216 um one at eight threads and the others at four, so none is the
+release's layout. Only the drop, slack, electrical and clock checks (and
+crossings on the 0.216 um layout) of sign-off were run on them. The 12 ps
+setup aim went into the release without a trial layout of its own.
