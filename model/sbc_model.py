@@ -9,6 +9,7 @@ SLOT_SSNS = 64
 BLOCK_SLOTS = 96
 BLOCK_WORDS = 3072
 RING = 3071
+SSN_RANGE = 2 ** 38
 CHANNELS = 384
 BOGUS_KEY = 0xA5A5A5A5
 
@@ -305,6 +306,11 @@ class Combiner:
                 if data != self.rel_slot:
                     self.commits = [dict() for _ in range(TILES)]
                 self.rel_slot = data
+
+                # the next release no longer follows the last, so a block in progress is dropped
+                if self.writing is not None:
+                    self.writing = None
+                    self.gap = True
         elif address == REL_DELAY:
             self.rel_delay = data & 0xFFFF
         elif address == REL_PERIOD:
@@ -394,7 +400,7 @@ class Combiner:
         if fate == "commit":
             assert tile // 4 == port
             assert (slot - self.rel_slot) & MASK32 < 8, "commit outside the window"
-            self.commits[tile][slot] = True
+            self.commits[tile][slot & MASK32] = True
         elif fate == "claim":
             self.last_slot[port] = slot & MASK32
         elif fate == "drop":
@@ -427,6 +433,9 @@ class Combiner:
         if slot % BLOCK_SLOTS == 0:
             if self.apply_pending:
                 self.load_active()
+            # a block cut short by the next block start, as at the wrap of the slot number, is dropped
+            if self.writing is not None:
+                self.gap = True
             self.start_block(slot)
         time, beam, chblk = slot_fields(slot)
         channels = 64 * chblk + np.arange(64)
@@ -438,16 +447,16 @@ class Combiner:
             offset = self.offset_of(tile)
             needed = [slot]
             if offset > 0:
-                needed.append(slot + 1)
+                needed.append((slot + 1) & MASK32)
             if offset < 0:
-                needed.append(slot - 1)
+                needed.append((slot - 1) & MASK32)
             mask = all(self.commits[tile].get(s, False) for s in needed)
             if enable and not mask:
                 flag = 1
                 self.late_count[tile] = min(self.late_count[tile] + 1, 0xFFFF)
             if enable and mask:
                 count += 1
-                ssn = 64 * slot + np.arange(64) + offset
+                ssn = (64 * slot + np.arange(64) + offset) % SSN_RANGE
                 xi, xq, yi, yq = tile_samples(self.seed, self.shift, tile, ssn)
                 slope = self.active[tile][SLOPE0 if beam == 0 else SLOPE1]
                 phase = self.active[tile][PHASE0 if beam == 0 else PHASE1]
@@ -480,7 +489,7 @@ class Combiner:
     def free_after(self, slot):
         for tile in range(TILES):
             offset = self.offset_of(tile)
-            released = slot if offset >= 0 else slot - 1
+            released = slot if offset >= 0 else (slot - 1) & MASK32
             for s in list(self.commits[tile]):
                 if (released - s) & MASK32 < 2 ** 31:
                     del self.commits[tile][s]

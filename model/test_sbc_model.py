@@ -205,6 +205,48 @@ class Datapath(unittest.TestCase):
         self.assertEqual(model.read(m.OVERRUN_COUNT), 1)
         self.assertEqual(model.corner.stride, 384 * 384 % m.RING)
 
+    def test_block_cut_at_the_wrap_is_dropped(self):
+        model = m.Combiner()
+        enable_all(model)
+        model.write(m.tile_reg(5, m.OFFSET), 0x7D)
+        model.write(m.APPLY, 1)
+        first = 2 ** 32 - 96
+        model.write(m.REL_FIRST, first)
+        model.write(m.CTRL, 1)
+        for slot in range(first, first + 2):
+            for tile in range(m.TILES):
+                model.packet(tile // 4, slot, "commit", tile)
+        model.first_release()
+        flags = []
+        for slot in range(first, first + 96 + 96):
+            for tile in range(m.TILES):
+                model.packet(tile // 4, (slot + 2) & m.MASK32, "commit", tile)
+            flags.append(model.release(slot & m.MASK32)[2])
+        model.flush()
+        self.assertEqual(flags, [1] + [0] * 191)
+        self.assertEqual([b.timestamp for b in model.sent], [0])
+        self.assertEqual(model.sent[0].beats[0][1] & 3, 3)
+        self.assertEqual(model.read(m.REL_SLOT), 96)
+
+    def test_first_slot_written_after_a_stop_drops_the_block(self):
+        model = m.Combiner()
+        enable_all(model)
+        full_traffic(model, 0, 4)
+        model.stop()
+        model.write(m.REL_FIRST, 64)
+        model.write(m.CTRL, 1)
+        for tile in range(m.TILES):
+            model.packet(tile // 4, 64, "commit", tile)
+            model.packet(tile // 4, 65, "commit", tile)
+        model.first_release()
+        for slot in range(64, 192):
+            for tile in range(m.TILES):
+                model.packet(tile // 4, slot + 2, "commit", tile)
+            model.release(slot)
+        model.flush()
+        self.assertEqual([b.timestamp for b in model.sent], [96])
+        self.assertEqual(model.sent[0].beats[0][1] & 3, 3)
+
 
 class Registers(unittest.TestCase):
     def test_refused_writes(self):
