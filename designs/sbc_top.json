@@ -92,7 +92,8 @@
       "+test=link",
       "+test=resets +reset_ns=40 +start=random +verilator+rand+reset+2",
       "+test=clocks",
-      "+test=idle"
+      "+test=idle",
+      "+test=first"
     ],
     "timescale": "1ns/1ps"
   },

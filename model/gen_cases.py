@@ -57,6 +57,9 @@ ACCESS_MIN = 18
 ACCESS_MAX = 60
 ACCESS_EFFECT = 15
 
+# commands that the testbench holds
+MAX_COMMANDS = 4096
+
 SHADOW_OFFSETS = set(range(0x3F)) - {o for o in range(0x40) if (o & 0xF) >= 6}
 
 
@@ -95,16 +98,33 @@ class Traffic:
         self.offset = max(leads) + 2
         self.skips = set()
         self.extras = []
+        self.parts = [(0, first)]
+
+    def position(self, slot):
+        """Periods from the start of the stream to the period that carries slot."""
+        for index in range(len(self.parts) - 1, -1, -1):
+            position, start = self.parts[index]
+            if slot >= start:
+                following = self.parts[index + 1][0] if index + 1 < len(self.parts) else None
+                assert following is None or position + slot - start < following, ("slot outside the stream", slot)
+                return position + slot - start
+        raise AssertionError(("slot before the stream", slot))
+
+    def slot_at(self, position):
+        for start_position, start in reversed(self.parts):
+            if position >= start_position:
+                return start + position - start_position
 
     def release_estimate(self, slot):
-        return self.offset + (slot - self.first) * self.period
+        return self.offset + self.position(slot) * self.period
 
     def rel_delay(self):
         return self.start_lead - 19
 
     def packets(self):
         out = [[] for _ in range(8)]
-        for slot in range(self.first, self.first + self.count):
+        for position in range(self.count):
+            slot = self.slot_at(position)
             for port in range(8):
                 for j in range(4):
                     tile = 4 * port + j
@@ -141,6 +161,8 @@ class Case:
         self.overruns = []
         self.arms = []
         self.firsts = []
+        self.stops = []
+        self.restarts = []
         self.armed_at_start = True
         self.end_time = 0
         self.check_until = 2 ** 62
@@ -193,19 +215,23 @@ class Case:
         self.cursor = target
         self.cursor_max = target + 1
 
-    def program(self, coefficients, period):
+    def program(self, coefficients, period, disable=True):
         for tile in range(m.TILES):
             for field, value in enumerate(coefficients[tile]):
-                if value or field == m.ENABLE:
+                if value or (field == m.ENABLE and disable):
                     self.write(m.tile_reg(tile, field), value)
         self.write(m.REL_PERIOD, period)
         self.write(m.APPLY, 1)
 
-    def start(self, first, count, period, leads, armed=True, start_lead=None):
-        """Traffic from the first slot on, with the sequencer armed before it or left idle."""
+    def start(self, first, count, period, leads, armed=True, start_lead=None, write_first=True):
+        """Traffic from the first slot on, with the sequencer armed before it or left idle.
+
+        Without write_first the sequencer starts from the reset value of REL_FIRST, which first must equal.
+        """
         self.traffic = Traffic(first, count, period, leads, start_lead)
         self.armed_at_start = armed
-        self.write(m.REL_FIRST, first)
+        if write_first:
+            self.write(m.REL_FIRST, first)
         self.write(m.REL_DELAY, self.traffic.rel_delay())
         if armed:
             self.write(m.CTRL, 1)
@@ -224,12 +250,47 @@ class Case:
         self.write(m.CTRL, 1)
         self.arms.append((low, high))
 
-    def rearm(self, first):
-        """Arm the sequencer again after rst_dsp_n, on the stream that is still running."""
+    def restart_traffic(self, idle_from, slot, after=None):
+        """Go on with the stream at slot, after every link has been idle from slot idle_from on.
+
+        The links are idle for one period, or longer where the stream goes on only after the time
+        after. The testbench starts a new part of its stream in the middle of the last idle period,
+        because it times packets by their 32-bit slot's distance from the first slot of their part,
+        so a stream can pass the wrap only this way.
+        """
+        traffic = self.traffic
+        assert len(set(traffic.leads)) == 1, (self.name, "ports idle at different times")
+        offset = 2 * PACKET_WORDS - traffic.leads[0]
+        position = traffic.position(idle_from)
+        idle = 1
+        while after is not None and traffic.offset + (position + idle - 1) * traffic.period + offset <= after:
+            idle += 1
+        for idle_slot in range(idle_from, idle_from + idle):
+            for tile in range(m.TILES):
+                self.skip(tile, idle_slot)
+        last = idle_from + idle - 1
+        self.at(last, offset)
+        time = traffic.release_estimate(last) + offset
+        traffic.parts.append((position + idle, slot))
+        self.restarts.append((len(self.ops), time, position))
+        self.op(OP_TRAFFIC)
+
+    def stop(self):
+        """Stop the running sequencer, which goes idle at the end of the current period."""
+        low, high = self.cursor, self.cursor_max + ACCESS_EFFECT
+        self.write(m.CTRL, 0)
+        self.stops.append((low, high))
+
+    def rearm(self, first, trim=0):
+        """Arm the sequencer again after rst_dsp_n or a stop, on the stream that is still running.
+
+        trim moves the first release by that many clk_lnk cycles against its estimate.
+        """
         low, high = self.cursor, self.cursor_max + ACCESS_MAX
+        delay = self.traffic.rel_delay() + trim
         self.write(m.REL_FIRST, first)
-        self.firsts.append((low, high, first))
-        self.write(m.REL_DELAY, self.traffic.rel_delay())
+        self.firsts.append((low, high, first, delay))
+        self.write(m.REL_DELAY, delay)
         self.arm()
 
     def skip(self, tile, slot):
@@ -314,15 +375,18 @@ class Case:
                 events.append((low, 0, "rst_lnk", None))
             if mask & DSP:
                 events.append((low, 0, "rst_dsp", None))
-        for low, high, first in self.firsts:
-            events.append(((low + high) // 2, 0, "first", first))
+        for low, high, first, delay in self.firsts:
+            events.append(((low + high) // 2, 0, "first", (first, low, delay)))
         for low, high in self.arms:
             events.append(((low + high) // 2, 0, "arm", None))
+        for low, high in self.stops:
+            events.append((high, 0, "stop", (low, high)))
         events.sort(key=lambda e: (e[0], e[1]))
 
         fates = []
         positions = {}
-        state = {"armed": self.armed_at_start, "running": False, "rel_slot": traffic.first, "first": traffic.first}
+        state = {"armed": self.armed_at_start, "running": False, "rel_slot": traffic.first, "first": traffic.first,
+                 "idle_at": -10 ** 9, "delay": traffic.rel_delay()}
         releases = []
         frees = []
         in_progress = {}
@@ -380,12 +444,25 @@ class Case:
                 fates.append((time, "rst_dsp", None))
                 continue
             # a new first slot flushes every claim and commit, and a packet whose claim goes ends without a count
+            # a first slot written before a stop has taken effect is ignored, so the case must wait for it
             if what == "first":
+                item, low, state["delay"] = item
+                assert low > state["idle_at"], (self.name, "first slot written while running", low, state["idle_at"])
                 if item != state["rel_slot"]:
                     positions.clear()
                     live.clear()
                 state["rel_slot"] = item
                 fates.append((time, "first", item))
+                continue
+            # the stop must land between two releases, so that the last one is certain
+            if what == "stop":
+                low, high = item
+                assert next_release is not None and releases[-1][0] < low and high < next_release[0], \
+                    (self.name, "stop near a release", low, high)
+                state["idle_at"] = next_release[0]
+                next_release = None
+                state["running"] = False
+                fates.append((time, "stop", None))
                 continue
             if what == "arm":
                 state["armed"] = True
@@ -439,8 +516,7 @@ class Case:
                 if state["armed"] and not state["running"] and packet.slot == state["first"]:
                     state["armed"] = False
                     state["running"] = True
-                    delay = traffic.rel_delay()
-                    next_release = (time - mask_latency + 3 + delay + shift, packet.slot)
+                    next_release = (time - mask_latency + 3 + state["delay"] + shift, packet.slot)
                 continue
         return fates, releases
 
@@ -538,7 +614,7 @@ class Case:
                 timeline.append((time + 100, 1, 0, "overrun", None))
         timeline.sort(key=lambda e: (e[0], e[1], e[2]))
 
-        boundaries = [t for t, s in releases if s % m.BLOCK_SLOTS == 0]
+        boundaries = [t for t, s in releases if (s & m.MASK32) % m.BLOCK_SLOTS == 0]
         probes = {}
         probe_times = {}
         written = {}
@@ -549,7 +625,7 @@ class Case:
                 if not running:
                     model.first_release()
                     running = True
-                model.release(item)
+                model.release(item & m.MASK32)
             elif kind == "rst_lnk":
                 model.reset_lnk()
             elif kind == "rst_dsp":
@@ -561,6 +637,9 @@ class Case:
                 model.reset_link_registers()
             elif kind in ("arm", "first"):
                 pass
+            elif kind == "stop":
+                model.stop()
+                running = False
             elif kind == "overrun":
                 model.overrun()
             elif kind == "write":
@@ -588,17 +667,17 @@ class Case:
                     assert value == expect, (self.name, hex(address), value, expect)
                 expects[index] = value
             elif kind in ("claim",):
-                model.packet(item.port, item.slot, "claim")
+                model.packet(item.port, item.slot & m.MASK32, "claim")
             elif kind in ("drop", "bad_crc", "late_commit"):
-                model.packet(item.port, item.slot, kind)
+                model.packet(item.port, item.slot & m.MASK32, kind)
             elif kind == "drop_header":
-                model.packet(item.port, item.slot, "drop", header_good=False)
+                model.packet(item.port, item.slot & m.MASK32, "drop", header_good=False)
             elif kind == "framing":
-                model.packet(item.port, item.slot, "framing")
+                model.packet(item.port, item.slot & m.MASK32, "framing")
             elif kind == "stray":
-                model.packet(item.port, item.slot, "stray")
+                model.packet(item.port, item.slot & m.MASK32, "stray")
             elif kind == "commit":
-                model.packet(item.port, item.slot, "commit", item.header_tile)
+                model.packet(item.port, item.slot & m.MASK32, "commit", item.header_tile)
             elif kind == "overflow_event":
                 model.packet(item, 0, "overflow")
         model.flush()
@@ -617,20 +696,55 @@ class Case:
                 c = expects.get(index, 0)
             ops.append((opcode, a, b, c, d))
         if self.traffic is not None:
+            traffic = self.traffic
             extra = []
-            for port, lead in enumerate(self.traffic.leads):
+            for port, lead in enumerate(traffic.leads):
                 extra.append((OP_LEAD, port, lead, 0, 0))
-            for tile, slot in sorted(self.traffic.skips):
-                extra.append((OP_SKIP, tile, slot, 0, 0))
-            for p in self.traffic.extras:
-                time = p.start - self.traffic.release_estimate(p.slot)
-                extra.append((OP_PACKET, p.flags << 16 | p.header_tile << 8 | p.data_tile, p.slot, time & m.MASK32, p.words))
+
+            # each part of the stream has its own traffic command, with its skips and extra packets
+            # before it, and sends its slots up to its idle periods
+            parts = traffic.parts
+            sent_ends = [position for _, _, position in self.restarts] + [traffic.count]
+            groups = [extra] + [[] for _ in self.restarts]
+            for index, ((position, start), sent_end) in enumerate(zip(parts, sent_ends)):
+                assert (start & m.MASK32) + sent_end - position <= m.MASK32, (self.name, "part passes the wrap")
+                if index == 0:
+                    opcode, a, b, c, d = ops[self.traffic_op]
+                    ops[self.traffic_op] = (opcode, a, b, sent_end - position, d)
+                else:
+                    op_index, time, _ = self.restarts[index - 1]
+                    ops[op_index] = (OP_TRAFFIC, traffic.period, start, sent_end - position,
+                                     traffic.release_estimate(start) - time)
+
+            def part_of(slot):
+                position = traffic.position(slot)
+                index = max(k for k, (start_position, _) in enumerate(parts) if position >= start_position)
+                return index, index == len(self.restarts) or position < sent_ends[index]
+
+            packets = [packet for queue in traffic.packets() for packet in queue]
+            for number, (_, time, _) in enumerate(self.restarts, 1):
+                for packet in packets:
+                    if part_of(packet.slot)[0] < number:
+                        assert packet.start + PACKET_WORDS <= time, (self.name, "packet over a restart")
+                    else:
+                        assert packet.start > time, (self.name, "packet before a restart")
+            for tile, slot in sorted(traffic.skips):
+                index, sent = part_of(slot)
+                if sent:
+                    groups[index].append((OP_SKIP, tile, slot, 0, 0))
+            for p in traffic.extras:
+                time = p.start - traffic.release_estimate(p.slot)
+                groups[part_of(p.slot)[0]].append(
+                    (OP_PACKET, p.flags << 16 | p.header_tile << 8 | p.data_tile, p.slot, time & m.MASK32, p.words))
+            for (op_index, _, _), group in reversed(list(zip(self.restarts, groups[1:]))):
+                ops[op_index:op_index] = group
             ops[self.traffic_op:self.traffic_op] = extra
         for index, block in enumerate(blocks):
             if block.abandoned:
                 ops.insert(0, (OP_ABANDON, index, 0, 0, 0))
         ops.insert(0, (OP_HEADER, self.lanes, self.seed, self.shift, self.blocks))
         ops.append((OP_END, 0, 0, 0, 0))
+        assert len(ops) <= MAX_COMMANDS, (self.name, len(ops))
         lines = ["// generated by model/gen_cases.py, do not edit"]
         for opcode, a, b, c, d in ops:
             lines.append(f"{opcode << 24 | a:08x} {b & m.MASK32:08x} {c & m.MASK32:08x} {d & m.MASK32:08x}")
@@ -679,7 +793,7 @@ def base_case(name, lanes, seed, shift, period, first, coefficients, leads=None,
 
 
 def finish(case, traffic, checked, end_slot, offset_changes=None, tail=0):
-    traffic.count = end_slot - traffic.first + 8
+    traffic.count = traffic.position(end_slot) + 8
     case.expect_blocks(checked)
     if offset_changes is None:
         offset_changes = [(0, case.initial_offsets)]
@@ -916,7 +1030,8 @@ def case_coef(lanes):
 
 def quiet(case, traffic, low, high, margin=24):
     """Leave every link idle from low to high, so that no packet spans a reset there."""
-    for slot in range(traffic.first, traffic.first + 2000):
+    for position in range(2000):
+        slot = traffic.slot_at(position)
         for port in range(8):
             for j in range(4):
                 start = traffic.release_estimate(slot) - traffic.leads[port] + PACKET_WORDS * j
@@ -1218,8 +1333,59 @@ def case_lnk_window(lanes):
     return case, finish(case, traffic, 2, first + 96 * 3)
 
 
+def rearm_stopped(case, traffic, slot, first, trim=0):
+    """Stop in the period that follows the release of slot, and arm again on first once idle."""
+    case.at(slot, 20)
+    stop_time = case.cursor
+    case.stop()
+    case.at(slot + 1, 30)
+    case.rearm(first, trim)
+    case.read(m.STATUS, 1)
+    armed_time = case.cursor_max + ACCESS_EFFECT
+
+    # no packet ends while the first slot changes, because its fate would depend on the write's timing
+    quiet(case, traffic, stop_time, armed_time)
+    return armed_time
+
+
+def case_first(lanes):
+    scale = 4 // lanes
+    period = 68 * scale
+    tiles = [4 * port + port % 4 for port in range(8)]
+    rows = coefficient_set(127, tiles=tiles, offsets={10: 4, 21: -3}, rotated=(5, 26))
+    case = Case("first", lanes, 0xF1257127, 2)
+    case.read(m.ID, 0x5BC00000 | lanes)
+    case.program(rows, period, disable=False)
+    traffic = case.start(0, 0, period, [4 * period] * 8, write_first=False)
+    case.initial_offsets = offsets_of(rows)
+
+    # armed on the reset value of REL_FIRST, so block 0 starts at the first release. It is dropped
+    # when the sequencer is stopped after slot 3, so the next block sent carries the gap bit
+    armed = rearm_stopped(case, traffic, 3, 64)
+    case.restart_traffic(4, 64, armed)
+
+    # REL_FIRST = 64, whose bits 31:5 give a remainder of 2 by 3, so the first block sent starts
+    # at slot 96. The sequencer stops after that block's last slot
+    armed = rearm_stopped(case, traffic, 191, 2 ** 32 - 32, -9)
+    case.restart_traffic(193, 2 ** 32 - 32, armed)
+
+    # REL_FIRST = 2^32 - 32 (remainder 1), so the next block starts at slot 0 once the slot number
+    # wraps. The same first slot is written again in the clk_dsp cycle of the first release, where
+    # a block start that ignores the written remainder shows. That cycle was found by simulation at
+    # LANES = 4 (the release 9 cycles early, the write 18 cycles before its estimate), and any change
+    # of timing before it moves it
+    case.at(2 ** 32 - 32, -18)
+    case.write(m.REL_FIRST, 2 ** 32 - 32)
+    case.restart_traffic(2 ** 32 - 1, 2 ** 32)
+    case.at(2 ** 32 + 10, 20)
+    case.read(m.REL_SLOT)
+    case.at(2 ** 32 + 120)
+    case.read(m.port_reg(3, m.LAST_SLOT))
+    return case, finish(case, traffic, 2, 2 ** 32 + 96)
+
+
 CASES = [case_workload, case_late, case_errors, case_spread, case_egress, case_coef, case_link, case_resets, case_clocks,
-         case_idle, case_alone, case_egr_phases, case_dsp_phases, case_lnk_phases, case_lnk_window]
+         case_idle, case_alone, case_egr_phases, case_dsp_phases, case_lnk_phases, case_lnk_window, case_first]
 
 
 def generate(case_function, lanes, root):

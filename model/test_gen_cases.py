@@ -1,3 +1,4 @@
+import json
 import os
 import sys
 import unittest
@@ -35,6 +36,39 @@ class Emulation(unittest.TestCase):
         self.assertIn(("commit", first + 1), before)
         self.assertFalse([kind for kind, slot in before if kind not in ("claim", "commit")])
         self.assertEqual(releases[0], (case.traffic.release_estimate(first), first))
+
+
+class Stream(unittest.TestCase):
+    def test_restarts_keep_the_timing(self):
+        case = g.Case("unit", 4, 1)
+        traffic = case.start(2 ** 32 - 8, 0, 68, [272] * 8)
+        case.restart_traffic(2 ** 32 - 1, 2 ** 32)
+        case.restart_traffic(2 ** 32 + 4, 2 ** 32 + 100)
+        traffic.count = traffic.position(2 ** 32 + 102) + 1
+        estimate = traffic.release_estimate
+        self.assertEqual(estimate(2 ** 32) - estimate(2 ** 32 - 2), 2 * 68)
+        self.assertEqual(estimate(2 ** 32 + 100) - estimate(2 ** 32 + 4), 68)
+        with self.assertRaises(AssertionError):
+            traffic.position(2 ** 32 + 50)
+        sent = {packet.slot for queue in traffic.packets() for packet in queue}
+        self.assertEqual(sent, set(range(2 ** 32 - 8, 2 ** 32 - 1)) | set(range(2 ** 32, 2 ** 32 + 4))
+                         | set(range(2 ** 32 + 100, 2 ** 32 + 103)))
+
+
+class Bench(unittest.TestCase):
+    def test_every_run_has_its_case(self):
+        # the testbench reads a missing case as an empty scenario and passes
+        root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+        with open(os.path.join(root, "designs", "sbc_top.json")) as f:
+            entries = json.load(f)["bench"]["plusargs"]
+        cases = os.path.join(root, "tests", "cases")
+        for entry in entries:
+            name = next(arg[len("+test="):] for arg in entry.split() if arg.startswith("+test="))
+            for lanes in (4, 2):
+                folder = os.path.join(cases, f"lanes{lanes}")
+                self.assertTrue(os.path.exists(os.path.join(folder, f"{name}.scn.hex")), (name, lanes))
+                self.assertTrue(os.path.exists(os.path.join(folder, f"{name}.beats.hex"))
+                                or os.path.exists(os.path.join(cases, f"{name}.beats.hex")), (name, lanes))
 
 
 if __name__ == "__main__":
