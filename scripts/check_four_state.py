@@ -10,9 +10,9 @@ from simulation import (MACRO_MODELS, ROOT, CheckError, build_dir, cell_models, 
                         rtl_sources, simulate)
 
 TOP_BENCH = ["tb/sbc_tb_pkg.sv", "tb/sbc_top_tb.sv"]
-# bound into every sbc_port of an RTL run, so it has no place in a netlist run
-PORT_CHECKS = ["tests/checks/lnk_reset_check.sv"]
-TOP_SHOWN = ("start state", "reset ", "run ", "block ", "resets released", "port 0 receiver")
+# bound into every sbc_port and into the register port of an RTL run, so they have no place in a netlist run
+BOUND_CHECKS = ["tests/checks/lnk_reset_check.sv", "tests/checks/cfg_hold_check.sv"]
+TOP_SHOWN = ("start state", "reset ", "run ", "block ", "resets released", "port 0 receiver", "register port held")
 ALONE_ORDERS = ["dlec", "lecd", "ecdl", "cdle"]
 
 CHECKS = {
@@ -28,7 +28,7 @@ CHECKS = {
 
     # the top-level testbench, each reset alone from an unknown and from random start states, every
     # reset first in one of the orders
-    "reset-alone": {"bench": TOP_BENCH, "bound": PORT_CHECKS, "top": "sbc_top_tb", "pass": "BENCH PASS",
+    "reset-alone": {"bench": TOP_BENCH, "bound": BOUND_CHECKS, "top": "sbc_top_tb", "pass": "BENCH PASS",
                     "shown": TOP_SHOWN, "fast": True,
                     "runs": [("x", ["+test=alone", f"+resets_alone={order}"]) for order in ALONE_ORDERS]
                           + [(f"random:{seed}", ["+test=alone", f"+resets_alone={order}", "+start=random"])
@@ -36,7 +36,7 @@ CHECKS = {
 
     # the same testbench, with rst_egr_n, rst_dsp_n and rst_lnk_n released in each clk_dsp cycle of
     # the slower clock while blocks and packets move
-    "reset-traffic": {"bench": TOP_BENCH, "bound": PORT_CHECKS, "top": "sbc_top_tb", "pass": "BENCH PASS",
+    "reset-traffic": {"bench": TOP_BENCH, "bound": BOUND_CHECKS, "top": "sbc_top_tb", "pass": "BENCH PASS",
                       "shown": TOP_SHOWN,
                       "runs": [("x", ["+test=egr_phases"]), ("x", ["+test=dsp_phases"]),
                                ("x", ["+test=lnk_phases"]), ("x", ["+test=lnk_window"])],
@@ -52,7 +52,7 @@ CHECKS = {
 EGRESS_PROBES = {"EGR_DSP_PIN": r"u_egr_axis\.fifo_write\[0\]\$", "EGR_CLK_PIN": r"u_egr_axis\.egress_valid\$"}
 
 
-def judge(check, text, code):
+def judge(check, text, code, netlist=False):
     failures = []
     notes = []
 
@@ -77,7 +77,7 @@ def judge(check, text, code):
 
     if CHECKS[check]["pass"] not in text.splitlines():
         failures.append("no pass line from the bench")
-    failures += uncovered(check, text)
+    failures += uncovered(check, text, netlist)
     if code != 0 and not notes and not failures:
         failures.append(f"the simulator ended with {code}")
     return failures, notes
@@ -89,7 +89,7 @@ def bench_files(check, netlist=False):
     return files + ([] if netlist else CHECKS[check].get("bound", []))
 
 
-def uncovered(check, text):
+def uncovered(check, text, netlist=False):
     """Reset releases that a run was written for and did not make, from the testbench's reset lines."""
     test = re.search(r"^run (\w+) with LANES", text, re.MULTILINE)
     wanted = CHECKS[check].get("cover", {}).get(test.group(1) if test else "", [])
@@ -100,6 +100,12 @@ def uncovered(check, text):
         seen = {int(cycle) % cycles for reset, cycle, rest in released if reset == name and state in rest}
         for cycle in sorted(set(range(cycles)) - seen):
             missing.append(f"no {name} released in clk_dsp cycle {cycle} of its {cycles} with {state}")
+
+    # the register port's check must have seen captures, or it proved nothing
+    if not netlist and "tests/checks/cfg_hold_check.sv" in CHECKS[check].get("bound", []):
+        counted = re.search(r"^register port held words checked at (\d+) captures", text, re.MULTILINE)
+        if not counted or int(counted.group(1)) == 0:
+            missing.append("no capture of the register port's held words was checked")
 
     needed = CHECKS[check].get("held_slot_changes", {}).get(test.group(1) if test else "", 0)
     changed = re.findall(r"^port 0 receiver out of reset at .*, rel_slot changed ([1-9]\d*) times", text, re.MULTILINE)
@@ -197,7 +203,7 @@ def main():
             print(f"{args.check} check: FAIL, {error}")
             return 1
 
-        failures, notes = judge(args.check, text, code)
+        failures, notes = judge(args.check, text, code, bool(args.netlist))
         if len(starts) > 1:
             print(f"{label} start ({seconds:.1f} s):")
         shown = check["shown"] if number == 0 else check.get("brief", check["shown"])
