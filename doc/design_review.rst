@@ -605,10 +605,19 @@ change, because they need a routed top.
        the wrap removed. Only a remainder of bits 30:4 (workload run) and a
        remainder that never steps (every run) are caught.
      - minor
-     - Open. Bench runs whose ``REL_FIRST`` is 96k + 32 and 96k + 64, so
-       that the first block sent starts at 96(k + 1), and a run that
-       releases across 2^32.
-     - Open. Each of the four faults must fail the new runs.
+     - Fixed in the bench. The run ``first`` arms on the reset value of
+       ``REL_FIRST``, then after stops on ``REL_FIRST`` = 64 (96k + 64), whose
+       first block sent starts at slot 96, and on 2^32 - 32 (96k + 32), whose
+       releases pass 2^32 and whose first block starts at slot 0. It writes
+       that first slot again in the ``clk_dsp`` cycle of its first release.
+     - The run ``first`` fails on each fault and the ten other runs still
+       pass on all four: ``reg_residue`` held at 0 sends a block stamped 64
+       for 96, the remainder ignored by ``block_start`` sets the gap bit of
+       the block at slot 0, ``ahead_residue`` reset to 1 clears the gap bit
+       of the block at 96, and without the restart the block after the wrap
+       starts at slot 32. The second fault shows only while the timed write
+       meets the release, in a cycle found by simulation at LANES = 4 that a
+       change of the case's timing can move.
    * - B2
      - The functional crossing entry for ``scan_out`` names only
        ``u_cfg_port.held_addr``, where a chain stitched by location ended in
@@ -633,6 +642,11 @@ change, because they need a routed top.
        ``request`` within three ``clk_dsp`` edges (2.2 ns) against the
        10 ns ``clk_cfg`` period.
      - minor
-     - Open. An assertion in ``cfg_port`` that every held register is
-       unchanged at each ``clk_dsp`` edge on which ``start`` is 1.
-     - Every access of the bench, once the assertion is in place.
+     - Fixed by a check. ``tests/checks/cfg_hold_check.sv``, bound into
+       ``cfg_port``, fails a run when a held word differs between the
+       ``clk_dsp`` edge before a capture and the edge after it.
+     - ``make check-reset-traffic`` (576 captures in four runs) and ``make
+       check-reset-alone`` (136 or 137 in each of eight) pass. A
+       ``cfg_port`` whose request skips its synchronizer passes the bench and
+       fails the check at every capture. The sign-off bench does not reach
+       inside the design, so its runs are not checked.
