@@ -479,7 +479,7 @@ padding. The top reaches it in the stages below.
      -
    * - ``div_sync``'s registers
      - tap
-     - part of their tap's tree, planned for T plus 30 ps
+     - part of their tap's tree, planned for T
      -
    * - ``clk_cfg``
      - ``clk_cfg`` pin
@@ -495,9 +495,9 @@ The tree is symmetric from the centre to the eight taps, so the taps differ
 only by their loads. Each tree below a tap is padded to T, so the spread at
 the clock-tree stage is the tree builder's skew within a branch and the
 rounding to whole delay buffers. The partition's insertion figures are read
-flat on the routed partition. ``div_sync``'s registers are planned 30 ps
-after T, because the port's input budget counts from the mean arrival of the
-top's registers. The 120 ps of skew are shared out as follows:
+flat on the routed partition. ``div_sync``'s registers are planned for T like
+the others, because the port skew limit holds them within 37.0 ps of the
+mean at every corner. The 120 ps of skew are shared out as follows:
 
 .. list-table::
    :header-rows: 1
@@ -517,10 +517,10 @@ Routing adds to the estimate. The routed insertion is T plus what routing
 adds plus half the skew, and it must stay within 650 ps for ``clk_dsp``.
 With T = 510 ps that leaves 80 ps for routing, against the 20 to 70 ps that
 release 1.1 measured between its clock-tree stage and its routed layout.
-The partition's memories are clocked about 60 ps before its registers, from
-its own tree, which this table does not cover. The clock-tree check counts
-them, so the flat skew in ``clk_dsp`` is at least that spread plus the
-spread of the partitions' clock pins.
+The partition's memories take their clock from a BUFx12 beside the leaf
+buffer of their nearest register, so they come within the spread of the
+partition's registers. Fed from the level above that leaf, they came 25 to
+76 ps before the registers, and the flat skew of ``clk_dsp`` was 138.5 ps.
 
 The clock-tree stage walks down from the taps, and gives each node of the
 trees as many delay buffers as bring its latest sink nearest to T, so no sink
