@@ -97,11 +97,6 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
 export SBC_CTS_SKEW = 40
 export SBC_CTS_SINK_BLOCKS =
-# the banks' clock from a BUFx12 beside their nearest register's leaf buffer. fed one level up,
-# they came 25 to 76 ps before the partition's registers (release 1.2), which set the flat skew of
-# clk_dsp at 138.5 ps; beside the leaf they come within 16 ps of the registers' mean (top-grid-2)
-export SBC_MEMORY_FEED = leaf
-export SBC_MEMORY_BUFFER = BUFx12_ASAP7_75t_SL
 export SBC_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
 # routing left port-to-register hold ends up to 6 ps below the margin that repair gave them
 # after the tree

@@ -5,8 +5,7 @@ set block [ord::get_db_block]
 # placed at the pin and fed from the net one level above the leaf buffer's own, unless that is
 # a trunk net. the level is skipped because the copy's input wire and the pin's 25 fF made a
 # memory on the leaf's own net 15 to 30 ps later than its registers. trunk buffers are never
-# copied. with SBC_MEMORY_FEED = leaf the copy is an SBC_MEMORY_BUFFER on the leaf's own net
-# instead: one level up, the partition's banks came 25 to 76 ps before its registers
+# copied
 proc leaf_buffers {root} {
   set found {}
   set nets [list $root]
@@ -55,13 +54,11 @@ foreach entry $::sbc_memory_clocks {
   if {$best eq ""} {
     utl::error FLW 941 "no register leaf of $root_name for [[$iterm getInst] getName]"
   }
-  set leaf_feed [expr {[info exists ::env(SBC_MEMORY_FEED)] && $::env(SBC_MEMORY_FEED) eq "leaf"}]
-  set master [expr {$leaf_feed ? [[ord::get_db] findMaster $::env(SBC_MEMORY_BUFFER)] : [$best getMaster]}]
-  set buffer [odb::dbInst_create $block $master clkbuf_memory_$index]
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$index]
   set net [odb::dbNet_create $block clknet_memory_$index]
   $net setSigType CLOCK
   set feed [[$best findITerm A] getNet]
-  foreach driver [expr {$leaf_feed ? {} : [$feed getITerms]}] {
+  foreach driver [$feed getITerms] {
     if {![$driver isOutputSignal]
         || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
       continue
