@@ -202,8 +202,7 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 export POST_DETAIL_ROUTE_TCL = $(SBC_FLOW)/scripts/route_eco.tcl
 export SBC_ECO_HOLD_MARGIN = 12
 export SBC_ECO_SLEW_MARGIN = 10
-# sign-off read register paths of the cross-port sum up to 8 ps worse than the flow (top-grid-2)
-export SBC_ECO_SETUP_MARGIN = 12
+export SBC_ECO_SETUP_MARGIN = 5
 # hold buffers on paths with little setup go when their hold allows it. with 10 ps, div_sync's
 # path kept 113 ps of them and missed setup by 10.8 ps at sign-off with 52 ps of hold to spare at
 # FF (top-grid-2)
