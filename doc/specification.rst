@@ -517,10 +517,11 @@ Routing adds to the estimate. The routed insertion is T plus what routing
 adds plus half the skew, and it must stay within 650 ps for ``clk_dsp``.
 With T = 510 ps that leaves 80 ps for routing, against the 20 to 70 ps that
 release 1.1 measured between its clock-tree stage and its routed layout.
-The partition's memories take their clock from a BUFx12 beside the leaf
-buffer of their nearest register, so they come within the spread of the
-partition's registers. Fed from the level above that leaf, they came 25 to
-76 ps before the registers, and the flat skew of ``clk_dsp`` was 138.5 ps.
+The partition's memories are clocked from the level above the leaf buffer of
+their nearest register, and come 25 to 76 ps before its registers, which this
+table does not cover. The clock-tree check counts them, so the flat skew in
+``clk_dsp`` is at least that spread plus the spread of the partitions' clock
+pins.
 
 The clock-tree stage walks down from the taps, and gives each node of the
 trees as many delay buffers as bring its latest sink nearest to T, so no sink
