@@ -482,9 +482,9 @@ Run table
      - 4,546 / 4,648
      - 61.4% / n/a
    * - top-grid-2
-     - a4e1a25, settings of 7333104 set in the clones except the 12 ps setup aim
+     - a4e1a25, with the settings of c5018ce set in the clones
      - sbc_top
-     - trial layouts of the own area's grid and of div_sync's registers, with the partition of release-4; sign-off's ir, slack, electrical and clocks (``--only``)
+     - trial layouts of the own area's grid, of div_sync's registers and of the partition's bank clocks; sign-off's ir, slack, electrical and clocks (``--only``)
      - n/a
      - +3.4 (sign-off, SS, last layout)
      - 0

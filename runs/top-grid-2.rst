@@ -124,14 +124,58 @@ on paths under 25 ps of setup (10 before) where hold allows it:
      - +11.9 ps
 
 The flow read +11.1 ps on the last layout, where sign-off's worst register
-path of the cross-port sum read +3.4 ps, so the repair on the routed wires
-now aims at 12 ps of setup instead of 5.
+path of the cross-port sum read +3.4 ps. A repair aim of 12 ps instead of 5
+was considered and not kept, because it had no trial layout of its own.
+
+The partition's banks
+---------------------
+
+The flat skew of ``clk_dsp`` in release 1.2 was 138.5 ps against 120,
+between the partitions' banks (early) and the top's latest registers. Inside
+the routed partition the banks' clock came 25 to 76 ps before its registers'
+mean of 188.2 ps, because each bank takes its clock from a copy of a leaf
+buffer fed from the level above that leaf. A trial fed each bank from a
+BUFx12 on its nearest register's leaf net instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2's partition
+     - Banks beside the leaf
+   * - Banks' clock, routed partition, SS
+     - 111.7 to 163.2 ps
+     - 167.2 to 191.2 ps
+   * - Registers' mean, routed partition, SS
+     - 188.2 ps
+     - 183.2 ps
+   * - Partition sign-off setup, SS / hold, FF
+     - +13.9 / +8.1 ps
+     - +18.8 / +10.8 ps
+   * - Flat ``clk_dsp`` skew at the top's clock-tree stage
+     - 131.5 ps
+     - 65.6 ps
+   * - Top, global route
+     - no overflow
+     - 16 edges over a partition (one scan output net)
+   * - Top, flow setup at SS
+     - +11.1 ps
+     - -6.2 ps (``u_cfg_port.reg_valid`` to ``u_rel_seq.port_slot[179]``)
+
+The top on the new partition placed differently, and global routing left a
+scan output net, whose chain ends 376 um north of its pin, over a
+partition's edge where no horizontal layer is free. With overflow allowed,
+detailed routing routed it with no marker, but the routed top missed setup in
+the flow on a register-port path whose launch leaf came 139 ps after its
+capture leaf. The change is not in the release, and the skew stays open.
 
 Not run
 -------
 
-The layouts were built in clones of main with the partition of release 1.2,
-the 0.216 um one at eight threads and the others at four, so none is the
-release's layout. Only the drop, slack, electrical and clock checks (and
-crossings on the 0.216 um layout) of sign-off were run on them. The 12 ps
-setup aim went into the release without a trial layout of its own.
+The layouts were built in clones of main with the partition of release 1.2
+(but for the banks' trial), the 0.216 um one at eight threads and the others
+at four. The global router gave the same overflow on the same net at four
+and at eight threads for the banks' trial. Only the drop, slack, electrical
+and clock checks (and crossings on the 0.216 um layout) of sign-off were run
+on them, and on the banks' trial only the partition's slack and electrical
+checks and the top's clock-tree check at its clock-tree stage.
