@@ -169,6 +169,16 @@ detailed routing routed it with no marker, but the routed top missed setup in
 the flow on a register-port path whose launch leaf came 139 ps after its
 capture leaf. The change is not in the release, and the skew stays open.
 
+At the clock-tree stage, with release 1.2's partition, the layout of this
+record's settings reads 115.9 ps of ``clk_dsp`` skew, between the latest
+register of a partition (``u_port6``, 520.3 ps) and the earliest bank of
+another (``u_port5``, 404.4 ps early). Release 1.2's settings read 131.5 ps
+there. A trial that padded each node of the latency plan with a BUFx2 (18 ps)
+where it stood more than 9 ps short of the nearest whole BUFx4 (32 ps) left
+``clk_dsp``'s skew at 115.9 ps, and took ``clk_lnk``'s from 56.1 to 46.9 ps
+and ``clk_egr``'s from 35.2 to 31.1 ps, so the rounding of the plan is not
+what sets ``clk_dsp``'s skew. It is not in the release either.
+
 Not run
 -------
 
