@@ -140,10 +140,13 @@ def check_port(check, die, components, pins, blockages, sizes, classes, config):
 
     middle_y = (die[1] + die[3]) / 2
     height = die[3] - die[1]
-    outer = [p for p in pins if p[0].startswith(("ing_", "scan_in", "scan_out"))]
+    # the credit output goes to the top's credit register in the spine, so it stands on the inner edge
+    outer = [p for p in pins if p[0].startswith(("ing_", "scan_in", "scan_out")) and p[0] != "ing_credit"]
     inner = [p for p in pins if p not in outer]
-    check.item(outer and all(p[2] < die[0] + 1.0 for p in outer), "pin sides: outer",
-               "%d ingress and scan pins on the outer (west) edge" % len(outer))
+    misplaced = [p[0] for p in outer if p[2] >= die[0] + 1.0]
+    check.item(outer and not misplaced, "pin sides: outer",
+               "%d ingress and scan pins on the outer (west) edge%s"
+               % (len(outer), ", misplaced: " + ", ".join(misplaced[:3]) if misplaced else ""))
     middle = all(p[2] > die[2] - 1.0 and abs(p[3] - middle_y) < 0.35 * height for p in inner)
     check.item(inner and middle, "pin sides: spine", "%d other pins at the middle of the inner (east) edge" % len(inner))
     clocks = [p for p in inner if p[0] in ("clk_dsp", "clk_lnk")]
