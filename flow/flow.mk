@@ -218,8 +218,13 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grt.odb $(SBC_FLOW_DIR)/scripts/route_eco.
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/routed.odb $(FINAL_SCRIPTS)
+# the GDS merge reads the partition's GDS into the layout that the top's DEF made, and joins cells
+# of one name. the top's generated vias share names with the partition's, such as VIA45_1_2_58_58
+# under the 0.312 um M5 straps, whose larger landings were then drawn into the partition, and LVS
+# found it no longer drawn as its library. the top's vias are renamed before the merge
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/routed.odb $(FINAL_SCRIPTS) $(SBC_FLOW_DIR)/scripts/def_via_names.py
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-finish)
+	python3 $(SBC_FLOW_DIR)/scripts/def_via_names.py --prefix sbc_top_ $(TOP_RESULTS)/6_final.def
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	cp $(TOP_RESULTS)/6_final.odb $@
