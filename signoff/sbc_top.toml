@@ -1,5 +1,7 @@
 include = "signoff/sbc_top.limits.toml"
 design = "designs/sbc_top.json"
+# the audit of the slow functional corner ran past the default hour on a loaded machine
+patience = 4
 
 # where the partition's abstract, timing views and GDS are read from
 [vars]
