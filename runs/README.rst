@@ -493,3 +493,15 @@ Run table
      - n/a
      - n/a
      - n/a
+   * - release-5
+     - 2c0c1e3, top GDS and sign-off again at 0941081 and 7f483d1
+     - both
+     - release 1.2.1, whole sign-off from a clean checkout, the top's GDS and sign-off made again
+     - 30,812 / 31,687 logic cells as placed
+     - +13.9 / +3.4 (sign-off, SS)
+     - 0 / 0
+     - met / met (+8.1 / +11.9 at FF)
+     - n/a
+     - 0 / 0
+     - 4,492 / 4,698
+     - 61.4% / 59.1% placed

@@ -14,16 +14,16 @@ sbc_port,synth_cells,25458
 sbc_port,timed_endpoints,20404
 sbc_port,wire_length_um,247052
 sbc_top,bench_station_msps,1272
-sbc_top,cell_area_um2,4648.45
+sbc_top,cell_area_um2,4697.59
 sbc_top,core_area_um2,173859
 sbc_top,die_area_um2,173859
 sbc_top,excepted_endpoints,878
 sbc_top,exceptions,26
-sbc_top,hold_slack_ns,0.011279
+sbc_top,hold_slack_ns,0.011884
 sbc_top,max_delays_ns,15.7035
 sbc_top,period_ns,0.7407
-sbc_top,power_mw,659.229
-sbc_top,setup_slack_ns,0.012753
+sbc_top,power_mw,111.175
+sbc_top,setup_slack_ns,0.00339
 sbc_top,synth_cells,17537
 sbc_top,timed_endpoints,33964
-sbc_top,wire_length_um,723116
+sbc_top,wire_length_um,732265
