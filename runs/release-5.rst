@@ -151,5 +151,5 @@ Not run or open
 * CI was run on commit 848ffa2, the code of step 1 with the floorplan check
   still reading the credit pin as an outer pin. Every step passed but that
   check, which then failed on the partition's ``ing_credit``. Commit 68a1482
-  corrects the check, and the corrected check passed on that CI build, but
-  CI was not run again in full.
+  corrects the check, and CI then exited 0 in 69.5 minutes on c1f05fc, run
+  at low priority beside the top's sign-off.
