@@ -283,9 +283,10 @@ just read. Both walk one address sequence, a running sum modulo 3071 with
 stride s, and at the start of each written block the stride becomes
 (s x 384) mod 3071. The first block after ``rst_dsp_n`` is written with a
 stride of 1, and address 3071 always holds word 3071. Releases before the
-first block boundary after arming are summed but not written to the
-corner-turn, so the first block sent starts at a slot that is a multiple of
-96.
+first block boundary after a write of ``REL_FIRST`` are summed but not written
+to the corner-turn, so the first block sent starts at a slot that is a
+multiple of 96. A re-arm after a stop with no write of ``REL_FIRST`` continues
+the block being written.
 
 The reader reads word pairs (times 2t and 2t + 1 of one channel pair) and
 exchanges their halves, so that each beat holds one channel's two time samples
@@ -310,8 +311,8 @@ the reader finishes the block that it is sending, and the next block to arrive
 is written from its first word with the stride that the discarded block would
 have used. Its first beat carries ``tuser[1]``, and ``OVERRUN_COUNT`` is
 incremented once for each discarded block. A block that is left unfinished
-for any other reason, such as a stopped sequencer, is discarded in the same
-way and sets the gap bit of the next block, but is not counted in
+for any other reason, such as a write of ``REL_FIRST`` after a stop, or the
+slot wrap, is discarded in the same way and sets the gap bit of the next block, but is not counted in
 ``OVERRUN_COUNT``. The packetizer therefore receives only complete blocks.
 
 Clocks
