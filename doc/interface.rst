@@ -453,8 +453,8 @@ at least 40 ns.
    * - ``rst_dsp_n``
      - Every register of the spine and every coefficient returns to its
        reset value, the sequencer goes idle, the corner-turn, its blocks in
-       progress and the egress FIFO are emptied, and ``egr_tvalid`` is 0.
-       No credit is granted until it ends, and ``ing<p>_credit`` is 0 from
+       progress and the egress FIFO are emptied, and ``egr_tvalid`` is 0 as
+       for ``rst_egr_n``. No credit is granted until it ends, and ``ing<p>_credit`` is 0 from
        the second ``clk_lnk`` edge after ``rst_dsp_n`` falls. The window is
        cleared while the reset
        lasts. Words that arrive while it lasts are discarded, and no counter
@@ -466,7 +466,10 @@ at least 40 ns.
        power-up. The first block sent afterwards has no gap bit, as after
        power-up. Software must program and arm the block again.
    * - ``rst_egr_n``
-     - The egress FIFO is emptied and ``egr_tvalid`` is 0. A block being
+     - The egress FIFO is emptied, and ``egr_tvalid`` is 0 from the second
+       ``clk_egr`` edge after ``rst_egr_n`` or ``rst_dsp_n`` falls. A beat
+       counts as sent when ``egr_tvalid`` and ``egr_tready`` are both 1 at a
+       ``clk_egr`` edge, the first two edges of the reset included. A block being
        sent is abandoned, and the next complete block is sent with the gap
        bit set on its first beat. Blocks that complete while it lasts are
        dropped too, without a count in ``OVERRUN_COUNT``. With no block in

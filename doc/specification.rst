@@ -615,13 +615,18 @@ falls inside its setup window.
      - egress reset (``rst_egr_n`` or ``rst_dsp_n``)
      - ``clk_egr``
      - ``rst_sync`` (``u_egr_rst``)
-     - ``egr_tvalid`` and the beat handshake
+     - none but ``u_egr_hold``
    * - top
      - egress reset, from ``u_egr_rst``
+     - ``clk_egr``
+     - ``sync_2ff`` (``u_egr_hold``)
+     - the egress FIFO's read side, the beat registers and ``egr_tvalid``
+   * - top
+     - egress reset, from ``u_egr_hold``
      - ``clk_dsp``
      - ``sync_2ff`` (``u_egress_hold``)
      - the corner-turn's reader, which keeps its position and the pending
-       gap bit through the egress reset, and the egress FIFO
+       gap bit through the egress reset, and the egress FIFO's write side
    * - top
      - register port reset (``rst_cfg_n`` or ``rst_dsp_n``)
      - ``clk_cfg``
@@ -632,11 +637,14 @@ Only the flip-flops of ``rst_sync`` have an asynchronous reset. All other
 registers have synchronous resets or none, because no ASAP7 scan flip-flop
 has an asynchronous reset.
 
-``egr_tvalid`` falls at once with the egress reset, and a beat counts as
-taken only while ``egr_tvalid`` is high. Both sides of the egress FIFO are
-cleared on the reader's copy (``u_egress_hold``), its read side at the first
-``clk_egr`` edge after the copy is asserted. The reader therefore judges from
-counts that are not yet cleared whether a block was in flight.
+The egress FIFO's read side stops at the ``clk_egr`` edge that asserts
+``u_egr_hold``, the second edge of the reset, and ``egr_tvalid`` falls at that
+edge. A beat counts as taken exactly when ``egr_tvalid`` and ``egr_tready``
+were both 1 at an edge. The reader's copy (``u_egress_hold``) follows two
+``clk_dsp`` edges later, and both sides of the FIFO are cleared only from
+then, the read side at the next ``clk_egr`` edge. The reader therefore judges
+from counts that have stopped but are not yet cleared whether a block was in
+flight.
 
 A port grants no credit while its ``clk_lnk`` or ``clk_dsp`` logic is in
 reset. The receiver's credit counts, which ``rst_dsp_n`` keeps, see no reset:

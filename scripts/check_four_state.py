@@ -15,7 +15,8 @@ BOUND_CHECKS = ["tests/checks/lnk_reset_check.sv", "tests/checks/cfg_hold_check.
 TOP_SHOWN = ("start state", "reset ", "run ", "block ", "resets released", "port 0 receiver", "register port held")
 # terms of the kept registers, as reset_hold_check names them, and the raw reset of each
 HOLD_TERMS = {"credit_taken": "rst_dsp_n", "last_slot_hold": "rst_dsp_n", "last_slot_clear": "rst_lnk_n",
-              "counter_hold": "rst_dsp_n", "counter_clear": "rst_lnk_n", "reader_hold": "rst_egr_n"}
+              "counter_hold": "rst_dsp_n", "counter_clear": "rst_lnk_n", "reader_hold": "rst_egr_n",
+              "read_hold": "rst_egr_n"}
 ALONE_ORDERS = ["dlec", "lecd", "ecdl", "cdle"]
 
 CHECKS = {

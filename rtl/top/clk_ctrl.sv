@@ -12,7 +12,7 @@ module clk_ctrl (
   output logic egr_clk,
   output logic cfg_clk,
   output logic dsp_rst_n,
-  output logic egr_rst_n,
+  output logic egr_hold_n,
   output logic egress_hold_n,
   output logic cfg_rst_n,
   output logic even_next
@@ -25,6 +25,7 @@ module clk_ctrl (
   logic       egr_en;
   logic       lnk_phase;
   logic       egress_in_n;
+  logic       egr_rst_n;
   logic       cfg_in_n;
 
   // root clocks
@@ -97,13 +98,21 @@ module clk_ctrl (
     .rst_out_n (egr_rst_n)
   );
 
-  // the egress reset on dsp_clk, for the corner-turn's reader, which keeps its position and the
-  // pending gap bit through it, and for the FIFO's write side. it is asserted on a dsp_clk edge,
-  // so that the reader decides on one edge whether a block was in flight, and the FIFO is cleared
-  // only from that edge on
+  // the egress unit keeps its FIFO counts past the reset's assertion, so its read side and
+  // egr_tvalid take a copy that is asserted on a clk_egr edge
+  sync_2ff u_egr_hold (
+    .clk (egr_clk),
+    .d   (egr_rst_n),
+    .q   (egr_hold_n)
+  );
+
+  // the same on dsp_clk, for the corner-turn's reader, which keeps its position and the pending
+  // gap bit through the egress reset, and for the FIFO's write side. it follows the clk_egr copy,
+  // so the reader judges a block in flight from read counts that no longer move, and the FIFO is
+  // cleared only after that
   sync_2ff u_egress_hold (
     .clk (dsp_clk),
-    .d   (egr_rst_n),
+    .d   (egr_hold_n),
     .q   (egress_hold_n)
   );
 

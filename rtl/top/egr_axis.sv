@@ -2,7 +2,7 @@ module egr_axis (
   input  logic         dsp_clk,
   input  logic         egress_hold_n,
   input  logic         egr_clk,
-  input  logic         egr_rst_n,
+  input  logic         egr_hold_n,
   input  logic         scan_en,
   input  logic         word_valid,
   input  logic [127:0] word_data,
@@ -124,15 +124,16 @@ module egr_axis (
   end
 
   // FIFO read, on egr_clk
-  // a pair is visible once its odd word is written. both sides of the FIFO are cleared only once
-  // the corner-turn's reader has seen the egress reset, so that the reader judges a block in flight
-  // from counts that the reset has not yet cleared. egr_tvalid falls with the reset itself, and a
-  // beat counts as taken only while egr_tvalid is high
+  // a pair is visible once its odd word is written. the read side, egr_tvalid included, takes the
+  // egress reset from its clk_egr copy, so a beat counts as taken exactly when egr_tvalid and
+  // egr_tready were both high at an edge. both sides of the FIFO are cleared only once the
+  // corner-turn's reader has seen the reset, so that the reader judges a block in flight from
+  // counts that have stopped but are not yet cleared
   assign ready_beats = {fifo_written[4:1], 1'b0} - fifo_read;
-  assign take        = ready_beats != 5'd0 && (!egress_valid || (egr_tready && egr_rst_n));
+  assign take        = ready_beats != 5'd0 && (!egress_valid || (egr_tready && egr_hold_n));
   assign pair        = fifo_read[3:1];
   assign later       = fifo_read[0];
-  assign egr_clear_n = egr_rst_n || egress_hold_n;
+  assign egr_clear_n = egr_hold_n || egress_hold_n;
 
   always_ff @(posedge egr_clk) begin
     if (!egr_clear_n) begin
@@ -145,7 +146,7 @@ module egr_axis (
 
       if (take) begin
         egress_valid <= 1'b1;
-      end else if (egr_tready && egr_rst_n) begin
+      end else if (egr_tready && egr_hold_n) begin
         egress_valid <= 1'b0;
       end
     end
@@ -175,8 +176,8 @@ module egr_axis (
     end
   end
 
-  // valid falls with the reset itself, not at the next edge
-  assign egr_tvalid = egress_valid && egr_rst_n;
+  // valid falls at the edge that asserts the copy
+  assign egr_tvalid = egress_valid && egr_hold_n;
 
 `ifndef SYNTHESIS
   // checks

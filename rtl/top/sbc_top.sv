@@ -66,7 +66,7 @@ module sbc_top
   logic             egr_clk;
   logic             cfg_clk;
   logic             dsp_rst_n;
-  logic             egr_rst_n;
+  logic             egr_hold_n;
   logic             egress_hold_n;
   logic             cfg_rst_n;
   logic             even_next;
@@ -151,7 +151,7 @@ module sbc_top
     .egr_clk      (egr_clk),
     .cfg_clk      (cfg_clk),
     .dsp_rst_n    (dsp_rst_n),
-    .egr_rst_n    (egr_rst_n),
+    .egr_hold_n   (egr_hold_n),
     .egress_hold_n (egress_hold_n),
     .cfg_rst_n    (cfg_rst_n),
     .even_next    (even_next)
@@ -664,7 +664,7 @@ module sbc_top
     .dsp_clk      (dsp_clk),
     .egress_hold_n (egress_hold_n),
     .egr_clk      (egr_clk),
-    .egr_rst_n    (egr_rst_n),
+    .egr_hold_n   (egr_hold_n),
     .scan_en      (scan_en),
     .word_valid   (word_valid),
     .word_data    (word_data),

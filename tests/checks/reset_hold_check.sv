@@ -93,3 +93,10 @@ bind sbc_top reset_hold_check #(.TERM("reader_hold"), .RESET("rst_egr_n"), .CLOC
   .term    (u_ctb.egress_hold_n),
   .shown   (1'b1)
 );
+
+bind sbc_top reset_hold_check #(.TERM("read_hold"), .RESET("rst_egr_n"), .CLOCK("clk_egr")) u_read_hold_check (
+  .clk     (egr_clk),
+  .reset_n (rst_egr_n),
+  .term    (u_egr_axis.egr_hold_n),
+  .shown   (1'b1)
+);
