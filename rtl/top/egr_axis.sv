@@ -181,17 +181,20 @@ module egr_axis (
 
 `ifndef SYNTHESIS
   // checks
-  // they start with the first reset, because from a random start state the synchronized reset
-  // may read released while the phase and the write count are still arbitrary. they are off in
-  // scan mode, where scan_clk drives dsp_clk and egr_clk alike, and scan_mode is read from
-  // sbc_top by an upward reference because it is no port of this module
+  // they hold from the first egress reset after power-up or after a shift, because the phase and
+  // the write count are arbitrary before it. they are off from the raw reset's assertion, since
+  // div_sync may move clk_egr before the two-flop copies take the reset, and off in scan mode,
+  // where scan_clk drives dsp_clk and egr_clk alike. scan_mode and the raw resets are read from
+  // sbc_top by upward references because they are no ports of this module
   logic reset_seen = 1'b0;
   logic checks_off;
 
-  assign checks_off = !egress_hold_n || !reset_seen || sbc_top.scan_mode;
+  assign checks_off = !egress_hold_n || !reset_seen || sbc_top.scan_mode || !sbc_top.rst_egr_n || !sbc_top.rst_dsp_n;
 
   always_ff @(posedge dsp_clk) begin
-    if (!egress_hold_n) begin
+    if (sbc_top.scan_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!egress_hold_n) begin
       reset_seen <= 1'b1;
     end
   end
