@@ -56,13 +56,13 @@ scheme = "other"
 from = ["rst_dsp_n", "rst_lnk_n"]
 to = ["u_port*.rst_dsp_n", "u_port*.rst_lnk_n"]
 modes = ["func"]
-reason = "raw resets into the partitions, each synchronized there by its own rst_sync, which the partition's sign-off checks as a reset crossing"
+reason = "raw resets into the partitions. there rst_sync synchronizes each for the registers that it clears, and sync_2ff copies on clk_dsp and clk_lnk serve the registers kept through a reset alone, which the partition's sign-off checks as reset crossings"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_dsp_n", "rst_egr_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "asynchronous domain resets, synchronized by rst_sync in clk_ctrl"
+reason = "asynchronous domain resets, synchronized by rst_sync in clk_ctrl (u_dsp_rst, u_egr_rst, u_cfg_rst). the egress reset's two-flop copies follow u_egr_rst on the same clock tree, u_egr_hold on clk_egr and u_egress_hold on clk_dsp"
 
 [[crossing]]
 scheme = "other"
