@@ -112,13 +112,6 @@ for {set round 1} {$round <= $::env(SBC_ECO_ROUNDS)} {incr round} {
     # a removed buffer leaves its driver the whole net: in top-b five such nets broke the slew limit
     repair_design -slew_margin $::env(SBC_ECO_SLEW_MARGIN)
   }
-
-  # the setup repair and the steps above come after the last hold repair. in release-6 they took
-  # the worst hold from 12.5 to 3.1 ps, and the shift hold to cfg_rdata[16], whose output buffer
-  # had turned LVT, read -4.1 ps once routed. hold is repaired once more at the end of each round
-  unset_dont_use [get_lib_cells $::env(SBC_HOLD_CELLS)]
-  repair_timing -hold -hold_margin $::env(SBC_ECO_HOLD_MARGIN) -allow_setup_violations
-  set_dont_use [get_lib_cells $::env(SBC_HOLD_CELLS)]
   routed_slack "round $round, estimated"
   detailed_placement
 
