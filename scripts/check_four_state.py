@@ -18,6 +18,13 @@ HOLD_TERMS = {"credit_taken": "rst_dsp_n", "last_slot_hold": "rst_dsp_n", "last_
               "counter_hold": "rst_dsp_n", "counter_clear": "rst_lnk_n", "reader_hold": "rst_egr_n"}
 ALONE_ORDERS = ["dlec", "lecd", "ecdl", "cdle"]
 
+
+def shift_restart_run(lanes, first_shift, second_shift, sync_delay, stop_cycle, restart_phase):
+    """One run of the shift-restart bench, named by its lane count and stop cycle."""
+    return ("x", [f"+define+SBC_LANES={lanes}", f"+test=lanes{lanes}_stop{stop_cycle}", f"+lanes={lanes}",
+                  f"+first_shift={first_shift}", f"+second_shift={second_shift}", f"+sync_delay={sync_delay}",
+                  f"+stop_cycle={stop_cycle}", f"+restart_phase={restart_phase}", f"+scan_seed={first_shift}"])
+
 CHECKS = {
     "reset": {"bench": "tests/checks/reset_x_tb.sv", "top": "reset_x_tb", "pass": "RESET X CHECK PASS",
               "shown": ("div_sync pulsed", "resets released", "control outputs watched"), "starts": ["x"]},
@@ -28,6 +35,25 @@ CHECKS = {
                  "starts": ["x", "random:1:0", "random:2:1", "random:3:2", "random:4:3"]},
     "scan-mode": {"bench": "tests/checks/scan_mode_tb.sv", "top": "scan_mode_tb", "pass": "SCAN MODE CHECK PASS",
                   "shown": ("resets released", "functional mode", "scan mode"), "starts": ["x"]},
+
+    # a block leaving the egress, clk_dsp stopped in one clk_dsp cycle of clk_egr, two shifts around a
+    # capture, then clk_dsp started again with every reset asserted and a whole block sent. the design's
+    # assertions count from the power-up release, so they are judged after the restart too
+    "shift-restart": {"bench": ["tb/sbc_tb_pkg.sv", "tests/checks/shift_restart_tb.sv"], "top": "shift_restart_tb",
+                      "pass": "SHIFT RESTART CHECK PASS",
+                      "shown": ("run ", "resets released", "traffic from", "block with", "clocks stopped", "shift of",
+                                "scan mode", "restart", "egress:", "checked with"),
+                      "brief": ("run ", "clocks stopped", "shift of", "restart", "egress:", "checked with"),
+                      "runs": [shift_restart_run(*values) for values in [
+                          # lanes, first and second shift, div_sync delay, stop cycle, first clk_dsp edge
+                          (4, 50, 650, 4, 0, 0.5),
+                          (4, 333, 97, 34, 1, 0.1),
+                          (4, 650, 50, 17, 2, 0.9),
+                          (4, 128, 401, 9, 3, 0.3),
+                          (2, 50, 650, 34, 0, 0.7),
+                          (2, 512, 263, 4, 1, 0.2),
+                          (2, 201, 202, 23, 2, 0.5),
+                          (2, 650, 649, 12, 3, 0.95)]]},
 
     # the top-level testbench, each reset alone from an unknown and from random start states, every
     # reset first in one of the orders
@@ -73,10 +99,16 @@ def judge(check, text, code, netlist=False):
         else:
             failures.append("the bench never released the resets")
 
+    # they are printed and not judged in scan mode, where scan_clk drives every clock
+    shifts = [(float(start) * 1000.0, float(stop) * 1000.0) for start, stop in
+              re.findall(r"^scan mode from ([0-9.]+) ns to ([0-9.]+) ns", text, re.MULTILINE)]
+
     benches = [os.path.basename(path) for path in bench_files(check)]
     for message, time_ps in reported_errors(text):
         if time_ps is None or any(bench in message for bench in benches):
             failures.append(message)
+        elif any(start <= time_ps <= stop for start, stop in shifts):
+            notes.append(f"{message} at {time_ps} ps in scan mode")
         elif release_ps is not None and time_ps >= release_ps:
             failures.append(f"{message} at {time_ps} ps")
         else:
@@ -229,8 +261,12 @@ def main():
         for line in text.splitlines():
             if line.startswith(shown):
                 print(f"  {line}" if len(starts) > 1 else line)
-        if notes:
-            print(f"note: {len(notes)} design assertion errors before the resets were released, first: {notes[0]}")
+        early = [note for note in notes if not note.endswith("in scan mode")]
+        shifted = [note for note in notes if note.endswith("in scan mode")]
+        if early:
+            print(f"note: {len(early)} design assertion errors before the resets were released, first: {early[0]}")
+        if shifted:
+            print(f"note: {len(shifted)} design assertion errors in scan mode, first: {shifted[0]}")
         if failures:
             for failure in failures[:20 if len(starts) == 1 else 6]:
                 print(f"  {failure}")
