@@ -15,9 +15,11 @@ CHECK_TOP_SPEF = $(CHECK_SIGNOFF_DIR)/sbc_top/parasitics/$(call CHECK_SPEF_NAME,
 CHECK_CORNERS ?= slow fast
 
 .PHONY: checks-rtl checks-layout check-reset check-div-sync check-scan-mode check-lanes check-scan check-clock-tree \
-  check-flat-timing check-div-sync-netlist clock-pairs check-reset-alone check-reset-traffic check-clock-tree-cts
+  check-flat-timing check-div-sync-netlist clock-pairs check-reset-alone check-reset-traffic check-clock-tree-cts \
+  check-shift-restart
 
-checks-rtl: check-reset check-div-sync check-scan-mode check-lanes check-reset-alone check-reset-traffic
+checks-rtl: check-reset check-div-sync check-scan-mode check-shift-restart check-lanes check-reset-alone \
+  check-reset-traffic
 
 checks-layout: check-scan check-clock-tree check-flat-timing check-div-sync-netlist
 
@@ -46,6 +48,10 @@ check-div-sync-netlist:
 
 check-scan-mode:
 	python3 scripts/check_four_state.py scan-mode
+
+# a shift in mid-traffic and a restart under every reset, eight runs in under a minute
+check-shift-restart:
+	python3 scripts/check_four_state.py shift-restart
 
 # lane counts at elaboration
 check-lanes:
