@@ -38,101 +38,44 @@ restart. They fire unless ``egr_phase`` happens to be 0 at the first edge.
 That was the case in ``lanes4_stop1`` (431 shift edges, stop in cycle 1),
 which passed.
 
-Local trial
------------
+Mend
+----
 
-The mend was tried in the working tree only and withdrawn afterwards. In
-``egr_axis`` ``reset_seen`` is cleared while ``sbc_top.scan_mode`` is 1,
-and ``!egr_rst_n`` is added to ``checks_off``, so the assertions are off from
-the raw reset's assertion and after every shift until the egress reset has
-been seen again. With it all eight runs pass. Each half alone also passed all
-eight runs (checked with ``--replace``).
+Commit f79fe17 switches the egress assertions off from the raw reset's
+assertion (``!rst_egr_n`` or ``!rst_dsp_n`` of ``sbc_top``) and clears
+``reset_seen`` while ``scan_mode`` is 1, so they stay off after every shift
+until the egress reset has been seen again. The same trial in the working
+tree at 881b49b had passed all eight runs, and each half alone also passed.
+
+The partitions' assertions and the spine's checks had no scan mode term, and
+with releases in progress at the stop they fired during the shift in every
+run. At first the check printed those as notes. The judge now fails on them
+as on any other, and the clone of 0b04f27 (egress assertions mended, the
+others not) failed all eight runs on them::
+
+    ERROR: rtl/port/sbc_port.sv:434: window free request changed at a clk_lnk edge at 12433040 ps
+    ERROR: rtl/port/sbc_port.sv:437: window free slot changed at a clk_lnk edge at 12433040 ps
+    ERROR: rtl/port/sbc_port.sv:428: rel_start not in the clk_dsp cycle that starts with a clk_lnk edge at 12393780 ps
+    ERROR: rtl/port/sbc_port.sv:431: release, slot or flush for clk_lnk changed at a clk_lnk edge at 12393780 ps
+    shift-restart check: FAIL, 8 of 8 starts
+
+The next commit clears the ``reset_seen`` flags of ``sbc_port``, ``win_rd``,
+``xport_acc`` and ``sbc_top`` during a shift (``scan_en`` in the partition,
+``scan_mode`` at the top) and holds their assertions off meanwhile, as for
+the egress. With it the check passes all eight runs, with no note.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - LANES
-     - Shifts
-     - ``div_sync`` delay
-     - First edge (period)
-     - f11a7eb
-     - Local trial
-   * - ``lanes4_stop0``
-     - 4
-     - 50, 650
-     - 4
-     - 0.5
-     - FAIL, 5.3 s
-     - PASS, 5.5 s
-   * - ``lanes4_stop1``
-     - 4
-     - 333, 97
-     - 34
-     - 0.1
-     - PASS, 4.9 s
-     - PASS, 4.4 s
-   * - ``lanes4_stop2``
-     - 4
-     - 650, 50
-     - 17
-     - 0.9
-     - FAIL, 5.2 s
-     - PASS, 6.1 s
-   * - ``lanes4_stop3``
-     - 4
-     - 128, 401
-     - 9
-     - 0.3
-     - FAIL, 5.6 s
-     - PASS, 6.3 s
-   * - ``lanes2_stop0``
-     - 2
-     - 50, 650
-     - 34
-     - 0.7
-     - FAIL, 5.9 s
-     - PASS, 6.9 s
-   * - ``lanes2_stop1``
-     - 2
-     - 512, 263
-     - 4
-     - 0.2
-     - FAIL, 7.6 s
-     - PASS, 5.0 s
-   * - ``lanes2_stop2``
-     - 2
-     - 201, 202
-     - 23
-     - 0.5
-     - FAIL, 5.8 s
-     - PASS, 5.3 s
-   * - ``lanes2_stop3``
-     - 2
-     - 650, 649
-     - 12
-     - 0.95
-     - FAIL, 7.5 s
-     - PASS, 5.8 s
-
-The whole check took 49 s at f11a7eb and 46 s with the trial.
-
-Assertions in scan mode
------------------------
-
-The partitions' assertions and the spine's release latency check have no
-scan mode term, and with releases in progress at the stop they fire during
-the shift in every run, 24 to 586 times a run, with and without the trial.
-The check prints them as notes. They were (``sbc_port.sv`` unless named):
-
-* line 434, window free request changed at a ``clk_lnk`` edge (every run),
-* line 437, window free slot changed at a ``clk_lnk`` edge,
-* line 428, ``rel_start`` not in the cycle that starts with a ``clk_lnk``
-  edge,
-* line 431, release, slot or flush for ``clk_lnk`` changed at a ``clk_lnk``
-  edge,
-* line 470, ``psum_valid`` off its fixed latency after ``rel_start``,
-* ``sbc_top.sv`` line 726, station sample valid outside the release latency.
+   * - RTL
+     - Result
+   * - f11a7eb
+     - FAIL, 7 of 8 (egress phase assertions at the restart), besides the
+       notes in scan mode
+   * - 0b04f27
+     - FAIL, 8 of 8 (partition assertions in scan mode)
+   * - with the scan mode mend
+     - PASS, 8 of 8
 
 Not checked
 -----------
@@ -142,7 +85,7 @@ port sends packets. The chains are not stitched in the RTL, so ``scan_in``
 reaches no flip-flop and the shift only clocks the functional logic. The
 netlists, random start states, Verilator and the restart phase of
 ``clk_cfg`` (always a half period after the restart) were not run. Three
-copies of ``egr_axis`` were run with the trial to see the bench's own checks
+copies of ``egr_axis`` were run with the egress mend to see the bench's own checks
 fail, and each failed all eight runs. With ``egr_tvalid`` kept through the
 reset, ``egr_tvalid`` was 1 on ``clk_egr`` edge 3 of the reset. With
 ``egr_tuser`` left out of the reset, it was unknown from the power-up release

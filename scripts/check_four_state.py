@@ -100,16 +100,10 @@ def judge(check, text, code, netlist=False):
         else:
             failures.append("the bench never released the resets")
 
-    # they are printed and not judged in scan mode, where scan_clk drives every clock
-    shifts = [(float(start) * 1000.0, float(stop) * 1000.0) for start, stop in
-              re.findall(r"^scan mode from ([0-9.]+) ns to ([0-9.]+) ns", text, re.MULTILINE)]
-
     benches = [os.path.basename(path) for path in bench_files(check)]
     for message, time_ps in reported_errors(text):
         if time_ps is None or any(bench in message for bench in benches):
             failures.append(message)
-        elif any(start <= time_ps <= stop for start, stop in shifts):
-            notes.append(f"{message} at {time_ps} ps in scan mode")
         elif release_ps is not None and time_ps >= release_ps:
             failures.append(f"{message} at {time_ps} ps")
         else:
@@ -262,12 +256,8 @@ def main():
         for line in text.splitlines():
             if line.startswith(shown):
                 print(f"  {line}" if len(starts) > 1 else line)
-        early = [note for note in notes if not note.endswith("in scan mode")]
-        shifted = [note for note in notes if note.endswith("in scan mode")]
-        if early:
-            print(f"note: {len(early)} design assertion errors before the resets were released, first: {early[0]}")
-        if shifted:
-            print(f"note: {len(shifted)} design assertion errors in scan mode, first: {shifted[0]}")
+        if notes:
+            print(f"note: {len(notes)} design assertion errors before the resets were released, first: {notes[0]}")
         if failures:
             for failure in failures[:20 if len(starts) == 1 else 6]:
                 print(f"  {failure}")

@@ -406,34 +406,45 @@ module sbc_port
 
 `ifndef SYNTHESIS
   // checks
-  // they start once each reset has been seen, since a random start state means nothing
+  // they start once each reset has been seen after power-up or a shift, since a random start state
+  // or scan_clk on every clock means nothing
   logic dsp_reset_seen = 1'b0;
   logic lnk_reset_seen = 1'b0;
+  logic dsp_checks_off;
+  logic lnk_checks_off;
 
   always_ff @(posedge clk_dsp) begin
-    if (!dsp_rst_n) begin
-      dsp_reset_seen <= 1'b1;
-    end
-    if (lnk_clear) begin
-      lnk_reset_seen <= 1'b1;
+    if (scan_en) begin
+      dsp_reset_seen <= 1'b0;
+      lnk_reset_seen <= 1'b0;
+    end else begin
+      if (!dsp_rst_n) begin
+        dsp_reset_seen <= 1'b1;
+      end
+      if (lnk_clear) begin
+        lnk_reset_seen <= 1'b1;
+      end
     end
   end
 
+  assign dsp_checks_off = !dsp_rst_n || !dsp_reset_seen || scan_en;
+  assign lnk_checks_off = lnk_clear || !lnk_reset_seen || scan_en;
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
-    assert property (@(posedge clk_dsp) disable iff (!dsp_rst_n || !dsp_reset_seen) !(rd_ce[b] && bank_we[b]))
+    assert property (@(posedge clk_dsp) disable iff (dsp_checks_off) !(rd_ce[b] && bank_we[b]))
       else $error("bank %0d read and written in one cycle", b);
   end
 
-  assert property (@(posedge clk_dsp) disable iff (!dsp_rst_n || !dsp_reset_seen) rel_start_q |-> !first_half)
+  assert property (@(posedge clk_dsp) disable iff (dsp_checks_off) rel_start_q |-> !first_half)
     else $error("rel_start not in the clk_dsp cycle that starts with a clk_lnk edge");
 
-  assert property (@(posedge clk_dsp) disable iff (lnk_clear || !lnk_reset_seen) first_half |-> $stable({lnk_release, lnk_slot, flush}))
+  assert property (@(posedge clk_dsp) disable iff (lnk_checks_off) first_half |-> $stable({lnk_release, lnk_slot, flush}))
     else $error("release, slot or flush for clk_lnk changed at a clk_lnk edge");
 
-  assert property (@(posedge clk_dsp) disable iff (!dsp_rst_n || !dsp_reset_seen) first_half |-> $stable(free_valid))
+  assert property (@(posedge clk_dsp) disable iff (dsp_checks_off) first_half |-> $stable(free_valid))
     else $error("window free request changed at a clk_lnk edge");
 
-  assert property (@(posedge clk_dsp) disable iff (!dsp_rst_n || !dsp_reset_seen) first_half && free_valid |-> $stable({free_slot, free_current}))
+  assert property (@(posedge clk_dsp) disable iff (dsp_checks_off) first_half && free_valid |-> $stable({free_slot, free_current}))
     else $error("window free slot changed at a clk_lnk edge");
 
   // the samples of a release run on past the start of the next one, so two releases are followed
@@ -466,10 +477,10 @@ module sbc_port
     end
   end
 
-  assert property (@(posedge clk_dsp) disable iff (!dsp_rst_n || !dsp_reset_seen) psum_valid == |expect_valid)
+  assert property (@(posedge clk_dsp) disable iff (dsp_checks_off) psum_valid == |expect_valid)
     else $error("psum_valid off its fixed latency after rel_start");
 
-  assert property (@(posedge clk_dsp) disable iff (!dsp_rst_n || !dsp_reset_seen) psum_first == |expect_first)
+  assert property (@(posedge clk_dsp) disable iff (dsp_checks_off) psum_first == |expect_first)
     else $error("psum_first off its fixed latency after rel_start");
 `endif
 

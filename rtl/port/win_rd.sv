@@ -182,17 +182,20 @@ module win_rd
   end
 
 `ifndef SYNTHESIS
-  // the check starts once the reset has been seen, since a random start state means nothing
+  // the check starts once the reset has been seen after power-up or a shift, since a random start
+  // state or scan_clk on every clock means nothing
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk_dsp) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_read_check
-    assert property (@(posedge clk_dsp) disable iff (!rst_n || !reset_seen) $onehot0(bank_hit[b]))
+    assert property (@(posedge clk_dsp) disable iff (!rst_n || !reset_seen || scan_en) $onehot0(bank_hit[b]))
       else $error("bank %0d read by two tiles in one cycle", b);
   end
 `endif

@@ -711,17 +711,20 @@ module sbc_top
     end
   end
 
-  // checks start once the reset has been seen, since a random start state means nothing
+  // checks start once the reset has been seen after power-up or a shift, since a random start state
+  // or scan_clk on every clock means nothing
   logic reset_seen = 1'b0;
 
   always_ff @(posedge dsp_clk) begin
-    if (!dsp_rst_n) begin
+    if (scan_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!dsp_rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
   always_ff @(posedge dsp_clk) begin
-    if (dsp_rst_n && reset_seen) begin
+    if (dsp_rst_n && reset_seen && !scan_mode) begin
       assert (sample_valid == |(release_history & SAMPLE_CYCLES))
         else $error("station sample valid %b outside the release latency", sample_valid);
       assert (!sample_valid || sample_first == release_history[FIRST_SAMPLE])

@@ -183,18 +183,22 @@ module xport_acc (
   end
 
 `ifndef SYNTHESIS
-  // checks start once the reset has been seen, since a random start state means nothing
+  // checks start once the reset has been seen after power-up or a shift, since a random start state
+  // or scan_clk on every clock means nothing. scan_mode is read from sbc_top by an upward reference
+  // because it is no port of this module
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (sbc_top.scan_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
   // the eight ports run in lockstep
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_seen && !sbc_top.scan_mode) begin
       assert (valid_q == '0 || valid_q == '1)
         else $error("psum_valid differs between ports: %b", valid_q);
       assert (!valid_q[0] || first_q == '0 || first_q == '1)
