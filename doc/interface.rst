@@ -435,7 +435,9 @@ Resets
 Each reset is asserted asynchronously, except at the registers that keep
 their value through it alone (specification, Resets), and ends synchronously
 to its own clock in every place that uses it. Each must be held asserted for
-at least 40 ns.
+at least 40 ns. The edges below are counted from the first edge after the
+reset falls. A reset that falls within the setup window of that edge can be
+taken one edge later.
 
 .. list-table::
    :header-rows: 1
