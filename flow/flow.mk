@@ -178,7 +178,7 @@ SBC_TOP_LAYOUT_NETLIST ?= $(SBC_FLOW_DIR)/sbc_top/base_netlist.v.gz
 
 $(TOP_BUILD)/layout_netlist.v: $(SBC_TOP_LAYOUT_NETLIST)
 	mkdir -p $(TOP_BUILD)
-	gunzip -c $< > $@
+	gzip -dc $< > $@
 
 $(TOP_BUILD)/outline.mk: $(TOP_BUILD)/layout_netlist.v $(PORT_BUILD)/outline.mk $(SBC_FLOW_DIR)/scripts/outline.py $(TOP_CONFIG)
 	python3 $(SBC_FLOW_DIR)/scripts/outline.py top --netlist $< \
