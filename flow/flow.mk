@@ -193,7 +193,7 @@ $(TOP_BUILD)/outline.mk: $(TOP_BUILD)/layout_netlist.v $(PORT_BUILD)/outline.mk 
 	  --max-die-area $(call config_value,$(TOP_CONFIG),SBC_MAX_DIE_AREA) \
 	  --json $(TOP_BUILD)/outline.json --make $@ | tee $(TOP_BUILD)/outline.rpt
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/layout_netlist.v $(TOP_BUILD)/outline.mk $(SBC_TOP_SDC)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/layout_netlist.v $(TOP_BUILD)/outline.mk $(SBC_TOP_SDC) $(PORT_BUILD)/sbc_port.lef
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/layout_netlist.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(SBC_TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
