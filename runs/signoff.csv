@@ -14,7 +14,7 @@ sbc_port,synth_cells,25616
 sbc_port,timed_endpoints,20420
 sbc_port,wire_length_um,257971
 sbc_top,bench_station_msps,1272
-sbc_top,cell_area_um2,4707.08
+sbc_top,cell_area_um2,4708.41
 sbc_top,core_area_um2,173859
 sbc_top,die_area_um2,173859
 sbc_top,excepted_endpoints,878
@@ -24,6 +24,6 @@ sbc_top,max_delays_ns,15.7035
 sbc_top,period_ns,0.7407
 sbc_top,power_mw,663.831
 sbc_top,setup_slack_ns,0.017784
-sbc_top,synth_cells,17365
-sbc_top,timed_endpoints,33978
-sbc_top,wire_length_um,727725
+sbc_top,synth_cells,17655
+sbc_top,timed_endpoints,33982
+sbc_top,wire_length_um,727673
