@@ -541,3 +541,51 @@ Run table
      - n/a
      - n/a
      - n/a
+   * - reset-cases-4
+     - RTL of f79a002 and 2b656cb
+     - sbc_top
+     - reset-traffic runs with the read side's reset term bound, before and after the egress copy on clk_egr
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - shift-restart-1
+     - 881b49b (RTL of f11a7eb), 0b04f27 and 03f035d
+     - sbc_top
+     - shift-restart check, eight runs at both lane counts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - eco-egress-1
+     - 4433b81 (new netlist laid out anew) and eeced31 (ECO on release 1.3's layout)
+     - sbc_top
+     - routed, GDS; flow check, equivalence and sign-off's slack, electrical, equiv, rtl, crossings and structure (``--only``)
+     - n/a
+     - +12.2 (flow check, SS)
+     - 0
+     - met (+11.1 at FF, flow check)
+     - 42 at global route for the layout anew (stopped), none short of tracks on release 1.3's
+     - 0
+     - n/a
+     - n/a
+   * - release-7
+     - cfc60c9
+     - both
+     - release 1.4, whole sign-off from a clean checkout, the top laid out from release 1.3's netlist with the egress ECO
+     - 31,294 / 32,397 logic cells as placed
+     - +20.7 / +17.8 (sign-off, SS)
+     - 0 / 0
+     - met / met (+9.7 / +9.4 at FF)
+     - n/a
+     - 0 / 0
+     - 4,520 / 4,708
+     - 61.6% / 58.9% placed
