@@ -78,7 +78,9 @@ check-flow-top``, ``make equiv-top`` and ``signoff run signoff/sbc_top.toml
      - passes, 6 s
 
 Sign-off's slack, electrical, equiv, rtl, crossings and structure checks
-passed on this layout. The new cells stand legally in the row above
+passed on this layout. Its clocks group was stopped unfinished after 25
+minutes in the audit of the slow functional corner, since the release run
+that followed times the same layout. The new cells stand legally in the row above
 ``u_egr_rst.stage2``, with nothing overlapping them.
 
 Cause of the three readings
