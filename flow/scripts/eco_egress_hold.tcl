@@ -61,8 +61,8 @@ foreach iterm $loads {
 global_connect
 puts "egress eco: u_egr_hold put between [$reset getName] and [llength $loads] loads, clocked by [$clock_net getName]"
 
-# hold once more, after the routed repair's last steps, which in release-6 took the worst hold from
-# 12.5 to 3.1 ps and left the shift hold to cfg_rdata[16] -4.1 ps once routed
+# hold once more, because the routed repair's setup repair, spare buffer removal and slew repair
+# come after its last hold repair and can take hold back under the margin
 unset_dont_use [get_lib_cells $::env(SBC_HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(SBC_ECO_HOLD_MARGIN) -allow_setup_violations
 set_dont_use [get_lib_cells $::env(SBC_HOLD_CELLS)]
