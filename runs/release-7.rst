@@ -127,7 +127,8 @@ CI (``.ci/run`` with an empty HOME) first stopped on 45a69c6 at the top's
 first layout stage, which now needs the partition's views without the top's
 own synthesis to bring them in (a5da2ee mends it), and then passed on
 a5da2ee in 1,728 s (29 minutes), with both levels' flow checks passing and
-the top's own area at 58.9% placed.
+the top's own area at 58.9% placed. It passed again on 6a3e7da, which
+records this release, in 1,842 s (31 minutes).
 
 Not run: sign-off at ``LANES`` = 2 (the bench runs both lane counts in
 ``tests/run_bench.py``).
