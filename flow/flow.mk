@@ -171,16 +171,7 @@ $(TOP_BUILD)/synth.v: $(SBC_TOP_JSON) $(SBC_TOP_SDC) $(call json_files,$(SBC_TOP
 	python3 $(SBC_FLOW_DIR)/scripts/unit_cells.py $@ $(SBC_CELL_LEFS) $(call macro_lefs,$(SBC_TOP_MACROS)) $(PORT_BUILD)/sbc_port.lef \
 	  | tee $(TOP_BUILD)/synth_units.rpt
 
-# the top is laid out from release 1.3's netlist, and the egress patch after routing brings the
-# layout to the RTL (eco_egress_hold.tcl). synth.v, from the RTL, is the netlist that sign-off and
-# the equivalence check compare the layout with
-SBC_TOP_LAYOUT_NETLIST ?= $(SBC_FLOW_DIR)/sbc_top/base_netlist.v.gz
-
-$(TOP_BUILD)/layout_netlist.v: $(SBC_TOP_LAYOUT_NETLIST)
-	mkdir -p $(TOP_BUILD)
-	gzip -dc $< > $@
-
-$(TOP_BUILD)/outline.mk: $(TOP_BUILD)/layout_netlist.v $(PORT_BUILD)/outline.mk $(SBC_FLOW_DIR)/scripts/outline.py $(TOP_CONFIG)
+$(TOP_BUILD)/outline.mk: $(TOP_BUILD)/synth.v $(PORT_BUILD)/outline.mk $(SBC_FLOW_DIR)/scripts/outline.py $(TOP_CONFIG)
 	python3 $(SBC_FLOW_DIR)/scripts/outline.py top --netlist $< \
 	  --lef $(SBC_CELL_LEFS) $(call macro_lefs,$(SBC_TOP_MACROS)) \
 	  --partition $(PORT_BUILD)/outline.json \
@@ -193,9 +184,9 @@ $(TOP_BUILD)/outline.mk: $(TOP_BUILD)/layout_netlist.v $(PORT_BUILD)/outline.mk 
 	  --max-die-area $(call config_value,$(TOP_CONFIG),SBC_MAX_DIE_AREA) \
 	  --json $(TOP_BUILD)/outline.json --make $@ | tee $(TOP_BUILD)/outline.rpt
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/layout_netlist.v $(TOP_BUILD)/outline.mk $(SBC_TOP_SDC) $(PORT_BUILD)/sbc_port.lef
+$(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/outline.mk $(SBC_TOP_SDC) $(PORT_BUILD)/sbc_port.lef
 	mkdir -p $(TOP_RESULTS)
-	cp $(TOP_BUILD)/layout_netlist.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_BUILD)/synth.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(SBC_TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-1_synth)
 
@@ -223,7 +214,7 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(GRT_SCRIPTS) $(SBC_FLOW_DIR)/script
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-5_1_grt)
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 
-$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grt.odb $(addprefix $(SBC_FLOW_DIR)/scripts/,route_post_top.tcl route_eco.tcl eco_egress_hold.tcl)
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/grt.odb $(SBC_FLOW_DIR)/scripts/route_eco.tcl
 	$(call orfs_run,$(TOP_CONFIG),$(TOP_BUILD),$(SBC_TOP_SDC),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(TOP_RESULTS)/5_route.odb $@
 

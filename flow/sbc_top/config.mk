@@ -73,8 +73,11 @@ export SBC_CORNER_TURN_MIDDLE = 1.08
 # registers of the cross-port sum's first step, placed with their fan-in in the band of row c
 export SBC_ROW_REGISTERS = u_xport_acc.pair_i u_xport_acc.pair_q u_xport_acc.pair_tiles u_xport_acc.pair_late
 export SBC_ROW_DENSITY = 0.5
-# units placed in the spine's south end, below the memories
-export SBC_SOUTH_UNITS = u_late_cnt.*
+# units placed in the spine's south end, below the memories: the late counters and the spine's
+# registers, whose read mux takes the late counts there. left free, the read mux's cells and read
+# registers of one layout spread over 300 um of the west strip, and one read bit ran south and
+# north three times (244 ps short at placement)
+export SBC_SOUTH_UNITS = u_late_cnt.* u_spine_regs.*
 # units placed in the open middle of the memory columns, if it is left open
 export SBC_MIDDLE_UNITS =
 
@@ -198,8 +201,8 @@ export HOLD_SLACK_MARGIN = 12
 export PRE_GLOBAL_ROUTE_TCL = $(SBC_FLOW)/scripts/global_route_top.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
-# hold and setup repaired once more on the extracted routed wires, then the egress patch
-export POST_DETAIL_ROUTE_TCL = $(SBC_FLOW)/scripts/route_post_top.tcl
+# hold and setup repaired once more on the extracted routed wires
+export POST_DETAIL_ROUTE_TCL = $(SBC_FLOW)/scripts/route_eco.tcl
 export SBC_ECO_HOLD_MARGIN = 12
 # sign-off's extraction reads slew on long wires up to 15% above the router's: a BUFx2 at the west
 # pins that drove 123 um of the channel read 331.7 ps there against the limit of 320, under the 288
@@ -215,9 +218,6 @@ export SBC_DIV_SYNC_BUDGET = 400
 export SBC_ECO_PORT_MARGIN = 15
 export SBC_ECO_HOLD_ALLOWANCE = 10
 export SBC_ECO_ROUNDS = 3
-# cells of the egress patch, as synthesis maps u_egr_hold
-export SBC_ECO_FLOP = DFFHQNx1_ASAP7_75t_R
-export SBC_ECO_INVERTER = INVx1_ASAP7_75t_R
 export POST_FINAL_REPORT_TCL = $(SBC_FLOW)/scripts/final_timing.tcl
 
 include $(SBC_FLOW)/../tools/layout.mk

@@ -1,9 +1,12 @@
+# not part of the build. the flow of commit cfc60c9 (release 1.4), which laid the top out from
+# release 1.3's netlist, ran it from route_post_top.tcl with SBC_ECO_FLOP = DFFHQNx1_ASAP7_75t_R
+# and SBC_ECO_INVERTER = INVx1_ASAP7_75t_R. the top is now laid out from the netlist of its RTL
 # egress reset copy on clk_egr, patched into the routed top
-# the top is laid out from release 1.3's netlist, where the egress FIFO's read side, egr_tvalid
-# and u_egress_hold took egr_rst_n, the inverse of u_egr_rst's QN. the RTL now puts u_egr_hold
-# between them, so the net behind that QN is cut and the two flops go in with an inverter ahead
-# of each D, which keeps every flop at the polarity of its RTL register. the former loads then
-# take egr_hold_n at the QN's polarity
+# in release 1.3's netlist the egress FIFO's read side, egr_tvalid and u_egress_hold took
+# egr_rst_n, the inverse of u_egr_rst's QN. the RTL of release 1.4 puts u_egr_hold between them,
+# so the net behind that QN is cut and the two flops go in with an inverter ahead of each D, which
+# keeps every flop at the polarity of its RTL register. the former loads then take egr_hold_n at
+# the QN's polarity
 set block [ord::get_db_block]
 set reset [$block findInst {u_clk_ctrl.u_egr_rst.stage2$_DFF_PN0_}]
 if {$reset eq "NULL"} {
