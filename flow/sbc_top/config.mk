@@ -208,7 +208,10 @@ export SBC_ECO_HOLD_MARGIN = 12
 # pins that drove 123 um of the channel read 331.7 ps there against the limit of 320, under the 288
 # that a margin of 10% leaves
 export SBC_ECO_SLEW_MARGIN = 20
-export SBC_ECO_SETUP_MARGIN = 5
+# setup margin of the routed repair. sign-off read the late flags' path into the late counters'
+# clock gates 13.9 ps below the router (-8.1 against +5.8 ps), over two long wires behind an INVx2
+# and a BUFx2 at 160 to 200 ps of slew
+export SBC_ECO_SETUP_MARGIN = 20
 # hold buffers on paths with little setup go when their hold allows it. with 10 ps, div_sync's
 # path kept 113 ps of them and missed setup by 10.8 ps at sign-off with 52 ps of hold to spare at
 # FF (top-grid-2)
