@@ -589,3 +589,27 @@ Run table
      - 0 / 0
      - 4,520 / 4,708
      - 61.6% / 58.9% placed
+   * - layout-rtl-1
+     - 7441eb8 in a working clone, runs a to c, with their settings committed as 2c2cf7a (b) and 6fb18ed (c)
+     - sbc_top
+     - the top laid out from the netlist of its RTL: placement, tree and global route (a, stopped); routed, GDS, flow check and sign-off's slack and electrical (b, c); equivalence (b); flat timing and clock tree (c)
+     - n/a
+     - -244.6 placed (a); +5.8 and +13.7 in the flow check, -8.1 and +16.3 at sign-off (b, c)
+     - -6,066 placed (a); 0 (c)
+     - met (+13.1 at FF, flow check, b and c)
+     - 42, stopped (a); 10 (b, c)
+     - 0 (b, c)
+     - n/a
+     - n/a
+   * - release-8
+     - 6fb18ed
+     - both
+     - release 1.5, whole sign-off from a clean checkout, the top laid out from the netlist of its RTL
+     - 31,294 / 33,997 logic cells in the final layouts
+     - +20.7 / +16.3 (sign-off, SS)
+     - 0 / 0
+     - met / met (+9.7 / +7.0 at FF)
+     - n/a
+     - 0 / 0
+     - 4,520 / 4,892
+     - 59.8% / 59.2% placed (``make check-floorplan`` in CI's clone)
