@@ -14,7 +14,7 @@ Views
 whose extraction it takes. None of them is committed.
 
 Run that built the views:
-release 1.1 (commit 0c3eba0, ``runs/release-3.rst``).
+release 1.5 (commit 6fb18ed, ``runs/release-8.rst``).
 
 .. list-table::
    :header-rows: 1
