@@ -9,7 +9,7 @@ it holds ``u_egr_hold``. The partition's netlist and final DEF are byte for byte
 release 1.4's.
 
 The three runs were ``make top-grt`` or ``make top-final`` in a working clone
-of 7441eb8 (``/work/f1``), with the flow's changes uncommitted at the time and
+of 7441eb8, with the flow's changes uncommitted at the time and
 committed afterwards as named below. Each later run started again from the
 floorplan, since the top's settings are a prerequisite of that stage.
 
