@@ -116,7 +116,8 @@ release 1.4, as the pin table shows.
 
 CI (``.ci/run`` with an empty HOME) passed on 6fb18ed in 2,036 s (34
 minutes), beside this run, with both levels' flow checks and equivalence
-passing and the top's own area at 59.2% placed.
+passing and the top's own area at 59.2% placed. It passed again on 3e940cf,
+which records this release, in 1,883 s (31 minutes).
 
 Not run: sign-off at ``LANES`` = 2 (the bench runs both lane counts in
 ``tests/run_bench.py``).
