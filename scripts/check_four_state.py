@@ -35,7 +35,8 @@ CHECKS = {
                  "brief": ("before div_sync", "power-up", "divided clocks checked"),
                  "starts": ["x", "random:1:0", "random:2:1", "random:3:2", "random:4:3"]},
     "scan-mode": {"bench": "tests/checks/scan_mode_tb.sv", "top": "scan_mode_tb", "pass": "SCAN MODE CHECK PASS",
-                  "shown": ("resets released", "functional mode", "scan mode"), "starts": ["x"]},
+                  "shown": ("resets released", "functional mode", "scan mode", "scan outputs judged"),
+                  "starts": ["x"]},
 
     # a block leaving the egress, clk_dsp stopped in one clk_dsp cycle of clk_egr, two shifts around a
     # capture, then clk_dsp started again with every reset asserted and a whole block sent. the design's
@@ -111,6 +112,9 @@ def judge(check, text, code, netlist=False):
 
     if CHECKS[check]["pass"] not in text.splitlines():
         failures.append("no pass line from the bench")
+    # the RTL's scan outputs must have been judged, since a tie-off that is lost shows nowhere else
+    if check == "scan-mode" and not netlist and not re.search(r"^scan outputs judged at 5 points", text, re.MULTILINE):
+        failures.append("no judgement of the scan outputs from the bench")
     failures += uncovered(check, text, netlist)
     if code != 0 and not notes and not failures:
         failures.append(f"the simulator ended with {code}")

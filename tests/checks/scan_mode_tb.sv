@@ -106,6 +106,26 @@ module scan_mode_tb;
     end
   endtask
 
+  // the RTL ties every scan output low, the partitions' and the top's own, since the chains are
+  // stitched in layout (interface, Ports). a netlist carries the stitched chains, so only the RTL is
+  // judged. an undriven output reads z here, which a two-state simulator shows as 0
+  int scan_out_faults = 0;
+
+  task automatic scan_out_judge(string phase);
+`ifndef NETLIST_PROBES
+    if (scan_out !== '0) begin
+      scan_out_faults++;
+      if (scan_out_faults <= 10) begin
+        $error("scan_out is not tied low in %s at %0.3f ns: %h", phase, $realtime, scan_out);
+      end
+    end
+`endif
+  endtask
+
+  always @(scan_out) begin
+    if ($realtime > 0.0) scan_out_judge("a change");
+  end
+
   // functional traffic-free run after reset, then capture and shift with every reset released
   initial begin
     void'($value$plusargs("functional_ns=%f", functional_ns));
@@ -119,6 +139,7 @@ module scan_mode_tb;
         rst_egr_n = 1'b1;
         rst_cfg_n = 1'b1;
         $display("resets released at %0.3f ns", $realtime);
+        scan_out_judge("reset release");
       end
       begin
         repeat (4) @(posedge clk_dsp);
@@ -130,6 +151,7 @@ module scan_mode_tb;
 
     #functional_ns;
     $display("functional mode for %0.1f ns", functional_ns);
+    scan_out_judge("functional mode");
 
     // scan_mode changes while scan_clk and clk_dsp are both low, so the muxes make no extra edge
     @(negedge scan_clk);
@@ -137,12 +159,22 @@ module scan_mode_tb;
     scan_mode = 1'b1;
     scan_cycle_run(scan_cycles);
     $display("scan mode with scan_en low for %0d scan_clk cycles", scan_cycles);
+    scan_out_judge("scan mode with scan_en low");
     scan_en = 1'b1;
     scan_cycle_run(scan_cycles);
+    scan_out_judge("scan mode with scan_en high");
     scan_en = 1'b0;
     scan_cycle_run(scan_cycles);
     $display("scan mode with scan_en high for %0d scan_clk cycles, then low again", scan_cycles);
-    $display("SCAN MODE CHECK PASS");
+    scan_out_judge("scan mode with scan_en low again");
+`ifndef NETLIST_PROBES
+    $display("scan outputs judged at 5 points and at every change, %0d faults", scan_out_faults);
+`endif
+    if (scan_out_faults != 0) begin
+      $display("SCAN MODE CHECK FAIL");
+    end else begin
+      $display("SCAN MODE CHECK PASS");
+    end
     $finish;
   end
 
