@@ -112,6 +112,7 @@ def session(folder, stage, corners, libraries):
         "FC_RCX": os.path.join(PLATFORM, "rcx_patterns.rules"),
         "FC_SETUP_RPT": os.path.join(folder, "flow_check_setup.rpt"),
         "FC_PLACEMENT_RPT": os.path.join(folder, "flow_check_placement.rpt"),
+        "FC_ELECTRICAL_RPT": os.path.join(folder, "flow_check_electrical.rpt"),
     }
     code, text = run_tool("layout_session", [log, os.path.join(ROOT, "scripts", "flow_check.tcl")], log,
                           timeout=1800, environment=environment)
@@ -189,7 +190,7 @@ def main():
     table = {}
     for row in rows:
         table.setdefault(row[0], []).append(row[1:])
-    for key in ("database", "macros", "supply_pins", "routed_nets"):
+    for key in ("database", "macros", "supply_pins", "routed_nets", "electrical"):
         if key not in table:
             failures.append(f"the session reported no {key}")
     placement_report = os.path.join(folder, "flow_check_placement.rpt")
@@ -216,6 +217,22 @@ def main():
     if "macros" in table:
         print(f"macros: {table['macros'][0][0]}, supply pins: {table['supply_pins'][0][0]}, "
               f"routed nets: {table['routed_nets'][0][0]}")
+
+    # slew, capacitance and fanout limits, with the violators as the session reported them
+    electrical = {kind: int(count) for kind, count in table.get("electrical", [])}
+    if set(electrical) != {"slew", "capacitance", "fanout"}:
+        failures.append(f"the session reported the electrical limits as {sorted(electrical)}")
+    print("limit violations: " + ", ".join(f"{kind} {count}" for kind, count in sorted(electrical.items())))
+    if any(electrical.values()):
+        report = os.path.join(folder, "flow_check_electrical.rpt")
+        with open(report) as f:
+            violated = [line.strip() for line in f if "VIOLATED" in line]
+        if not violated:
+            failures.append(f"limits violated, with no violator in {os.path.relpath(report, ROOT)}")
+        for line in violated[:SHOWN]:
+            failures.append(f"limit violated: {' '.join(line.split())}")
+        if len(violated) > SHOWN:
+            failures.append(f"limit violated: {len(violated) - SHOWN} more, see {os.path.relpath(report, ROOT)}")
 
     # worst slack at each corner
     print(f"{'check':<6} {'corner':<7} {'slack ps':>9}  path group and endpoint")

@@ -153,5 +153,14 @@ foreach scene [sta::scenes] {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# slew, capacitance and fanout against Liberty's limits and the constraints', the clock paths'
+# limit among them, which sign-off's electrical check does not apply
+puts $out "electrical,slew,[sta::max_slew_violation_count]"
+puts $out "electrical,capacitance,[sta::max_capacitance_violation_count]"
+puts $out "electrical,fanout,[sta::max_fanout_violation_count]"
+sta::redirect_file_begin $::env(FC_ELECTRICAL_RPT)
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+
 puts $out "done"
 close $out
