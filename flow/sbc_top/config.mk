@@ -91,7 +91,10 @@ export SBC_M5_WIDTH = 0.312
 export SBC_M5_PITCH = 5.4
 export SBC_M5_OFFSET = 1.58
 export SBC_M6_PITCH = 10.8
-export SBC_M6_OFFSET = 2.7
+# the channel's rows, the piece at its west middle among them, are fed only by the M6 straps that
+# cross the 8.64 um channel. at an offset of 2.7 um only a VSS strap crossed it, and the piece's
+# VDD rails were left open, so the straps stand with a VSS and a VDD strap in the channel
+export SBC_M6_OFFSET = 10.26
 # the own area's M6 straps reach M9 by stacked vias, whose M7 landing is as wide as the M9 strap
 # and may be 0.64 um at most (M7.W.2); at 1.6 um every crossing broke it
 export SBC_M9_WIDTH = 0.576
@@ -169,6 +172,14 @@ export SBC_TAP_GATES = u_clk_ctrl.u_egr_gate.u_icg u_tap*.u_credit_gate.u_icg
 export SBC_LOAD_GATES = u_tap*.u_credit_gate.u_icg u_clk_ctrl.u_egr_gate.u_icg u_cfg_port.* u_ctb.* u_late_cnt.*
 export SBC_GATE_FANOUT = 4
 export SBC_GATE_DRIVER = BUFx16f_ASAP7_75t_SL
+# repeaters on the tree's long nets, see flow/scripts/cts_reach.tcl: the farthest load of a net
+# stands at most this far from a buffer of SBC_REACH_STRONG, in um along x and y, and at most
+# SBC_CLOCK_REACH_GATE from any other driver: a clock gate, a mux or a smaller buffer. a BUFx4 leaf
+# with loads 37 and 43 um away left 83 ps of slew at sign-off
+export SBC_CLOCK_REACH = 45
+export SBC_CLOCK_REACH_GATE = 20
+export SBC_REACH_STRONG = BUFx8* BUFx1[0-9]* BUFx24*
+export SBC_REACH_BUFFER = BUFx12f_ASAP7_75t_SL
 # latency plan: the arrival at every register of clk_dsp and the divided clocks, slow corner,
 # placement estimate. a partition's clock pins are planned for that less its own mean insertion,
 # read flat on the routed partition (release-2)
@@ -190,7 +201,10 @@ export SBC_DELAY_STEP = 15
 # clk_cfg's tree starts late enough for its registers to meet clk_dsp's in shift
 export SBC_REFERENCE_ROOT = u_clk_ctrl.u_dsp_mux.u_ao/Y clk_dsp
 export SBC_DELAYED_ROOTS = u_clk_ctrl.u_cfg_mux.u_ao/Y clk_cfg
-export SBC_TRUNK_NDR = trunk_double
+# the trunk's wires are three times the layer's width and spacing. at twice, the router took a
+# 70 um step round the spine's busy strips in up to 245 um of wire, with 84 ps of slew at its end
+export SBC_TRUNK_NDR = trunk_triple
+export SBC_TRUNK_WIDTH = 3
 # the corner-turn's address loop, on the one tap nearest its middle
 export SBC_TAP_GROUP = u_ctb.stride* u_ctb.wr_pos* u_ctb.wr_addr* u_ctb.rd_pos* u_ctb.rd_addr* u_ctb.mem_addr*
 export SBC_HOLD_CELLS = */HB*xp67_ASAP7_75t_*

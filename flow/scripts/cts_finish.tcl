@@ -89,10 +89,44 @@ foreach entry $::sbc_partition_gates {
 }
 puts "clock tree: [llength $::sbc_partition_gates] partition clock gates on their taps"
 
+if {[info exists ::env(SBC_CLOCK_REACH)]} {
+  source [file join [file dirname [info script]] cts_reach.tcl]
+}
+
 detailed_placement
+
+# the trunk's buffers and the repeaters stand where they were put, or the wires that they were
+# put for are long again
+set moved_worst 0.0
+set moved_name ""
+set planned [expr {[info exists ::reach_planned] ? $::reach_planned : {}}]
+if {[info exists ::sbc_trunk_cells]} {
+  dict for {clock buffers} $::sbc_trunk_cells {
+    foreach buffer $buffers {
+      lappend planned [list $buffer {*}$::sbc_trunk_points($buffer)]
+    }
+  }
+}
+foreach entry $planned {
+  lassign $entry buffer x y
+  set box [$buffer getBBox]
+  set moved [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double([$block getDbUnitsPerMicron])}]
+  if {$moved > $moved_worst} {
+    set moved_worst $moved
+    set moved_name [$buffer getName]
+  }
+}
+puts [format "clock tree: %d trunk buffers and repeaters, moved at most %.1f um from their places (%s)" \
+  [llength $planned] $moved_worst $moved_name]
 
 if {[info exists ::env(SBC_CLOCK_TARGET)]} {
   source [file join [file dirname [info script]] cts_plan.tcl]
+}
+
+# the plan's own nets held to the clock reach too
+if {[info exists ::env(SBC_CLOCK_REACH)]} {
+  source [file join [file dirname [info script]] cts_reach.tcl]
+  detailed_placement
 }
 
 # delayed roots

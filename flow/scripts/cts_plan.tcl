@@ -169,26 +169,48 @@ foreach partition [$block getInsts] {
 # memories onto their tap
 # a memory's copy of a leaf buffer, fed from the level above the leaf, came up to 100 ps after the
 # target. fed from its tap net, it is a first node, which is padded or moved like the rest
+# with a clock reach, a memory whose tap stands beyond it is fed from the highest net above it whose
+# driver is within it, see cts_reach.tcl: fed from a tap 161 um away, a memory's first delay
+# buffer saw 108 ps of clock slew at sign-off
 set copies 0
+set reached 0
 foreach buffer [$block getInsts] {
   if {![string match clkbuf_memory_* [$buffer getName]]} { continue }
+  lassign [$buffer getLocation] bx by
   set net [[$buffer findITerm A] getNet]
+  set feed ""
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || [string match clkbuf_trunk_* [$driver getName]] || [[$driver getMaster] getType] eq "BLOCK"} { break }
+    if {$driver eq "" || [[$driver getMaster] getType] eq "BLOCK"} { break }
+    set trunk [string match clkbuf_trunk_* [$driver getName]]
+    if {[info exists ::env(SBC_CLOCK_REACH)] && ![$net isDoNotTouch]} {
+      lassign [$driver getLocation] dx dy
+      if {abs($dx - $bx) + abs($dy - $by) <= $::env(SBC_CLOCK_REACH) * [$block getDbUnitsPerMicron]} {
+        set feed $net
+        set feed_tap $trunk
+      }
+    } elseif {$trunk && ![$net isDoNotTouch]} {
+      set feed $net
+      set feed_tap 1
+    }
+    if {$trunk} { break }
     set net [[$driver findITerm A] getNet]
     if {$net eq "NULL"} { break }
   }
-  if {$driver ne "" && [string match clkbuf_trunk_* [$driver getName]] && ![$net isDoNotTouch]} {
+  if {$feed ne "" && $feed ne [[$buffer findITerm A] getNet]} {
     [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    incr copies
+    [$buffer findITerm A] connect $feed
+    if {$feed_tap} {
+      incr copies
+    } else {
+      incr reached
+    }
   }
 }
-puts "latency plan: $copies memory clock buffers fed from their tap"
+puts "latency plan: $copies memory clock buffers fed from their tap, $reached from a net above them within the clock reach"
 estimate_parasitics -placement
 
 # late first nodes onto the trunk
@@ -212,12 +234,22 @@ foreach iterm [first_nodes] {
   set nearest ""
   foreach repeater $repeaters {
     lassign [$repeater getLocation] rx ry
+    # a branch stays within the clock reach of its buffer, see cts_reach.tcl
+    if {[info exists ::env(SBC_CLOCK_REACH)]
+        && abs($rx - $x) + abs($ry - $y) > $::env(SBC_CLOCK_REACH) * [$block getDbUnitsPerMicron]} {
+      continue
+    }
     set cost [expr {[get_property [get_pins [$repeater getName]/Y] arrival_max_rise] + \
       $::env(SBC_BRANCH_WIRE_DELAY) * (abs($rx - $x) + abs($ry - $y)) / [$block getDbUnitsPerMicron]}]
     if {$nearest eq "" || $cost < $nearest_cost} {
       set nearest $repeater
       set nearest_cost $cost
     }
+  }
+  if {$nearest eq ""} {
+    puts [format "latency plan: %s stays on its tap, %.1f ps after the target, with no trunk buffer within reach" \
+      [[$iterm getInst] getName] [plan_lateness $sinks]]
+    continue
   }
   set trunk_net [[$nearest findITerm Y] getNet]
   set buffer [odb::dbInst_create $block $branch_master clkbuf_trunk_branch_$branches]

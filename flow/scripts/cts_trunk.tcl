@@ -51,6 +51,7 @@ proc trunk_buffer {clock source x y} {
   [$buffer findITerm Y] connect $net
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
+  set ::sbc_trunk_points($buffer) [list $x $y]
   # at the clock mux in an edge strip the buffer joins the strip's fence, or legalizing moves it out
   set strips [$block findGroup edge_strips]
   if {$strips ne "NULL"} {
@@ -233,7 +234,7 @@ foreach gate [$block getInsts] {
 puts "clock trunks: $moved_gates clock gates moved to the middle of their registers"
 detailed_placement
 
-create_ndr -name $::env(SBC_TRUNK_NDR) -width *2 -spacing *2
+create_ndr -name $::env(SBC_TRUNK_NDR) -width *$::env(SBC_TRUNK_WIDTH) -spacing *$::env(SBC_TRUNK_WIDTH)
 set ::sbc_trunk_cells {}
 set tap_nets {}
 foreach clock $::env(SBC_TRUNK_CLOCKS) {
@@ -317,8 +318,8 @@ foreach clock $::env(SBC_TRUNK_CLOCKS) {
     [llength [dict get $::sbc_trunk_cells $clock]] [expr {[llength $taps] / 3}] \
     [join [lmap {tap_x tap_y tap} $taps {format "(%.1f, %.1f)" [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]}] " "] $moved]
   # the taps' own nets stay free for the tree builder
-  # the trunk's wires are twice the width and spacing, which halves their resistance; at the
-  # width of the layer the trunk took 50 ps a 70 um step, half of it in the wire
+  # the trunk's wires are SBC_TRUNK_WIDTH times the width and spacing, which cuts their
+  # resistance; at the width of the layer the trunk took 50 ps a 70 um step, half of it in the wire
   foreach buffer [dict get $::sbc_trunk_cells $clock] {
     set_dont_touch [get_cells [$buffer getName]]
     set net [[$buffer findITerm Y] getNet]

@@ -73,10 +73,13 @@ set spine_x1 [snap [expr {$die_x1 - $edge_x - $part_width}] 0.432]
 # spine
 set channel_y1 [expr {[snap [expr {$die_y1 - $edge_y - 2 * $part_height}] 2.16]}]
 set channel_y0 [expr {$channel_y1 - $channel}]
-# a piece of 4.32 um at the west one's middle keeps its rows for the clock trunk's repeater. without
-# it the trunk's first buffer drove the 120 um channel alone, with 117 ps of slew at the far end
-set island_x0 [snap [expr {($edge_x + $spine_x0) / 2 - 2.16}] 0.432]
-set island_x1 [expr {$island_x0 + 4.32}]
+# a piece at the west one's middle keeps its rows for the clock trunk's repeater. without it the
+# trunk's first buffer drove the 120 um channel alone, with 117 ps of slew at the far end. the tap
+# step cuts the rows MACRO_ROWS_HALO_X short of each blockage and dropped what was left of a piece
+# of 4.32 um, so the piece is 4.32 um with that halo, in steps of 0.432 um, added on each side
+set island_halo [expr {ceil($::env(MACRO_ROWS_HALO_X) / 0.432) * 0.432}]
+set island_x0 [snap [expr {($edge_x + $spine_x0) / 2 - 2.16 - $island_halo}] 0.432]
+set island_x1 [expr {$island_x0 + 4.32 + 2 * $island_halo}]
 foreach {x0 x1} [list [expr {$edge_x}] $island_x0 $island_x1 $spine_x0 $spine_x1 [expr {$die_x1 - $edge_x}]] {
   odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($channel_y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($channel_y1 * $dbu)}]
