@@ -14,7 +14,7 @@ Views
 whose extraction it takes. None of them is committed.
 
 Run that built the views:
-release 1.5 (commit 6fb18ed, ``runs/release-8.rst``).
+release 1.6 (commit 027087b, ``runs/release-9.rst``).
 
 .. list-table::
    :header-rows: 1

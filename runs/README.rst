@@ -613,3 +613,27 @@ Run table
      - 0 / 0
      - 4,520 / 4,892
      - 59.8% / 59.2% placed (``make check-floorplan`` in CI's clone)
+   * - clock-reach-1
+     - 967ba98 in working clones, runs a to g, with the settings of run f committed as 027087b
+     - sbc_top
+     - the top's clock nets held to a reach: routed (a, b, d to g; a stopped at the final report), global route stopped (c); sign-off's slack and electrical and the flat clock tree (b, d, e, f)
+     - n/a
+     - +7.9, +26.6, +11.0 and +12.2 at sign-off (b, d, e, f); +20.9 in the flow check (f)
+     - 0 (f)
+     - met (+12.1 at FF, sign-off, f)
+     - 264, stopped (c); 28 (f)
+     - 0 (f)
+     - n/a
+     - n/a
+   * - release-9
+     - 027087b
+     - both
+     - release 1.6, whole sign-off from a clean checkout, the top's clock nets held to a reach
+     - 31,294 / 31,513 logic cells in the final layouts
+     - +20.7 / +12.2 (sign-off, SS)
+     - 0 / 0
+     - met / met (+9.7 / +12.1 at FF)
+     - n/a
+     - 0 / 0
+     - 4,520 / 4,650
+     - 59.8% / 59.2% placed (``make check-floorplan`` in CI's clone)

@@ -14,16 +14,16 @@ sbc_port,synth_cells,25616
 sbc_port,timed_endpoints,20420
 sbc_port,wire_length_um,257971
 sbc_top,bench_station_msps,1272
-sbc_top,cell_area_um2,4892.38
+sbc_top,cell_area_um2,4649.71
 sbc_top,core_area_um2,173859
 sbc_top,die_area_um2,173859
 sbc_top,excepted_endpoints,878
 sbc_top,exceptions,26
-sbc_top,hold_slack_ns,0.007038
+sbc_top,hold_slack_ns,0.012086
 sbc_top,max_delays_ns,15.7035
 sbc_top,period_ns,0.7407
-sbc_top,power_mw,663.993
-sbc_top,setup_slack_ns,0.016308
+sbc_top,power_mw,664.018
+sbc_top,setup_slack_ns,0.012218
 sbc_top,synth_cells,17655
 sbc_top,timed_endpoints,33982
-sbc_top,wire_length_um,726622
+sbc_top,wire_length_um,729254
