@@ -458,7 +458,8 @@ padding. The top reaches it in the stages below.
    * - Trunk
      - the first trunk buffer
      - the H-tree's centre in the west logic strip at mid-height, along the
-       channel, which takes no repeater
+       channel, with one repeater in the channel's piece of rows at its
+       middle
      - 127 um
    * - H-tree, first level
      - centre
@@ -490,12 +491,14 @@ padding. The top reaches it in the stages below.
      -
    * - Memories
      - tap
-     - a copy of a leaf buffer at the memory's clock pin
+     - a copy of a leaf buffer at the memory's clock pin, fed from the tap,
+       or from the highest net above it whose driver is within the clock
+       reach
      -
    * - Late branches
      - trunk buffer
      - a branch whose latest sink would come more than half a delay buffer
-       after T
+       after T, from a trunk buffer within the clock reach
      -
    * - Egress and credit gates
      - tap
@@ -557,7 +560,16 @@ before the tree is routed.
 
 Clock-tree slew is limited to 80 ps at every pin of the clock network in
 both levels' constraints (``set_max_transition -clock_path``), which the tree
-builder aims at and the clock-tree check reads at every corner.
+builder aims at and the clock-tree check reads at every corner. The router
+takes the top's clock wires round the spine's busy strips in up to twice the
+length that the clock-tree stage estimates, so the estimate alone does not
+hold the limit. The top's clock nets are therefore held to a clock reach: no
+load of a net stands more than 45 um, along x and y, from a buffer of BUFx8
+or larger, nor more than 20 um from a clock gate, a mux or a smaller buffer.
+Repeaters (BUFx12f) make up the rest, in rows that a wire from their driver
+reaches without crossing a partition, before the delay buffers are planned
+and again after them. The trunk's own nets keep their repeater every 70 um
+and are drawn at three times the layer's width and spacing.
 
 Resets
 ------
