@@ -123,8 +123,9 @@ committed. The routed picture was reduced to 1,200 pixels with ImageMagick.
 CI (``.ci/run`` with an empty HOME) ran on 027087b beside this run, at low
 priority, for 34 minutes; its log ends with the floorplan check, holds no
 make error and shows both levels' flow checks (with the new limit check) and
-equivalence passing, but its exit status was not kept. CI on the commit that
-records this release is given in the README.
+equivalence passing, but its exit status was not kept. CI on 7ffb4ce, which
+records this release, exited 0 after 1,925 s (32 minutes), alone on the
+machine at low priority, with the same checks passing.
 
 Not run: sign-off at ``LANES`` = 2 (the bench runs both lane counts in
 ``tests/run_bench.py``).
