@@ -56,6 +56,45 @@ def slew_limits(sdc_files):
     return limits
 
 
+def unread_corners(patterns, corners):
+    """Files among the given parasitics whose corner is not among those read, each with its corner.
+    A file's corner is the last word of its name: SS, TT or FF, or the corner's own name."""
+    names = {tag: corner for corner, tag in CORNER_TAGS.items()}
+    names.update({corner: corner for corner in CORNER_TAGS})
+    unread = []
+    for pattern in patterns:
+        found = sorted(glob.glob(pattern))
+        if not found:
+            raise CheckError(f"no parasitics match {pattern}")
+        for path in found:
+            stem = os.path.basename(path)
+            if stem.endswith(".spef"):
+                stem = stem[:-len(".spef")]
+            corner = names.get(stem.split("_")[-1])
+            if not corner:
+                raise CheckError(f"{path}: no corner in the file's name")
+            if corner not in corners:
+                unread.append((path, corner))
+    return unread
+
+
+class Tee:
+    """Standard output, copied to the check's report."""
+
+    def __init__(self, stream, path):
+        self.stream = stream
+        self.file = open(path, "w")
+
+    def write(self, text):
+        self.stream.write(text)
+        self.file.write(text)
+        return len(text)
+
+    def flush(self):
+        self.stream.flush()
+        self.file.flush()
+
+
 def block_instances(netlists, block):
     modules = read_netlists(netlists)
     found = []
@@ -93,7 +132,10 @@ def main():
     parser.add_argument("--block", default="sbc_port", help="module of the hardened block")
     parser.add_argument("--block-spef", action="append", default=[], metavar="CORNER=FILE",
                         help="the block's parasitics, read for every copy")
-    parser.add_argument("--corner", nargs="+", default=["slow", "fast"], choices=sorted(CORNER_TAGS))
+    parser.add_argument("--corner", nargs="+", default=list(CORNER_TAGS), choices=sorted(CORNER_TAGS))
+    parser.add_argument("--all-parasitics", action="append", default=[], metavar="GLOB",
+                        help="parasitics of the run, each of whose corners must be read: the check fails "
+                        "when a file matches none, or one's corner is not among --corner")
     parser.add_argument("--mode", action="append", default=[], metavar="NAME=SDC",
                         help="the first mode is the functional one")
     parser.add_argument("--insertion", action="append", default=[], metavar="CLOCK=PS")
@@ -103,6 +145,7 @@ def main():
     args = parser.parse_args()
 
     folder = build_dir(args.name)
+    sys.stdout = Tee(sys.stdout, os.path.join(folder, "report.txt"))
     try:
         modes = pairs(args.mode or ["func=constraints/sbc_top.func.sdc", "shift=constraints/sbc_top.shift.sdc"],
                       "mode")
@@ -121,6 +164,12 @@ def main():
             raise CheckError("give either a database or the netlists")
         if args.netlist and set(spef) != set(args.corner):
             raise CheckError(f"the top needs parasitics for each corner: {' '.join(args.corner)}")
+        unread = unread_corners(args.all_parasitics, args.corner)
+        if unread:
+            for path, corner in unread:
+                print(f"  {path} holds the {corner} corner, which is not read")
+            raise CheckError(f"the run holds parasitics for corners left unread: "
+                             f"{' '.join(sorted(set(corner for path, corner in unread)))}")
         copies = []
         if args.netlist and block_spef:
             if set(block_spef) != set(args.corner):
@@ -286,4 +335,6 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    code = main()
+    sys.stdout.flush()
+    sys.exit(code)
