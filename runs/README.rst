@@ -637,3 +637,15 @@ Run table
      - 0 / 0
      - 4,520 / 4,650
      - 59.8% / 59.2% placed (``make check-floorplan`` in CI's clone)
+   * - signoff-corners-1
+     - 90fa626
+     - both
+     - release 1.6's layout, whole sign-off from a clean checkout with the clock tree read at SS, TT and FF
+     - 31,294 / 31,513 logic cells in the final layouts
+     - +20.7 / +12.2 (sign-off, SS)
+     - 0 / 0
+     - met / met (+9.7 / +12.1 at FF)
+     - n/a
+     - 0 / 0
+     - 4,520 / 4,650
+     - n/a
